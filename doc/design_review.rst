@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it and who saw only the requirements and the plan.
+They worked concrete cases through it and reported the faults that they could show. Each row gives the failing case,
+its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
+the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A drain takes 868 bf cycles. With the window "two symbols after the last drained one", a late PRB of
+       symbol s lands behind the reader and is sent later as s+2, or an early PRB of s+2 is sent as s, and the
+       single-port buffer sees a read and a write in one cycle.
+     - high
+     - The half of s is closed from the strobe of s until its drain ends. Late s and early s+2 are dropped and
+       counted in UPLANE_WINDOW.
+     - bench run review (late and early U-plane during a drain)
+   * - R2
+     - One section per symbol with a new beam each time. The allocator reuses entry 5 after it retires, the
+       next drain sees the same entry index and sends no vector.
+     - high
+     - Every drain starts each layer's previous-entry register at a code that no entry uses.
+     - bench run review (reused entry index, full table)
+   * - R3
+     - A one-bit strobe carries no slot or symbol. After reset the count starts at 0 while traffic is at slot 1,
+       symbol 9, and every U-plane is dropped.
+     - high
+     - The SYMBOL register names the position of the next drain. Until it is written, U-plane is dropped and
+       counted and strobes drain nothing.
+     - bench runs errors and review (U-plane before alignment, alignment at an arbitrary position)
+   * - R4
+     - A bf reset alone flushes a weight vector but not its opening IQ item, so every later section leaves with
+       its successor's weights. A core reset alone clears a Gray pointer in several bits while the flush crosses
+       separately, and the bf side pops stale items.
+     - high
+     - The crossing reset is a request and an acknowledge. Pointers clear only while both sides hold it, a
+       transfer already offered finishes, and the reader abandons its drain.
+     - bench runs core_reset, bf_reset, resets (each cycle of a transfer), unit test of the crossing FIFO
+   * - R5
+     - After an odd number of strobes a bf reset alone clears the toggle and the core sees an edge, so the
+       reader drains one symbol early from then on.
+     - high
+     - The toggle clears only with the crossing reset, and the core's edge detector follows the synchronized
+       toggle during the crossing reset and for the synchronizer depth after it.
+     - bench runs bf_reset and core_reset (odd and even strobe counts, no drain started)
+   * - R6
+     - From pin to the farthest core sink the slow-corner floor is about 338 ps with the planned cells, 355 ps
+       with derate, against the 350 ps target in capture.
+     - high
+     - 300 ps budget for the functional core tree, the clock controller at the pin, SLVT clock controller cells
+       and trunk on M6 and M7, the fastest clock mux.
+     - clock insertion and skew script, per domain and mode, from the first clock tree on (not run yet)
+   * - R7
+     - A 64-section C-plane message arrives at two records a beat against one regfile write a cycle. 33 records
+       are still queued when the following U-plane reads the payload, and a key made valid early pairs with the
+       previous payload.
+     - medium
+     - An insert queue of SECTIONS/2 + 2 records. A key becomes valid with its payload write. Earlier U-plane
+       misses and is counted.
+     - bench run review (full-size C-plane message followed at once by its U-plane)
+   * - R8
+     - A section for symbols 0 to 13 leaves the fill offset at 217 after symbol 0, so symbol 1 finds nothing
+       left to deliver.
+     - medium
+     - The fill offset is stored with the symbol of its last write. Another symbol restarts at the section's
+       start PRB, and the forward compares entry and symbol.
+     - bench runs workload and review (multi-symbol sections, back-to-back headers of one record)
+   * - R9
+     - numPrbc = 0 (all PRBs) is stored as a count of 0 and every U-plane header is refused.
+     - medium
+     - A count of 0 is stored as 217 minus the start PRB, in C-plane and U-plane alike.
+     - bench run review (whole-carrier sections)
+   * - R10
+     - The reset synchronizers need an asynchronous clear that no ASAP7 scan flop has, and the clock
+       controller's flops ran on the raw clock, so not every flop was on a chain.
+     - medium
+     - Synchronizers are built from scan flops that sample the raw reset. The controller's flops take scan_clk
+       in shift through its own mux and sit on a chain, loaded with the idle state.
+     - scan shift simulation through all 16 chains (not run yet), unit test of the clock controller
+   * - R11
+     - In shift, scan_clk reaches every flop through both trees, and a 300 ps core tree against a 250 ps bf tree
+       gives more than 80 ps of skew.
+     - medium
+     - scan_clk's branch to the bf clock controller carries delay that aligns the shift arrivals within 30 ps.
+     - clock insertion and skew script in shift mode (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Section A holds PRBs 0 to 9 of layer 0 and section B starts at PRB 10. With iq_tready low at PRB 8 and
+       bw_tready high, B's vector leaves ahead of PRBs 8 and 9, which the beamformer then weights with B.
+     - high
+     - A vector of layer L is offered only after the previous IQ transfer of layer L has been accepted, and the
+       opening transfer only after its vector. bw_tuser carries the layer, and a vector replaces that layer's
+       weights.
+     - bench run backpressure (ready patterns at section boundaries)
+   * - S2
+     - A bf reset across two strobes loses them, while SYMBOL has already moved on, so the block drains one or
+       two symbols late from then on and sends zeros.
+     - high
+     - Every crossing reset invalidates SYMBOL and empties the table and buffers. Drains resume after SYMBOL is
+       written again.
+     - bench run bf_reset
+   * - S3
+     - A C-plane record that arrives after its last symbol has drained stays for a frame, and a record of the
+       next frame with the same key then matches too. Two hits OR-encoded give a third entry.
+     - medium
+     - Records whose last symbol has drained, that lie 28 or more positions ahead, or that arrive while SYMBOL is
+       invalid are dropped and counted. The lowest matching entry wins.
+     - bench runs errors and review (late record, duplicate keys)
+   * - S4
+     - The raw reset, ANDed after the synchronizer, is a data input to thousands of synchronously reset flops.
+       Its edge inside a setup window leaves the FIFO's push half applied.
+     - high
+     - The functional reset comes from the synchronizer output alone, for assertion as well as release. The
+       minimum reset length includes the synchronizer.
+     - bench run resets (reset edges in every phase of a drain), crossings check of the sign-off
+   * - S5
+     - When scan_en falls, the clock controller's control flops move from scan_clk to the functional clock while
+       their scan enables may still be high, so they shift at core speed and the pulse count goes wrong.
+     - medium
+     - The control flops' clock select can only follow their scan enable, and the idle state lets a short
+       first pulse change only the first synchronizer stage.
+     - unit test of the clock controller, clock controller netlist simulation (not run yet)
+   * - S6
+     - A core reset that ends inside a long U-plane packet makes a parser that expects a header decode payload,
+       which can match the configuration eAxC ID.
+     - medium
+     - After a core reset the parser discards everything up to and including the first tlast, so a sender starts
+       with a short dummy packet.
+     - bench run core_reset (release inside a packet and at a packet's first beat)

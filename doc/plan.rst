@@ -1,0 +1,223 @@
+PRBX plan
+=========
+
+PRBX takes the O-RAN downlink fronthaul of four layers on one 128-bit stream, keeps one symbol of
+frequency-domain PRBs per layer in ping-pong SRAM buffers, and hands each symbol to the beamformer on bf_clk as
+384-bit IQ, with each section's beam weights ahead of its first PRB. It is one flat ASAP7 block named ``prbx`` with
+ten SRAM macros. The ports, packet formats, registers and reset behaviour seen from outside are given in the PRBX
+interface note. This note gives the structure behind them.
+
+We keep one level. At about 50,000 instances the block places, routes and signs off in one run, and a partition
+boundary would only add views, budgets and a flat-timing step without shortening any path.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Parser
+     - prbx_parser
+     - core
+     - registers the west input, realigns bytes into PRBs, decodes eCPRI, C-plane, U-plane and configuration
+   * - Section table
+     - prbx_section_table
+     - core
+     - keys in flops with a one-cycle parallel compare, payload in the 64x64 regfile, insert queue
+   * - Gather
+     - prbx_gather
+     - core
+     - U-plane pipeline, eight layer buffers, presence bitmaps, the accept window
+   * - Weight loader
+     - prbx_weight_loader
+     - core
+     - weight table, configuration writes, vector reads for the reader
+   * - Reader
+     - prbx_reader
+     - core
+     - drains a symbol in frequency order, zero-fills, marks section openings
+   * - Strobe crossing
+     - prbx_strobe_sync
+     - both
+     - symbol strobe from bf_clk to core_clk by a toggle synchronizer
+   * - Crossing FIFOs
+     - prbx_cdc_fifo (u_iq_fifo, u_bw_fifo)
+     - both
+     - IQ items and weight vectors from core_clk to bf_clk
+   * - Crossing reset
+     - prbx_crossing_reset
+     - both
+     - request and acknowledge of the crossing reset between the domains
+   * - Expander
+     - prbx_expander
+     - bf
+     - expands each PRB to 24 values of 16 bits
+   * - East outputs
+     - prbx_east_out
+     - bf
+     - iq and bw output stages with skid registers, vector-before-opening order
+   * - Registers
+     - prbx_regs
+     - core
+     - register file, counters, SYMBOL, command execution
+   * - Responses
+     - prbx_response
+     - core
+     - response queue of eight and the rsp port
+   * - Clock controllers
+     - prbx_occ (u_core_occ, u_bf_occ)
+     - each
+     - functional clock, scan_clk in shift, two pulses per capture
+   * - Reset synchronizers
+     - prbx_reset_sync (u_core_reset, u_bf_reset)
+     - each
+     - two-flop synchronizers for core_rst_n and bf_rst_n
+
+Wrappers keep kit cells and macros out of the units: prbx_ram_256x256 (fakeram7_256x256), prbx_regfile_64x64
+(fakeregfile_64x64), prbx_icg (the kit's ICG), prbx_sync (two-flop synchronizer) and prbx_clock_mux. Shared types
+are in prbx_pkg.
+
+U-plane pipeline
+----------------
+
+The stream cannot stall, so every step is a fixed number of cycles from the beat that completes a section header
+(cycle 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - the beat that completes the section header is registered at the west edge
+   * - 1
+     - the header is decoded and its key registered (one copy for each quarter of the table)
+   * - 2
+     - the key is compared with every entry in parallel
+   * - 3
+     - the hit vector is encoded to an entry index, lowest first, and registered as the regfile's read address
+   * - 4
+     - the payload is read, the fill offset forwarded, and the range and window checks made
+   * - 5
+     - the write descriptor (layer, half, start index, count, entry, beam ID, accept) is registered
+   * - 6
+     - the first PRB write reaches its buffer macro
+
+The parser presents each PRB two cycles after the beat that completes it, so the first PRB of a section appears no
+earlier than cycle 2. PRBs wait in a delay line that is matched to the descriptor, and every PRB of the section is
+written with the descriptor's accept decision. A second header of the same record two beats later reads the
+regfile before the first header's fill offset has been written back, so the fill offset is forwarded from the
+write-back register when the entry and the symbol match.
+
+Unit interfaces
+---------------
+
+All internal signals are active high. Each domain's units take the synchronous reset ``rst`` of their domain's
+reset synchronizer, and the crossing's units also take the crossing reset of their side (``crossing_rst``).
+Types are those of prbx_pkg.
+
+Parser outputs (core_clk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Type
+     - Meaning
+   * - record_valid[1:0], record[2]
+     - section_record_t
+     - up to two complete and valid C-plane records a cycle, record[0] first
+   * - header_valid, header
+     - uplane_header_t
+     - a valid U-plane section header, in cycle 1
+   * - prb_valid, prb_data[223:0]
+     - PRB bytes, byte b at [8b+7:8b]
+     - the next PRB of the current section, two cycles after the beat that completes it
+   * - command_valid, command
+     - command_t
+     - one configuration command (register write, register read, weight write, unknown)
+   * - weight_write_valid, weight_write_beam[7:0], weight_write_vector[255:0]
+     -
+     - a complete weight write, in the same cycle as its command
+   * - malformed
+     - pulse
+     - one malformed packet
+
+The parser drops the rest of a packet at the first fault, and after a core reset it discards up to and including the
+first beat with fh_tlast = 1.
+
+Section table and gather (core_clk). The gather owns the U-plane pipeline and looks records up in the table through
+the table's key and result ports, which are private to the two. Inputs from the registers are ``position_valid``,
+``position`` and ``next_position`` (position_t), ``drain_running``, and ``buffer_clear``, which empties the table and
+clears every presence bit in the cycle that it is 1. The reader reports ``drain_done`` with ``drained_position``, and
+the table then frees every entry whose last symbol is that position. Counter pulses: ``uplane_no_match``,
+``uplane_range``, ``uplane_window``, ``uplane_unaligned`` (one each a cycle) and ``cplane_full[1:0]``,
+``cplane_late[1:0]`` (counts of 0 to 2 a cycle).
+
+Read port of the buffers, between reader and gather:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - read_request, read_half, read_prb[7:0]
+     - reader to gather
+     - read PRB read_prb of half read_half in all four layers, and clear its presence bits
+   * - read_valid, read_word[4][255:0], read_present[3:0]
+     - gather to reader
+     - two cycles after the request: the four words and their presence bits before the clear
+
+A buffer word holds the PRB in bits 223:0, the record's entry index in bits 230:224 and its beam ID in bits
+238:231. A half is closed to writes from the strobe that starts its drain until ``drain_done``, so each single-port
+macro has exactly one user in any cycle.
+
+Reader (core_clk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - strobe
+     - from prbx_strobe_sync
+     - one pulse for each strobe
+   * - drain_start, strobe_dropped
+     - to registers
+     - a strobe started a drain (SYMBOL advances), or was dropped
+   * - drain_running, drain_done, drained_position
+     - to registers, gather, table
+     - drain state
+   * - vector_request, vector_layer[1:0], vector_beam[7:0]; vector_done
+     - to and from the weight loader
+     - load one weight vector into the weight FIFO; done when it has been pushed
+   * - iq_push, iq_item; iq_full
+     - to the IQ FIFO
+     - one IQ item (iq_item_t)
+
+For each PRB the reader reads the four layers in one request. For each delivered PRB whose entry index differs
+from the layer's previous-entry register it asks for the vector and pushes the IQ item only once the vector is in
+the weight FIFO. Every drain starts with each previous-entry register at NO_ENTRY, so a reused entry index still
+loads its vector (R2). A crossing reset abandons the drain.
+
+Weight loader (core_clk): weight_write_valid, beam and vector from the parser take the table's port first, and a
+vector request waits. It pushes weight_item_t items into the weight FIFO.
+
+Registers and responses (core_clk): prbx_regs executes commands, keeps SYMBOL and the counters, and hands each
+response (64 bits) to prbx_response, which holds a queue of eight, drives the rsp port and reports a dropped
+response. ``buffer_clear`` is 1 in the cycle of a SYMBOL write and while the core side of the crossing is in reset.
+
+bf side (bf_clk): prbx_expander pops IQ items and expands them; prbx_east_out holds the iq and bw output stages,
+pops the weight FIFO and keeps the order rule of the interface note: a vector for layer L is offered only after the
+previous IQ transfer of layer L has been accepted, and the opening IQ transfer only after its vector. Because the
+reader sends the layers in strict rotation, the previous transfer of layer L is the fourth before the opening one,
+so a count of accepted IQ transfers decides it. prbx_strobe_sync registers sym_strobe, turns each rising edge into
+a toggle, and passes it to the core through prbx_sync. The toggle clears only with the crossing reset, and the
+core's edge detector follows the synchronized toggle while the crossing is in reset and for the synchronizer depth
+after it, so no reset makes a strobe (R5).
