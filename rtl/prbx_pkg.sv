@@ -3,7 +3,6 @@ package prbx_pkg;
 
   // LIMITS
   localparam int PRBS = 217;                 // PRBs of the 80 MHz carrier at 30 kHz
-  localparam int SYMBOLS = 14;
   localparam int PRB_BITS = 224;             // one exponent byte and 24 nine-bit mantissas
   localparam int ENTRY_BITS = 7;             // entry index, up to 96 entries
   localparam logic [ENTRY_BITS-1:0] NO_ENTRY = '1;
