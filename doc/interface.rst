@@ -141,8 +141,11 @@ big-endian, as in those standards.
      - eCPRI sequence ID
      - ignored
 
-A U-plane or C-plane packet with another revision, C bit or message type, a payload size that does not match the
-packet's length, or a field outside the ranges below is malformed. It increments MALFORMED once. What the packet
+A packet with another revision, C bit or message type, a payload size that does not match the packet's length, a
+first beat that is not full, a last beat with no byte enables, or a field outside the ranges below is malformed. The
+same checks apply to configuration packets, and a packet with eAxC ID 16'hFFFF and message type 0 is malformed. A
+U-plane packet with no section, or one that ends before its last section has all its PRBs, is malformed at its last
+beat. A C-plane packet with more records than its number of sections is malformed at the first extra record. It increments MALFORMED once. What the packet
 carried ahead of the fault (complete section records, complete PRBs) is kept, and the rest is dropped. A packet
 that ends inside a PRB or a section record loses that PRB or record.
 
@@ -256,7 +259,10 @@ it to the section's start plus count. So a record can be delivered by several U-
 order, and PRBs of one record are never written twice in one symbol.
 
 The PRBs of an accepted section are stored at their frequency index (start PRB plus their place in the section) in
-the buffer of their layer and symbol. A PRB already stored at that index by another record is replaced. The stream
+the buffer of their layer and symbol. A PRB already stored at that index by another record is replaced. If a strobe
+closes the section's symbol while its PRBs are still arriving, the rest of them are dropped without a count. A
+SYMBOL write or a crossing reset drops the U-plane sections in flight without a count, and C-plane records that
+complete in the same cycle are counted in CPLANE_LATE. The stream
 cannot stall, so every check above is made at line rate, with section headers as close as every second beat.
 
 Configuration packets
@@ -388,10 +394,14 @@ in the cycle that it increments, either value can be returned.
      - read, clear
      - strobes that arrived during a drain or while SYMBOL is invalid
 
+A counter that is cleared and incremented in the same cycle keeps the increment. A response that finds eight
+responses held is dropped, even if one leaves in that cycle.
+
 A write to SYMBOL with a symbol above 13, a slot ID above 1 or a subframe above 9 leaves the register unchanged.
 Any other write sets the position and marks it valid, and also empties the section table and clears every buffered
 PRB. A drain that is running then continues and sends zero-filled PRBs for the rest of its symbol. SYMBOL becomes
-invalid after a core reset and after every reset of the crossing, from either domain.
+invalid after a core reset and after every reset of the crossing, from either domain. A SYMBOL write during a
+crossing reset is answered but not applied, and a SYMBOL write wins over a drain start in the same cycle.
 
 Symbols and drains
 ------------------
@@ -426,14 +436,17 @@ Resets
 
 Both resets are asserted and released asynchronously and act through a two-flop synchronizer in their own domain, so
 a reset takes effect two to three cycles after its pin falls and ends two to three cycles after it rises. Each must
-be held low for at least 4 cycles of its own clock, with that clock running. Either reset also resets the crossing
+be held low for at least 4 cycles of its own clock, with both clocks running. At power-up, when the crossing's
+handshake state is unknown, both resets must be asserted together and core_rst_n held for at least 16 core_clk
+cycles. Either reset also resets the crossing
 between the domains, and the crossing leaves reset only after both resets have ended and both sides have
 acknowledged. STATUS[1] shows it.
 
 A core reset alone:
 
 - empties the section table, clears every buffered PRB, marks SYMBOL invalid and clears every counter;
-- empties the response queue, so rsp_tvalid is 0 from the reset's first cycle until a new response;
+- empties the response queue, so rsp_tvalid falls no later than the fourth core_clk edge after core_rst_n falls and
+  stays 0 until a new response;
 - makes the parser discard everything up to and including the first beat with fh_tlast = 1 after the reset ends,
   because the stream has no start marker. A sender that resets the block therefore sends a short dummy packet first;
 - resets the crossing: a running drain is abandoned, and both crossing FIFOs are emptied;
@@ -445,6 +458,9 @@ A bf reset alone:
 - resets the crossing, and the core side then acts as for a SYMBOL write: a running drain is abandoned, the section
   table is emptied, every buffered PRB is cleared and SYMBOL becomes invalid. Strobes are lost during the reset, so the
   symbol position must be written again before drains resume. Counters and the weight table are kept.
+
+A reset that arrives in the few cycles after the crossing has left reset starts a new round trip, so one side can
+leave the crossing reset for a few cycles in between. Both FIFOs are empty then and no transfer is offered.
 
 During a reset of the crossing caused by the core side alone, an IQ or bw transfer whose tvalid is already 1 completes
 its handshake, and no further transfer is offered until a new drain.

@@ -221,3 +221,75 @@ so a count of accepted IQ transfers decides it. prbx_strobe_sync registers sym_s
 a toggle, and passes it to the core through prbx_sync. The toggle clears only with the crossing reset, and the
 core's edge detector follows the synchronized toggle while the crossing is in reset and for the synchronizer depth
 after it, so no reset makes a strobe (R5).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - core_clk
+     - 941.176 ps
+     - parser, section table, gather, weight loader, reader, registers, responses, FIFO write sides, all ten macros
+   * - bf_clk
+     - 2,034.505 ps
+     - FIFO read sides, expander, east output stages, the strobe input
+   * - scan_clk
+     - 10 ns
+     - shift only, into both clock controllers
+
+core_clk and bf_clk are asynchronous. Each enters through its own clock controller (prbx_occ) placed next to its
+pin. The controller's output mux passes the source clock in functional mode and scan_clk in shift. In capture it
+passes exactly two full source-clock pulses: a synchronized fall of scan_en opens a clock gate for two source
+cycles. The functional path passes only the output mux, never the gate, because a gate whose enable is held at 1
+by case analysis passes no edge in the timer.
+
+The controller's five control flops shift on scan_clk and count on the source clock, selected by a mux of their
+own. Its select rises with scan_en and falls only after a delay line, so the source clock reaches the control flops
+after their scan enables are low. Every pattern loads them with 0, the idle state, in which a short first pulse
+after the switch can change only the first synchronizer stage.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - test_mode = 0, scan_en = 0
+     - core_clk, bf_clk
+   * - shift
+     - test_mode = 1, scan_en timed as an input on scan_clk
+     - scan_clk
+   * - capture
+     - test_mode = 1, scan_en = 0
+     - core_clk, bf_clk
+
+In capture the two controllers are not aligned, so paths between the domains keep the functional maximum-delay
+bound and have no clock relation. In shift every flop runs on scan_clk through the two trees, and scan_clk's branch
+to the bf controller carries delay that brings the two domains' shift arrivals within 30 ps (R11).
+
+Resets
+~~~~~~
+
+core_rst_n and bf_rst_n are sampled as data by a two-flop synchronizer of scan flops in their own domain, and the
+functional reset of the domain is the synchronizer's output alone, for assertion as well as release. The raw pin
+therefore reaches no other flop, and every flop of the block is a scan flop with a synchronous reset. The clock must
+run during reset.
+
+Either reset resets the crossing: both FIFOs, the strobe synchronizer, the east output stages and the reader's
+drain. prbx_crossing_reset runs a four-phase handshake. The core side raises ``hold`` for a core reset or when the bf
+side requests it, and the bf side acknowledges through its synchronizer. Pointers clear only while hold and its
+acknowledge are both seen, and hold falls only after both resets have ended, so no side reads a pointer in
+mid-change. The core side of the crossing reset also drives ``buffer_clear``, which empties the section table and
+the buffers and invalidates SYMBOL (second review, S2).
+
+Minimum reset length. A reset must be sampled by its synchronizer on at least one clean edge and then hold the
+synchronized reset for one cycle, so that every synchronously reset flop sees it. That is two cycles for sampling
+plus one, and we state 4 cycles of the domain's own clock to leave one cycle for an edge inside the setup window.
+The crossing handshake is latched by ``pending`` and ``bf_request``, so a reset of that length still completes the
+round trip after the pin has risen. The round trip takes at most 4 bf_clk and 3 core_clk cycles after the later
+reset ends, plus the 12-cycle settle of the crossing controller (10.96 ns).
