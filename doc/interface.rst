@@ -193,6 +193,9 @@ A record covers its layer, slot, the symbols from its start symbol for its symbo
 PRB for its PRB count. Throughout this note the slot is the 6-bit value {subframe ID, slot ID[1:0]}, and a position
 is a slot and a symbol. Positions advance symbol 0 to 13, then slot ID 0 to 1, then subframe 0 to 9, then wrap.
 
+The section table has SECTIONS entries. The block is built with SECTIONS = 48 (the parameter's range is 48 to 64
+with the 64-word payload regfile), chosen at the first synthesis to bring the block nearest its planned size.
+
 A record is stored in the section table if the SYMBOL register is valid, its last symbol lies less than 28 positions
 at or after the position in SYMBOL, and the table has a free entry. A record that fails the first two conditions
 increments CPLANE_LATE, and one that finds the table full increments CPLANE_FULL. Records are stored in arrival

@@ -2,7 +2,7 @@
 module prbx
   import prbx_pkg::*;
 #(
-  parameter int SECTIONS = 64
+  parameter int SECTIONS = 48
 ) (
   // WEST
   input  logic [127:0] fh_tdata,
