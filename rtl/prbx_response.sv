@@ -26,18 +26,36 @@ module prbx_response (
   logic        accept;
   logic        port_free;
   logic        take_waiting;
-  logic        take_new;
   logic        store_new;
 
   // FLOW
+  // rsp_tready arrives half a period late, so everything that the port
+  // register, the pointers and the count load is prepared from flops for
+  // both outcomes, and port_free only selects between them at the end.
+  logic        has_waiting;
+  logic [2:0]  head_next;
+  logic [2:0]  tail_next;
+  logic [3:0]  count_if_free;
+  logic [3:0]  count_if_held;
+  logic        store_if_free;
+  logic [63:0] data_if_free;
+
   // A response that finds eight held is dropped, even if one leaves in the
   // same cycle.
   assign queue_full = rsp_tvalid && waiting_count == 4'(WAITING);
   assign accept = response_valid && !queue_full;
+  assign has_waiting = waiting_count != '0;
   assign port_free = !rsp_tvalid || rsp_tready;
-  assign take_waiting = port_free && waiting_count != '0;
-  assign take_new = port_free && waiting_count == '0 && accept;
-  assign store_new = accept && !take_new;
+
+  assign take_waiting = port_free && has_waiting;
+  assign store_if_free = accept && has_waiting;
+  assign store_new = port_free ? store_if_free : accept;
+
+  assign head_next = (head == 3'(WAITING - 1)) ? '0 : head + 3'd1;
+  assign tail_next = (tail == 3'(WAITING - 1)) ? '0 : tail + 3'd1;
+  assign count_if_free = waiting_count - 4'(has_waiting) + 4'(store_if_free);
+  assign count_if_held = waiting_count + 4'(accept);
+  assign data_if_free = has_waiting ? waiting[head] : response;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,12 +79,12 @@ module prbx_response (
       waiting_count <= '0;
     end else begin
       if (take_waiting) begin
-        head <= (head == 3'(WAITING - 1)) ? '0 : head + 3'd1;
+        head <= head_next;
       end
       if (store_new) begin
-        tail <= (tail == 3'(WAITING - 1)) ? '0 : tail + 3'd1;
+        tail <= tail_next;
       end
-      waiting_count <= waiting_count + 4'(store_new) - 4'(take_waiting);
+      waiting_count <= port_free ? count_if_free : count_if_held;
     end
   end
 
@@ -75,15 +93,13 @@ module prbx_response (
     if (rst) begin
       rsp_tvalid <= 1'b0;
     end else if (port_free) begin
-      rsp_tvalid <= take_waiting || take_new;
+      rsp_tvalid <= has_waiting || accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_waiting) begin
-      rsp_tdata <= waiting[head];
-    end else if (take_new) begin
-      rsp_tdata <= response;
+    if (port_free) begin
+      rsp_tdata <= data_if_free;
     end
   end
 

@@ -83,6 +83,15 @@ module prbx_section_table
   logic [1:0] record_in_window;
   logic [1:0] record_late;
 
+  // The window check and the allocation take a cycle each, so records are
+  // registered between them. A clear or a disabled SYMBOL in the second
+  // cycle still refuses them.
+  section_record_t record_q [2];
+  logic [1:0]      record_valid_q;
+  logic [1:0]      record_in_window_q;
+  logic [3:0]      record_last_q [2];
+  logic [7:0]      record_end_q [2];
+
   assign slot_plus_one = next_slot(position.slot);
   assign slot_plus_two = next_slot(slot_plus_one);
 
@@ -96,7 +105,23 @@ module prbx_section_table
     assign next_slots = (record[r].slot == slot_plus_one);
     assign far_slot = (record[r].slot == slot_plus_two) && (record_last[r] < position.symbol);
     assign record_in_window[r] = position_valid && !buffer_clear && (this_slot || next_slots || far_slot);
-    assign record_late[r] = record_valid[r] && !record_in_window[r];
+    assign record_late[r] = record_valid_q[r] && !(record_in_window_q[r] && position_valid && !buffer_clear);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid_q <= '0;
+    end else begin
+      record_valid_q <= record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_q <= record;
+    record_in_window_q <= record_in_window;
+    record_last_q <= record_last;
+    record_end_q[0] <= record[0].start_prb + record[0].prb_count;
+    record_end_q[1] <= record[1].start_prb + record[1].prb_count;
   end
 
   // ALLOCATION
@@ -166,7 +191,7 @@ module prbx_section_table
   logic [INDEX_BITS-1:0] second_index;
 
   // A lone record, or the second when the first is refused, takes the lowest free entry.
-  assign record_ok = record_valid & ~record_late;
+  assign record_ok = record_valid_q & ~record_late;
   assign allocate_first = record_ok[0] && free_one[SECTIONS - 1] && queue_room_one;
   assign allocate_second = record_ok[1] && (allocate_first ? (free_two[SECTIONS - 1] && queue_room_two)
                                                           : (free_one[SECTIONS - 1] && queue_room_one));
@@ -178,16 +203,16 @@ module prbx_section_table
   logic                  push_a;             // first queue slot written this cycle
   logic                  push_b;             // second queue slot written this cycle
   logic [7:0]            push_a_start;
-  logic [7:0]            push_a_count;
+  logic [7:0]            push_a_end;
   logic [7:0]            push_a_beam;
   logic [INDEX_BITS-1:0] push_a_entry;
   logic [INDEX_BITS-1:0] push_b_entry;
 
   assign push_a = allocate_first || allocate_second;
   assign push_b = allocate_first && allocate_second;
-  assign push_a_start = allocate_first ? record[0].start_prb : record[1].start_prb;
-  assign push_a_count = allocate_first ? record[0].prb_count : record[1].prb_count;
-  assign push_a_beam = allocate_first ? record[0].beam_id : record[1].beam_id;
+  assign push_a_start = allocate_first ? record_q[0].start_prb : record_q[1].start_prb;
+  assign push_a_end = allocate_first ? record_end_q[0] : record_end_q[1];
+  assign push_a_beam = allocate_first ? record_q[0].beam_id : record_q[1].beam_id;
   assign push_a_entry = first_index;
   assign push_b_entry = second_index;
 
@@ -195,13 +220,13 @@ module prbx_section_table
     for (int k = 0; k < QUEUE; k++) begin
       if (push_a && (queue_write_q == QUEUE_BITS'(k))) begin
         queue_start_q[k] <= push_a_start;
-        queue_end_q[k] <= push_a_start + push_a_count;
+        queue_end_q[k] <= push_a_end;
         queue_beam_q[k] <= push_a_beam;
         queue_entry_q[k] <= push_a_entry;
       end else if (push_b && (queue_write_next == QUEUE_BITS'(k))) begin
-        queue_start_q[k] <= record[1].start_prb;
-        queue_end_q[k] <= record[1].start_prb + record[1].prb_count;
-        queue_beam_q[k] <= record[1].beam_id;
+        queue_start_q[k] <= record_q[1].start_prb;
+        queue_end_q[k] <= record_end_q[1];
+        queue_beam_q[k] <= record_q[1].beam_id;
         queue_entry_q[k] <= push_b_entry;
       end
     end
@@ -462,17 +487,17 @@ module prbx_section_table
 
     always_ff @(posedge clk) begin
       if (take_first) begin
-        key_layer_q[e] <= record[0].layer;
-        key_slot_q[e] <= record[0].slot;
-        key_first_q[e] <= record[0].start_symbol;
-        key_last_q[e] <= record_last[0];
-        key_id_q[e] <= record[0].section_id;
+        key_layer_q[e] <= record_q[0].layer;
+        key_slot_q[e] <= record_q[0].slot;
+        key_first_q[e] <= record_q[0].start_symbol;
+        key_last_q[e] <= record_last_q[0];
+        key_id_q[e] <= record_q[0].section_id;
       end else if (take_second) begin
-        key_layer_q[e] <= record[1].layer;
-        key_slot_q[e] <= record[1].slot;
-        key_first_q[e] <= record[1].start_symbol;
-        key_last_q[e] <= record_last[1];
-        key_id_q[e] <= record[1].section_id;
+        key_layer_q[e] <= record_q[1].layer;
+        key_slot_q[e] <= record_q[1].slot;
+        key_first_q[e] <= record_q[1].start_symbol;
+        key_last_q[e] <= record_last_q[1];
+        key_id_q[e] <= record_q[1].section_id;
       end
     end
   end
