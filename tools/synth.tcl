@@ -48,6 +48,7 @@ read_rtl -top prbx {*}$sources
 read_sdc -read_dir /opt/signoff constraints/prbx_func.sdc
 
 synthesize -stages $out/stages
+write_hints $out/hints
 write_netlist $out/prbx.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
@@ -59,8 +60,9 @@ write_reference -findings $out/reference.findings $out/prbx_ref.v
 
 # EQUIVALENCE JOBS
 # Both jobs run in the folder eqcheck beside the netlist, with their inputs
-# copied into its folder in. The layout's netlist carries the scan chains, so
-# it is compared with scan_en low and without the scan outputs.
+# copied into its folder in. The hints carry the stages and the clock gates,
+# which the proof takes as enables. The layout's netlist carries the scan
+# chains, so it is compared with scan_en low and without the scan outputs.
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -87,8 +89,9 @@ foreach {job reference netlist extra} {
     puts $file "coarse_cells: true"
     puts $file "clock: \['core_clk', 'bf_clk', 'scan_clk'\]"
     puts $file "control_rule: off"
+    puts $file "clock_gates: as_enables"
     if {$extra ne ""} { puts $file $extra }
-    puts $file "hints: \['in/stages'\]"
+    puts $file "hints: \['in/hints'\]"
     puts $file "budget_wall_s: 3600"
     puts $file "threads: 8"
     close $file
