@@ -4,9 +4,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # DRIVERS AND LOADS
-set clock_ports [get_ports {core_clk bf_clk scan_clk}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [remove_from_collection [all_inputs] $clock_ports]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk bf_clk scan_clk}]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {iq_t* bw_t*} -filter "direction == output"]
 

@@ -36,21 +36,32 @@ set_output_delay -clock bf_clk -min 0 $east_outputs
 set_input_delay {*}$bf_side -max 916 [get_ports sym_strobe]
 set_input_delay {*}$bf_side -min 0 [get_ports sym_strobe]
 
-# SCAN PORTS
-# Chains 0 to 13 hold core_clk flops and chains 14 and 15 bf_clk flops.
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set bf_chains [get_ports {scan_in[14] scan_in[15]}]
-set_input_delay {*}$core_side -max 470.588 $core_chains
-set_input_delay {*}$core_side -min 0 $core_chains
-set_input_delay {*}$bf_side -max 1017.253 $bf_chains
-set_input_delay {*}$bf_side -min 0 $bf_chains
+# SOUTH, TEST
+# scan_clk drives only the OCC muxes' scan inputs, which are idle here; it
+# takes the default budget of half a core_clk period.
+set_input_delay {*}$core_side -max 470.588 [get_ports scan_clk]
+set_input_delay {*}$core_side -min 0 [get_ports scan_clk]
 
-set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set bf_chains [get_ports {scan_out[14] scan_out[15]}]
-set_output_delay {*}$core_side -max 470.588 $core_chains
-set_output_delay {*}$core_side -min 0 $core_chains
-set_output_delay {*}$bf_side -max 1017.253 $bf_chains
-set_output_delay {*}$bf_side -min 0 $bf_chains
+# SCAN PORTS
+# Chains 0 to 13 hold core_clk flops and chains 14 and 15 bf_clk flops, so
+# each scan pin takes half a period of its own chain's clock.
+set core_scan {}
+set bf_scan {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain < 14} {
+        lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    } else {
+        lappend bf_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+foreach {side budget names} [list $core_side 470.588 $core_scan $bf_side 1017.253 $bf_scan] {
+    set inputs [get_ports $names -filter "direction == input"]
+    set_input_delay {*}$side -max $budget $inputs
+    set_input_delay {*}$side -min 0 $inputs
+    set outputs [get_ports $names -filter "direction == output"]
+    set_output_delay {*}$side -max $budget $outputs
+    set_output_delay {*}$side -min 0 $outputs
+}
 
 # CROSSINGS
 # Only synchronized signals, Gray pointers and FIFO words held by them cross

@@ -11,11 +11,10 @@ source [file join [file dirname [info script]] prbx_common.sdc]
 source /opt/signoff/sdc.tcl
 
 # PORTS ON SCAN_CLK
+# Every port takes half a scan period. The functional clock pins are idle in
+# shift and reach only the OCC muxes' functional inputs.
 set scan_side [at_mean_arrival scan_clk]
-set timed_inputs [get_ports * -filter "direction == input"]
-foreach name {core_clk bf_clk scan_clk test_mode core_rst_n bf_rst_n} {
-    set timed_inputs [remove_from_collection $timed_inputs [get_ports $name]]
-}
+set timed_inputs [get_ports {fh_t* rsp_tready iq_tready bw_tready sym_strobe scan_en scan_in* core_clk bf_clk}]
 set_input_delay {*}$scan_side -max 5000 $timed_inputs
 set_input_delay {*}$scan_side -min 0 $timed_inputs
 set_output_delay {*}$scan_side -max 5000 [all_outputs]
@@ -27,3 +26,8 @@ set_output_delay {*}$scan_side -min 0 [all_outputs]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n bf_rst_n}]
 # An asynchronous reset has no hold relation to scan_clk.
 set_false_path -hold -from [get_ports {core_rst_n bf_rst_n}]
+
+# OCC MUXES
+# scan_en moves the OCC mux selects only while the test controller holds every
+# clock quiet, between shift and capture, so their gating checks do not apply.
+set_disable_inferred_clock_gating [get_cells {u_core_occ.u_*_mux.u_* u_bf_occ.u_*_mux.u_*}]

@@ -1,0 +1,149 @@
+FLOW_DIR ?= build/flow
+CPUS ?= 0-7
+PIN = taskset -c $(CPUS)
+
+include tools/tools.mk
+
+RTL_ALL := $(sort $(wildcard rtl/*.sv))
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+SDC := $(sort $(wildcard constraints/*.sdc))
+SDC_FUNC := constraints/prbx_func.sdc constraints/prbx_functional.sdc constraints/prbx_common.sdc
+PLATFORM := flow/platform.tcl
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
+            $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+.PHONY: all synth floorplan place timing early eqcheck check-floorplan \
+        check-floorplan-fails ci-flow check-constraints image versions FORCE
+all: timing
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changed: each
+# stamp holds the inputs' hashes and is rewritten only when these differ.
+define stamp
+@mkdir -p $(dir $@)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth.stamp: tools/synth.tcl $(RTL) $(SDC_FUNC) FORCE
+	$(stamp)
+$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_DIR)/synth/prbx.v $(PLATFORM) flow/floorplan.tcl $(SDC_FUNC) FORCE
+	$(stamp)
+$(FLOW_DIR)/2_power.stamp: $(FLOW_DIR)/1_floorplan.def $(PLATFORM) flow/power.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/3_scan.stamp: $(FLOW_DIR)/2_power.def $(PLATFORM) flow/scan_swap.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/4_global.stamp: $(FLOW_DIR)/3_scan.def $(PLATFORM) flow/global_place.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/5_chains.stamp: $(FLOW_DIR)/4_global.def $(PLATFORM) flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/6_placed.stamp: $(FLOW_DIR)/5_chains.def $(PLATFORM) flow/detail_place.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/6_placed.def $(PLATFORM) flow/timing.tcl $(SDC) FORCE
+	$(stamp)
+
+# SYNTHESIS
+$(FLOW_DIR)/synth/prbx.v: $(FLOW_DIR)/synth.stamp
+	@mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
+	$(PIN) $(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL) > $(FLOW_DIR)/logs/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/synth.log; exit 1)
+	@grep -m1 -A3 '^cells' $(FLOW_DIR)/synth/results.txt
+
+synth: $(FLOW_DIR)/synth/prbx.v
+
+# LAYOUT STAGES
+layout_stage = @mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
+	FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	|| (tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1); echo "$(1) done"
+
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.stamp
+	$(call layout_stage,floorplan)
+$(FLOW_DIR)/2_power.def: $(FLOW_DIR)/2_power.stamp
+	$(call layout_stage,power)
+$(FLOW_DIR)/3_scan.def: $(FLOW_DIR)/3_scan.stamp
+	$(call layout_stage,scan_swap)
+$(FLOW_DIR)/4_global.def: $(FLOW_DIR)/4_global.stamp
+	$(call layout_stage,global_place)
+$(FLOW_DIR)/5_chains.def: $(FLOW_DIR)/5_chains.stamp
+	$(call layout_stage,scan_stitch)
+$(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.stamp
+	$(call layout_stage,detail_place)
+
+floorplan: $(FLOW_DIR)/2_power.def
+place: $(FLOW_DIR)/6_placed.def
+
+# TIMING
+# Slow corner on the placed scan netlist, one session a mode.
+$(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/timing.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	for mode in func capture shift; do \
+	    MODE=$$mode FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/timing.tcl > $(FLOW_DIR)/logs/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(FLOW_DIR)/reports/timing_func.txt $(FLOW_DIR)/reports/timing_capture.txt \
+	    $(FLOW_DIR)/reports/timing_shift.txt > $@
+	@awk '/^worst/ { skip = 1 } /^mode/ { skip = 0 } !skip && NF' $@
+
+timing: $(FLOW_DIR)/reports/timing.txt
+
+# EARLY SIGN-OFF
+# Constraints and taps of every mode on the placed layout.
+early: $(FLOW_DIR)/6_placed.def
+	$(PIN) signoff run signoff/prbx.toml -j 8 --early $(FLOW_DIR)/6_placed.def --out $(FLOW_DIR)/early
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, scan held off.
+NETLIST_STAGE ?= 6_placed
+EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+eqcheck: $(FLOW_DIR)/$(NETLIST_STAGE).def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/eqcheck_placed.yaml $(EQ_DIR)/in/
+	$(REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/prbx_ref_noscan.v $(RTL) \
+	    > $(FLOW_DIR)/logs/reference.log 2>&1 || (tail $(FLOW_DIR)/logs/reference.log; exit 1)
+	python3 scripts/remove_output_port.py scan_out $(FLOW_DIR)/$(NETLIST_STAGE).v $(EQ_DIR)/in/prbx_placed.v
+	cd $(EQ_DIR) && $(PIN) $(EQUIVALENCE) in/eqcheck_placed.yaml > ../logs/eqcheck.log 2>&1; \
+	    status=$$?; tail -5 ../logs/eqcheck.log; exit $$status
+
+# FLOORPLAN CHECK
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
+check-floorplan: $(FLOW_DIR)/6_placed.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/6_placed.def --floorplan $(FLOW_DIR)/3_scan.def \
+	    --chains $(FLOW_DIR)/scan_chains.txt --flow flow
+
+# The check must reject a layout that breaks its rules, for the right reasons.
+BAD_FLOORPLAN = tests/cases/bad_floorplan
+check-floorplan-fails:
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(FLOORPLAN_CHECK) --def $(BAD_FLOORPLAN)/placed.def --floorplan $(BAD_FLOORPLAN)/placed.def \
+	    --chains $(BAD_FLOORPLAN)/scan_chains.txt --flow flow > $(FLOW_DIR)/logs/bad_floorplan.log; \
+	    status=$$?; cat $(FLOW_DIR)/logs/bad_floorplan.log; test $$status -eq 1 \
+	    && grep -q 'pin fh_tvalid is on the wrong side' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'chain 0 holds flops of' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'cell near_macro lies inside a macro keep-out' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && echo "the check rejects the bad layout"
+
+# CONTINUOUS INTEGRATION
+# Through global placement and scan stitching: supplies and macros are checked
+# by the stages, constraints in every mode here.
+check-constraints: $(FLOW_DIR)/5_chains.def
+	@for mode in func capture shift; do \
+	    MODE=$$mode STAGE=5_chains FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/check_constraints.tcl \
+	        > $(FLOW_DIR)/logs/constraints_$$mode.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/constraints_$$mode.log; exit 1; }; \
+	    if grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_DIR)/logs/constraints_$$mode.log; then \
+	        echo "$$mode: a constraint matches nothing"; exit 1; fi; \
+	    tail -1 $(FLOW_DIR)/logs/constraints_$$mode.log; \
+	done
+
+ci-flow: check-constraints
+
+# PICTURE
+image: doc/images/prbx_placed.png
+doc/images/prbx_placed.png: $(FLOW_DIR)/6_placed.def flow/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+
+versions:
+	$(TOOL_VERSIONS)
+
+# LATER STAGES AND OWN CHECKS
+-include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,243 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+load_stage 6_placed
+set block [ord::get_db_block]
+
+# OCC CELLS
+# The select delay of each OCC's control mux is a chain of hold buffers, which
+# repair would otherwise remove as a plain buffer chain.
+foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select} {
+    foreach inst [get_cells -quiet $pattern] {
+        set_dont_touch $inst
+    }
+}
+
+# TREE ROOTS
+# Each OCC drives its domain from the output mux and its own five control
+# flops from the control mux.
+set occs {core_clk u_core_occ bf_clk u_bf_occ}
+set roots {}
+dict for {clock occ} $occs {
+    foreach mux {u_output_mux u_control_mux} {
+        set net [[[$block findInst $occ.$mux.u_output] findITerm Y] getNet]
+        dict set roots $clock $mux $net
+    }
+}
+set root_nets [lmap net [concat {*}[dict values [dict map {clock muxes} $roots {dict values $muxes}]]] {$net getName}]
+
+# DOMAINS
+set domains [domain_registers]
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of their flops. They are taken off before the tree and hung on it
+# afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getName] in $root_nets} {
+            lappend macro_pins $term [$net getName]
+            $term disconnect
+        }
+    }
+}
+
+# CLOCK TREES
+# The trunks run on M5 to M7 with strong SLVT buffers, the leaves on LVT.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $root_nets -max_skew 25 \
+    -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_L
+report_cts -out_file $flow_dir/reports/cts.txt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+proc mean_arrival {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [mid_arrival [get_pins $name]]}]
+    }
+    expr {$total / [llength $names]}
+}
+
+proc driver_term {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+}
+
+proc term_pin {term} {
+    get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+
+# MACRO CLOCKS
+# The fakeram macros need 50 ps of hold, and each clock pin loads like fifty
+# flops. Every macro gets a buffer of its own, hung on the ancestor of its
+# writers' leaf net whose arrival lies closest to 40 ps before theirs.
+set macro_lead 40.0
+set macro_terms {}
+foreach {term root} $macro_pins {
+    dict lappend macro_terms [$term getInst] $term
+}
+dict for {inst terms} $macro_terms {
+    set clock_pins [lmap term $terms { term_pin $term }]
+    set inputs [lmap pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock] || $pin in $clock_pins} continue
+        set pin
+    }]
+    set writers [lmap pin [get_fanin -to $inputs -startpoints_only] {
+        if {![get_property $pin is_register_clock]} continue
+        get_full_name $pin
+    }]
+    set target [expr {[mean_arrival $writers] - $macro_lead}]
+
+    set leaves {}
+    foreach name $writers {
+        dict incr leaves [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    }
+    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+    foreach term $terms {
+        $term connect $leaf
+    }
+    set name [string map {\\ {} . _ \[ _ \] _} [$inst getName]]
+    set buffer [insert_buffer -load_pins $clock_pins -buffer_cell BUFx8_ASAP7_75t_L \
+        -buffer_name ${name}_clock -net_name ${name}_clock]
+    set input [[$block findInst [get_name $buffer]] findITerm A]
+
+    set best ""
+    set best_gap 1e9
+    set net $leaf
+    while {$net ne ""} {
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [mid_arrival [lindex $clock_pins 0]]
+        if {abs($arrival - $target) < $best_gap} {
+            set best $net
+            set best_gap [expr {abs($arrival - $target)}]
+        }
+        if {$arrival < $target} break
+        set driver [[driver_term $net] getInst]
+        set net ""
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+                set net [$term getNet]
+            }
+        }
+    }
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "%-50s %6.1f ps, writers %6.1f ps, on %s" [$inst getName] \
+        [mid_arrival [lindex $clock_pins 0]] [expr {$target + $macro_lead}] [$best getName]]
+}
+
+# MODES AND CORNERS
+set ::clock_tree_built 1
+load_modes
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# EARLY ARRIVALS
+# Mean early arrival of the clock at the given register clock pins in one
+# scene. Only the early value is read, because in shift mode scan_en reaches
+# the clock pins through the test mux as data.
+proc early_arrival {scene pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $scene $pin }
+        if {![regexp {\) r ([-0-9.]+):} $text -> early]} continue
+        set total [expr {$total + $early}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc clock_pins {domains clock {step 1}} {
+    set pins {}
+    set index 0
+    dict for {name domain} $domains {
+        if {$domain ne $clock || [incr index] % $step} continue
+        lappend pins [lindex [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] 0]
+    }
+    return $pins
+}
+
+# OCC CONTROL FLOPS
+# The five control flops of each OCC sit on the control mux, a short net of
+# their own that bypasses the capture gate. A delay chain behind the mux
+# brings them midway between their domain's functional and capture arrivals,
+# so that the domain's skew holds them in both modes.
+set delay_cells {}
+set dbu [$block getDbUnitsPerMicron]
+dict for {clock occ} $occs {
+    set sample [clock_pins $domains $clock 10]
+    set target [expr {([early_arrival func_slow $sample] + [early_arrival capture_slow $sample]) / 2}]
+    set mux [$block findInst $occ.u_control_mux.u_output]
+    set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        term_pin $term
+    }]
+    set sinks [get_fanout -from $loads -endpoints_only]
+    lassign [[$mux findITerm Y] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
+    while {[early_arrival func_slow $sinks] < $target - 8.0} {
+        lappend delay_cells [insert_buffer -net [[[$mux findITerm Y] getNet] getName] \
+            -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+            -buffer_name ${occ}_control_delay -net_name ${occ}_control_clk]
+        estimate_parasitics -placement
+    }
+    puts [format "%s control flops %.1f ps, aim %.1f ps" $occ [early_arrival func_slow $sinks] $target]
+}
+
+# SHIFT BALANCE
+# In shift mode scan_clk runs through both OCCs. Its branch to the earlier
+# tree's OCC is delayed until the two domains' mean arrivals lie within 12 ps.
+set core_pins [clock_pins $domains core_clk 10]
+set bf_pins [clock_pins $domains bf_clk]
+set core_shift [early_arrival shift_slow $core_pins]
+set bf_shift [early_arrival shift_slow $bf_pins]
+set early_occ [expr {$core_shift < $bf_shift ? "u_core_occ" : "u_bf_occ"}]
+set loads [list $early_occ.u_test_mux.u_pass1/B $early_occ.u_control_mux.u_pass1/B]
+set scan_delay 0
+while {abs($core_shift - $bf_shift) > 12.0} {
+    set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name ${early_occ}_scan_delay -net_name ${early_occ}_scan_clk]
+    lappend delay_cells $buffer
+    set loads [list [get_full_name $buffer]/A]
+    incr scan_delay
+    estimate_parasitics -placement
+    set core_shift [early_arrival shift_slow $core_pins]
+    set bf_shift [early_arrival shift_slow $bf_pins]
+}
+puts [format "shift arrival core %.1f ps, bf %.1f ps" $core_shift $bf_shift]
+puts "scan delay buffers: $scan_delay"
+foreach cell $delay_cells {
+    set_dont_touch $cell
+}
+detailed_placement
+
+# TIMING REPAIR
+# Every mode at both corners, with port budgets now counted from the tree's
+# mean arrival.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_scenes $flow_dir/reports/cts $domains
+
+save_stage 7_cts

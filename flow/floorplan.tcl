@@ -1,0 +1,192 @@
+source [file join [file dirname [info script]] platform.tcl]
+
+read_verilog $flow_dir/synth/prbx.v
+link_design prbx
+read_sdc constraints/prbx_func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# Utilization counts the cells of the scan netlist and the macros over the
+# core, so each flop is counted as the scan flop that replaces it.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.53
+set aspect 1.6
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {ceil(sqrt($aspect * $core_area) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# The margin is a whole number of rows and sites.
+set margin 2.160
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$margin + $core_width}]
+set core_uy [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+# Each layer's two buffer halves face each other across one channel, which
+# holds that layer's write fan-out, read mux and read register. Layers 0 and 1
+# and the weight table stand in the north row, layers 2 and 3 in the south
+# row, both flush with the core edge, between the west and east bands.
+set buffers {}
+set weights {}
+set payload {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {g_layer\\?\[(\d)\\?\]\.g_half\\?\[(\d)\\?\]} $name -> layer half]} {
+        dict set buffers $layer $half $name
+    } elseif {[string match *u_weights* $name]} {
+        set weights $name
+    } elseif {[string match *u_payload* $name]} {
+        set payload $name
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+}
+
+set ram_master [[$block findInst [dict get $buffers 0 0]] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
+set west_band 64.0
+set east_band 32.0
+set channel 16.0
+set pair_width [expr {2 * $ram_width + $channel}]
+set north_y [expr {$core_uy - $ram_height}]
+set south_y $core_ly
+set macros_lx [expr {$core_lx + $west_band}]
+set macros_ux [expr {$core_ux - $east_band}]
+set north_gap [expr {($macros_ux - $macros_lx - 2 * $pair_width - $ram_width) / 2}]
+if {$north_gap < 0} {
+    error "the core is [format %.1f [expr {-2 * $north_gap}]] um too narrow for the north row"
+}
+
+proc on_grid {value} { expr {round($value / 0.054) * 0.054} }
+
+# The kit's RAMs have every pin on their west edge, address and clock at the
+# top. MY and R180 turn the pins east, MX and R180 bring address and clock
+# down to the middle band in the north row.
+foreach layer {0 1 2 3} {
+    set pair_x [expr {$macros_lx + ($layer % 2) * ($pair_width + $north_gap)}]
+    if {$layer >= 2} {
+        set pair_x [expr {$layer == 2 ? $macros_lx : $macros_ux - $pair_width}]
+    }
+    set y [expr {$layer < 2 ? $north_y : $south_y}]
+    set left [expr {$layer < 2 ? "R180" : "MY"}]
+    set right [expr {$layer < 2 ? "MX" : "R0"}]
+    place_macro -macro_name [dict get $buffers $layer 0] -exact \
+        -location [list [on_grid $pair_x] $y] -orientation $left
+    place_macro -macro_name [dict get $buffers $layer 1] -exact \
+        -location [list [on_grid [expr {$pair_x + $ram_width + $channel}]] $y] -orientation $right
+}
+place_macro -macro_name $weights -exact -orientation MX \
+    -location [list [on_grid [expr {$macros_ux - $ram_width}]] $north_y]
+
+# The payload regfile stands at the inner edge of the west band, mid height,
+# with its pins towards the section table.
+set payload_master [[$block findInst $payload] getMaster]
+set payload_height [expr {[$payload_master getHeight] / double($dbu)}]
+set payload_width [expr {[$payload_master getWidth] / double($dbu)}]
+place_macro -macro_name $payload -exact -orientation R0 -location [list \
+    [on_grid [expr {$macros_lx - $payload_width - 12.0}]] \
+    [on_grid [expr {($core_ly + $core_uy - $payload_height) / 2}]]]
+
+# Every macro must lie in the core, on the manufacturing grid, and clear of
+# the others.
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+set core [$block getCoreArea]
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] lies outside the core"
+    }
+    set grid [[$db getTech] getManufacturingGrid]
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+            [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
+# KEEP-OUTS AND TAPS
+set halo 2.0
+tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# PINS
+# Stream ports sit on the edges of their bands. core_clk and scan_clk enter
+# between the south pairs beside the core OCC, bf_clk at the south-east corner.
+set die_ux [expr {$core_ux + $margin}]
+set south_gap_lx [expr {$macros_lx + $pair_width}]
+set south_gap_ux [expr {$macros_ux - $pair_width}]
+set gap_middle [expr {($south_gap_lx + $south_gap_ux) / 2}]
+place_pin -pin_name core_clk -layer M5 -location [list $gap_middle 0] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M5 -location [list [expr {$gap_middle + 2.0}] 0] -force_to_die_boundary
+place_pin -pin_name bf_clk -layer M5 -location [list [expr {$die_ux - 6.0}] 0] -force_to_die_boundary
+
+set west [get_ports {fh_* rsp_*}]
+set east [get_ports {iq_* bw_*}]
+set south_test [get_ports {core_rst_n bf_rst_n test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $south_test \
+    -region bottom:[expr {$south_gap_lx + 4}]-[expr {$south_gap_ux - 4}]
+set_io_pin_constraint -pin_names [get_ports sym_strobe] \
+    -region bottom:[expr {$macros_ux + 4}]-[expr {$die_ux - 10}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# OCC REGIONS
+# Each OCC stands beside its clock pin, so that its mux is the root of a short
+# tree: the core OCC in the gap between the south pairs, the bf OCC in the
+# south-east corner of the east band.
+proc occ_region {name box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        if {[string match "${name}.*" [$inst getName]]} { $group addInst $inst }
+    }
+}
+set occ_size 10.0
+occ_region u_core_occ [list [expr {$gap_middle - $occ_size}] $core_ly \
+    [expr {$gap_middle + $occ_size}] [expr {$core_ly + $occ_size}]]
+occ_region u_bf_occ [list [expr {$core_ux - 2 * $occ_size}] $core_ly $core_ux [expr {$core_ly + $occ_size}]]
+
+save_stage 1_floorplan

@@ -1,0 +1,17 @@
+run,commit,stage,mode,clock,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
+synth-1,4e6c65f,synthesis,func,all,-208.0,-66311.0,,,,50389,33632.1,first full RTL at SECTIONS 48; 17781 registers; ideal clocks and no layout buffers; area holds 25371.1 of macros
+place-1,4e6c65f,detailed placement,func,core_clk,,,,0.100,,,,clock gates' test enables tied low by synthesis; no timing run
+place-2,4e6c65f,detailed placement,func,core_clk,90.6,0.0,-8.0,0.100,not routed,56042,10396.2,placed SS with OCV and uncertainty; ideal clocks
+place-2,4e6c65f,detailed placement,func,bf_clk,217.8,0.0,43.3,0.100,not routed,56042,10396.2,
+place-2,4e6c65f,detailed placement,func,path delay,260.5,0.0,,0.100,not routed,56042,10396.2,crossings and resets
+place-2,4e6c65f,detailed placement,capture,core_clk,90.6,0.0,-8.0,0.100,not routed,56042,10396.2,
+place-2,4e6c65f,detailed placement,capture,bf_clk,217.8,0.0,43.3,0.100,not routed,56042,10396.2,
+place-2,4e6c65f,detailed placement,capture,path delay,249.2,0.0,,0.100,not routed,56042,10396.2,
+place-2,4e6c65f,detailed placement,shift,scan_clk,2730.3,0.0,-8.0,0.100,not routed,56042,10396.2,OCC mux gating checks failed by 1231 ps before they were disabled in shift
+place-3,4e6c65f,detailed placement,func,core_clk,68.0,0.0,-8.4,0.100,not routed,56129,10424.0,OCCs held beside their clock pins; synthesis writes eqcheck hints
+place-3,4e6c65f,detailed placement,func,bf_clk,197.5,0.0,45.3,0.100,not routed,56129,10424.0,
+place-3,4e6c65f,detailed placement,func,path delay,249.1,0.0,,0.100,not routed,56129,10424.0,crossings and resets
+place-3,4e6c65f,detailed placement,capture,core_clk,68.0,0.0,-8.4,0.100,not routed,56129,10424.0,
+place-3,4e6c65f,detailed placement,capture,bf_clk,197.5,0.0,45.3,0.100,not routed,56129,10424.0,
+place-3,4e6c65f,detailed placement,capture,path delay,237.6,0.0,,0.100,not routed,56129,10424.0,
+place-3,4e6c65f,detailed placement,shift,scan_clk,2717.0,0.0,-8.4,0.100,not routed,56129,10424.0,

@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+"""Hold the placed layout and the flow's settings to the floorplan and scan targets."""
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+# TARGETS
+UTILIZATION = 0.53          # cells of the scan netlist and macros over the core
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.6                # core width over height
+ASPECT_TOLERANCE = 0.05
+HALO_UM = 2.0               # no cell this close to a macro
+CHANNEL_UM = 16.0           # between the two halves of a layer
+CHANNEL_TOLERANCE_UM = 1.0
+CHAINS = 16
+TOP_LAYER = 7               # signals and pins end on M7
+WEST = ("fh_", "rsp_")
+EAST = ("iq_", "bw_")
+BUFFERS = re.compile(r"^(BUF|INV|HB)")
+
+# DEF ORIENTATIONS
+# half 0 of each layer has its pins on its east edge, half 1 on its west edge
+PINS_EAST = {"S", "FN"}     # R180, MY
+PINS_WEST = {"N", "FS"}     # R0, MX
+
+
+class Layout:
+    def __init__(self, path, sizes):
+        self.units = 1000
+        self.die = None
+        self.components = {}     # name: master, x, y, orient (um)
+        self.pins = {}           # name: x, y, layer
+        self.nets = {}           # name: [(instance or PIN, pin)]
+        self.special_layers = set()
+        self.sizes = sizes
+        self.read(path)
+
+    def read(self, path):
+        if not os.path.exists(path):
+            raise SystemExit(f"FAIL: {path} does not exist")
+        section = None
+        statement = []
+        for line in open(path):
+            line = line.strip()
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    self.units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                    self.die = [n / self.units for n in numbers[:4]]
+                elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS)\b", line):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END " + section):
+                section = None
+                continue
+            if section == "SPECIALNETS":
+                self.special_layers.update(re.findall(r"\b(M\d+)\b", line))
+                continue
+            statement.append(line)
+            if not line.endswith(";"):
+                continue
+            getattr(self, "read_" + section.lower())(" ".join(statement))
+            statement = []
+        if self.die is None or not self.components:
+            raise SystemExit(f"FAIL: {path} has no die or no components")
+
+    def read_components(self, text):
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if match:
+            name, master, x, y, orient = match.groups()
+            self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
+        else:
+            name, master = text.split()[1:3]
+            self.components[name] = (master, None, None, None)
+
+    def read_pins(self, text):
+        name = text.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", text)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        if "+ SPECIAL" in text:
+            self.special_layers.update(re.findall(r"\+ LAYER (\S+)", text))
+            return
+        if not layer or not place:
+            raise SystemExit(f"FAIL: pin {name} is not placed")
+        self.pins[name] = (int(place.group(1)) / self.units, int(place.group(2)) / self.units, layer.group(1))
+
+    def read_nets(self, text):
+        name = text.split()[1]
+        self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", text)
+
+    def box(self, name):
+        master, x, y, orient = self.components[name]
+        width, height = self.sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return x, y, x + width, y + height
+
+
+def read_sizes(platform):
+    sizes = {}
+    folder = os.path.join(platform, "lef")
+    for file in os.listdir(folder):
+        if not file.endswith(".lef"):
+            continue
+        master = None
+        for line in open(os.path.join(folder, file)):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def setting(flow, name):
+    text = open(os.path.join(flow, "floorplan.tcl")).read()
+    match = re.search(r"^set " + name + r" (\S+)$", text, re.M)
+    if not match:
+        raise SystemExit(f"FAIL: flow/floorplan.tcl sets no {name}")
+    return float(match.group(1))
+
+
+def core_box(layout):
+    rows = [layout.box(name) for name, (master, *_rest) in layout.components.items()
+            if master.startswith("TAPCELL")]
+    if not rows:
+        raise SystemExit("FAIL: no tap cells, so no core outline")
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+def macros(layout):
+    return {name: item for name, item in layout.components.items()
+            if item[0].startswith("fake")}
+
+
+def check_outline(layout, floorplan, flow, faults):
+    for name, value, target in (("utilization", setting(flow, "utilization"), UTILIZATION),
+                                ("aspect", setting(flow, "aspect"), ASPECT),
+                                ("halo", setting(flow, "halo"), HALO_UM),
+                                ("channel", setting(flow, "channel"), CHANNEL_UM)):
+        if abs(value - target) > 1e-6:
+            faults.append(f"flow setting {name} is {value}, the target {target}")
+    lx, ly, ux, uy = core_box(floorplan)
+    area = (ux - lx) * (uy - ly)
+    used = sum(w * h for master, *_rest in floorplan.components.values()
+               if not master.startswith("TAPCELL")
+               for w, h in [floorplan.sizes[master]])
+    utilization = used / area
+    aspect = (ux - lx) / (uy - ly)
+    print(f"core {ux - lx:.2f} x {uy - ly:.2f} um, utilization {utilization:.3f}, aspect {aspect:.3f}")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"floorplan utilization {utilization:.3f}, target {UTILIZATION}")
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        faults.append(f"core aspect {aspect:.3f}, target {ASPECT}")
+    return lx, ly, ux, uy
+
+
+def check_keepouts(layout, faults):
+    blocks = [layout.box(name) for name in macros(layout)]
+    near = 0
+    for name, (master, x, *_rest) in layout.components.items():
+        if master.startswith("fake") or x is None:
+            continue
+        cx0, cy0, cx1, cy1 = layout.box(name)
+        for mx0, my0, mx1, my1 in blocks:
+            if (cx0 < mx1 + HALO_UM - 1e-3 and cx1 > mx0 - HALO_UM + 1e-3 and
+                    cy0 < my1 + HALO_UM - 1e-3 and cy1 > my0 - HALO_UM + 1e-3):
+                near += 1
+                if near <= 5:
+                    faults.append(f"cell {name} lies inside a macro keep-out")
+    if near > 5:
+        faults.append(f"{near} cells lie inside macro keep-outs in all")
+
+
+def check_macros(layout, core, faults):
+    lx, ly, ux, uy = core
+    found = macros(layout)
+    halves = defaultdict(dict)
+    for name, (master, x, y, orient) in found.items():
+        match = re.search(r"g_layer\\?\[(\d)\\?\]\.g_half\\?\[(\d)\\?\]", name)
+        if match:
+            halves[int(match.group(1))][int(match.group(2))] = name
+    if sorted(halves) != [0, 1, 2, 3] or any(sorted(h) != [0, 1] for h in halves.values()):
+        faults.append("the eight layer buffers were not all found")
+        return
+    for layer, pair in sorted(halves.items()):
+        left, right = layout.box(pair[0]), layout.box(pair[1])
+        orients = (found[pair[0]][3], found[pair[1]][3])
+        if orients[0] not in PINS_EAST or orients[1] not in PINS_WEST or left[0] > right[0]:
+            faults.append(f"layer {layer} halves do not face each other ({orients[0]}, {orients[1]})")
+        channel = right[0] - left[2]
+        if abs(channel - CHANNEL_UM) > CHANNEL_TOLERANCE_UM:
+            faults.append(f"layer {layer} channel is {channel:.2f} um")
+        north = layer < 2
+        for box in (left, right):
+            if north and abs(box[3] - uy) > 1e-3:
+                faults.append(f"layer {layer} is not flush with the north core edge")
+            if not north and abs(box[1] - ly) > 1e-3:
+                faults.append(f"layer {layer} is not flush with the south core edge")
+    weights = [name for name in found if "u_weights" in name]
+    if len(weights) != 1 or abs(layout.box(weights[0])[3] - uy) > 1e-3:
+        faults.append("the weight table does not stand in the north row")
+
+
+def check_pins(layout, faults):
+    dx0, dy0, dx1, dy1 = layout.die
+    south_pairs = sorted(layout.box(name) for name in macros(layout)
+                         if re.search(r"g_layer\\?\[[23]\\?\]", name))
+    gap = (south_pairs[1][2], south_pairs[2][0]) if len(south_pairs) == 4 else (dx0, dx1)
+    for name, (x, y, layer) in layout.pins.items():
+        if name.startswith(WEST):
+            side = abs(x - dx0) < 1.0
+        elif name.startswith(EAST):
+            side = abs(x - dx1) < 1.0
+        else:
+            side = abs(y - dy0) < 1.0
+        if not side:
+            faults.append(f"pin {name} is on the wrong side ({x:.2f}, {y:.2f})")
+        if name in ("core_clk", "scan_clk") and not gap[0] < x < gap[1]:
+            faults.append(f"pin {name} is not between the south pairs")
+        if name == "bf_clk" and x < south_pairs[-1][2]:
+            faults.append("pin bf_clk is not at the south-east corner")
+        if int(layer.lstrip("M")) > TOP_LAYER:
+            faults.append(f"pin {name} is on {layer}")
+
+
+def check_layers(layout, flow, faults):
+    for layer in layout.special_layers:
+        if int(layer.lstrip("M")) > TOP_LAYER:
+            faults.append(f"supply wires on {layer}")
+    for file in sorted(os.listdir(flow)):
+        if not file.endswith(".tcl"):
+            continue
+        for low, high in re.findall(r"set_routing_layers -signal M(\d)-M(\d)", open(os.path.join(flow, file)).read()):
+            if int(high) > TOP_LAYER or int(low) < 1:
+                faults.append(f"{file} routes signals on M{low} to M{high}")
+
+
+def scan_readers(layout, readers, net_of, net):
+    """Scan inputs and scan output ports that a net reaches through buffers."""
+    flops, ends, nets, visited = [], [], [net], set()
+    while nets:
+        net = nets.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin in readers[net]:
+            if instance == "PIN" and pin.replace("\\", "").startswith("scan_out"):
+                ends.append(pin)
+            elif pin == "SI":
+                flops.append(instance)
+            elif pin != "Y" and BUFFERS.match(layout.components.get(instance, ("",))[0]):
+                following = net_of.get((instance, "Y"))
+                if following:
+                    nets.append(following)
+    return flops, ends
+
+
+def check_chains(layout, chains_file, faults):
+    if not os.path.exists(chains_file):
+        raise SystemExit(f"FAIL: {chains_file} does not exist")
+    listed = defaultdict(list)
+    clocks = {}
+    first_stages = set()
+    for number, line in enumerate(open(chains_file)):
+        fields = line.rstrip("\n").split("\t")
+        if number == 0:
+            continue
+        if len(fields) != 5:
+            raise SystemExit(f"FAIL: {chains_file}:{number + 1} is not chain, position, clock, first stage, instance")
+        chain, _position, clock, first, instance = fields
+        instance = instance.replace("\\", "")
+        listed[int(chain)].append(instance)
+        clocks[instance] = clock
+        if first == "1":
+            first_stages.add(instance)
+    drivers = {}
+    readers = defaultdict(list)
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            master = layout.components.get(instance, ("",))[0]
+            if instance != "PIN" and (pin in ("QN", "Y", "Q")):
+                drivers[net] = (instance, master)
+            readers[net].append((instance, pin))
+    net_of = {}
+    for net, pins in layout.nets.items():
+        for pin in pins:
+            net_of[pin] = net
+    scan_flops = {name for name, (master, *_rest) in layout.components.items() if master.startswith("SDFH")}
+    on_chains = set()
+    lengths = defaultdict(list)
+    for chain in range(CHAINS):
+        net = net_of.get(("PIN", f"scan_in[{chain}]")) or net_of.get(("PIN", f"scan_in\\[{chain}\\]"))
+        order = []
+        seen = set()
+        while net is not None:
+            flops, ends = scan_readers(layout, readers, net_of, net)
+            flops = [name for name in flops if name not in seen]
+            if ends:
+                if ends[0].replace("\\", "") != f"scan_out[{chain}]":
+                    faults.append(f"chain {chain} ends on {ends[0]}")
+                break
+            if len(flops) != 1:
+                faults.append(f"chain {chain} breaks after {len(order)} flops")
+                break
+            order.append(flops[0])
+            seen.add(flops[0])
+            net = net_of.get((flops[0], "QN"))
+        if not order:
+            faults.append(f"chain {chain} has no flops")
+            continue
+        names = [re.sub(r"\\", "", name) for name in order]
+        if names != [re.sub(r"\\", "", name) for name in listed[chain]]:
+            faults.append(f"chain {chain} in the layout differs from its list")
+        domains = {clocks.get(name) for name in names}
+        if len(domains) != 1 or None in domains:
+            faults.append(f"chain {chain} holds flops of {sorted(map(str, domains))}")
+        if names[-1] in first_stages:
+            faults.append(f"chain {chain} ends on a synchronizer's first stage")
+        lengths[domains.pop()].append(len(order))
+        on_chains.update(order)
+    missed = scan_flops - on_chains
+    if missed:
+        faults.append(f"{len(missed)} scan flops are on no chain, such as {sorted(missed)[0]}")
+    for clock, counts in sorted(lengths.items(), key=lambda item: str(item[0])):
+        print(f"chains on {clock}: {len(counts)}, {min(counts)} to {max(counts)} flops")
+        if max(counts) - min(counts) > 1:
+            faults.append(f"chains on {clock} are not balanced ({min(counts)} to {max(counts)})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed layout")
+    parser.add_argument("--floorplan", required=True, help="layout after the scan swap, before repair")
+    parser.add_argument("--chains", required=True, help="chain list of the stitching stage")
+    parser.add_argument("--flow", required=True, help="folder of the layout scripts")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    options = parser.parse_args()
+
+    sizes = read_sizes(options.platform)
+    layout = Layout(options.placed, sizes)
+    floorplan = Layout(options.floorplan, sizes)
+    faults = []
+    core = check_outline(layout, floorplan, options.flow, faults)
+    check_keepouts(layout, faults)
+    check_macros(layout, core, faults)
+    check_pins(layout, faults)
+    check_layers(layout, options.flow, faults)
+    check_chains(layout, options.chains, faults)
+    for fault in faults:
+        print("FAIL:", fault)
+    if faults:
+        sys.exit(1)
+    print("floorplan and scan targets met")
+
+
+if __name__ == "__main__":
+    main()
