@@ -293,3 +293,91 @@ plus one, and we state 4 cycles of the domain's own clock to leave one cycle for
 The crossing handshake is latched by ``pending`` and ``bf_request``, so a reset of that length still completes the
 round trip after the pin has risen. The round trip takes at most 4 bf_clk and 3 core_clk cycles after the later
 reset ends, plus the 12-cycle settle of the crossing controller (10.96 ns).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Word
+   * - u_gather g_layer[L].g_half[H].u_buffer, 4 layers x 2 halves
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - PRB in bits 223:0, entry index in 230:224, beam ID in 238:231
+   * - u_weight_loader.u_weights
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 8 antennas x 16-bit I and Q, antenna a in bits 32a+31:32a with I in the low half
+   * - u_section_table.u_payload
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - start PRB, end PRB, beam ID, and for each symbol parity a fill offset with its symbol
+
+Each macro sits behind its wrapper, with a register stage at its inputs and outputs in its channel. The kit ships
+only typical timing for them (218 ps read, 50 ps setup and hold), so they take a 10% derate in every mode, and every
+figure that rests on them is an estimate. Their pins lie on one edge in M4 and they block M1 to M4. The single-port
+buffers have one user in any cycle because the half under drain is closed to writes. The regfile keeps the fill
+offset of both open symbols, since the two positions that the gather accepts always differ in parity.
+
+Floorplan
+---------
+
+The outline follows from the first scan netlist. Standard cells (each flop counted as its scan flop) take
+9,932 um2 and the ten macros 25,371 um2. At 53% utilization the core needs 66,640 um2, which at 1.6:1 gives
+326.48 x 204.12 um, rounded to whole sites and rows. The die adds a margin of 2.16 um (8 rows) on each side.
+
+- The layer buffers stand as facing pairs, each layer's two halves mirrored so that their pin edges face one 16 um
+  channel. The channel holds that layer's write register, read mux and read register, and a straight M4 wire joins
+  the two write pins of each bit.
+- The north row holds the layer 0 and 1 pairs and the weight table, the south row the layer 2 and 3 pairs. Both
+  rows stand flush with the core edge, so no short rows form beside them. Two rows of 84 um leave a middle band of
+  36 um, which carries the gather spine east and the read returns. Buses also cross the macros on M5 to M7.
+- The west band (64 um) holds the parser, section table, payload regfile, registers and responses. The east band
+  (32 um) holds the FIFO read sides, expander and output stages, and is bf_clk's whole domain.
+- West ports (fh, rsp) and east ports (iq, bw) are spread along their edges on M4. The 652 east pins fit on the
+  204 um edge at two tracks each.
+- core_clk and scan_clk enter on the south edge through the gap between the south pairs, with the core clock
+  controller held in a 20 x 10 um region at the pin. bf_clk enters at the south-east corner with the bf controller
+  beside it, so its mux is the root of a short tree into the east band.
+- Macros have a 2 um keep-out. Taps stand every 25 um in every row, inside the kit's 30 um distance.
+
+Power grid
+----------
+
+M1 and M2 follow the rows. M5 (0.12 um at 5.4 um) and M6 (0.288 um at 5.4 um) cross cells and macros alike, and the
+M5 straps take vias to the macros' M4 supply stripes. M7 straps (0.544 um at 10.8 um) are the block's supply pins.
+M8 and M9 are left to the SoC. The vias between M6 and M7 use a 78 nm cut pitch because the default array breaks the
+V6 spacing rule.
+
+The static drop limit is 3% per rail. At 0.7 V the block draws about 17 mW in its macros (eight layer buffers and
+the weight table at 1.8 mW, the regfile at 0.4 mW) plus its logic. The M7 straps feed the grid every 10.8 um from
+the SoC above, so no point of the core lies more than 5.4 um of M6 and M5 from a feed.
+
+Clock trees
+-----------
+
+The targets are 350 ps insertion and 80 ps skew per domain, measured from the clock pin through the controller to
+every sink, macros included, in every mode. The core domain's farthest sink lies about 340 um of wire from its pin,
+and the controller adds its output mux in every mode and its gate in capture. We therefore build the functional
+core tree to 300 ps, with SLVT controller cells and trunk buffers on M5 to M7 (R6).
+
+- The controller's output mux is the root of each tree. Trunks use large SLVT buffers, leaves LVT buffers.
+- The macros' clock pins are taken off the tree before it is built and hung back on the level that clocks them
+  about 40 ps ahead of the flops that write them, which gives most of their 50 ps hold.
+- The controllers' five control flops are clocked by their own mux outside the tree. Each group gets a short
+  delay chain that brings it to its domain's arrival.
+- scan_clk's branch to the bf controller carries a buffer that brings the two domains' shift arrivals within
+  30 ps (R11).
+
+Scan
+----
+
+Every flop is a scan flop (SDFH of the same drive and threshold, swapped in after the floorplan) on one of 16 chains,
+14 in the core domain and 2 in the bf domain, each balanced within its domain and stitched in placement order. No
+chain ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so the chains invert. scan_en drives every
+SE pin and the test enable of every clock gate through its own buffer tree. In shift the controllers pass scan_clk,
+and the reset synchronizers and the controllers' control flops shift like every other flop (R10).
