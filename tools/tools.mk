@@ -15,3 +15,10 @@ TOOL_VERSIONS = gatesyn --version && laypnr -version && poppy --version && eqche
 # The timer's warnings for a name that matches nothing and for an exception
 # left with an empty list.
 UNMATCHED_CONSTRAINT = STA-0(349|351|361|363|366|471)
+
+# TOOLS PRESENT
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff; do \
+	    command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
