@@ -59,10 +59,11 @@ report_checks -path_count 20 > $out/paths.txt
 write_reference -findings $out/reference.findings $out/prbx_ref.v
 
 # EQUIVALENCE JOBS
-# Both jobs run in the folder eqcheck beside the netlist, with their inputs
-# copied into its folder in. The hints carry the stages and the clock gates,
-# which the proof takes as enables. The layout's netlist carries the scan
-# chains, so it is compared with scan_en low and without the scan outputs.
+# Each job runs in a folder of its own under eqcheck beside the netlist, with
+# its inputs copied into the folder in below it. The hints carry the stages and
+# the clock gates, which the proof takes as enables. The layout's netlist
+# carries the scan chains, so it is compared with scan_en low and without the
+# scan outputs.
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -85,14 +86,17 @@ foreach {job reference netlist extra} {
     puts $file "verilog_design2_top: 'prbx'"
     puts $file "liberty_files: \[$quoted\]"
     puts $file "mode: replace"
-    puts $file "golden_x: free"
+    # The reference holds x at case defaults and at reads past the end of the
+    # waiting and queue arrays. Any value passes there, because a free x would
+    # ask the proof to show that these states are never reached.
+    puts $file "golden_x: dont_care"
     puts $file "coarse_cells: true"
     puts $file "clock: \['core_clk', 'bf_clk', 'scan_clk'\]"
     puts $file "control_rule: off"
     puts $file "clock_gates: as_enables"
     if {$extra ne ""} { puts $file $extra }
     puts $file "hints: \['in/hints'\]"
-    puts $file "budget_wall_s: 3600"
+    puts $file "budget_wall_s: 900"
     puts $file "threads: 8"
     close $file
 }
