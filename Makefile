@@ -92,17 +92,22 @@ early: $(FLOW_DIR)/6_placed.def
 	$(PIN) signoff run signoff/prbx.toml -j 8 --early $(FLOW_DIR)/6_placed.def --out $(FLOW_DIR)/early
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL, scan held off.
+# The synthesized netlist and the last netlist of the flow against the RTL,
+# the second with scan held off.
 NETLIST_STAGE ?= 6_placed
 EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
 eqcheck: $(FLOW_DIR)/$(NETLIST_STAGE).def
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/eqcheck_placed.yaml $(EQ_DIR)/in/
-	$(REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/prbx_ref_noscan.v $(RTL) \
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synth/in $(EQ_DIR)/placed/in
+	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/prbx.v $(FLOW_DIR)/synth/prbx_ref.v $(FLOW_DIR)/synth/prbx_ref.v.boxes \
+	    $(FLOW_DIR)/synth/eqcheck_synth.yaml $(EQ_DIR)/synth/in/
+	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/eqcheck_placed.yaml $(EQ_DIR)/placed/in/
+	$(REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/placed/in/prbx_ref_noscan.v $(RTL) \
 	    > $(FLOW_DIR)/logs/reference.log 2>&1 || (tail $(FLOW_DIR)/logs/reference.log; exit 1)
-	python3 scripts/remove_output_port.py scan_out $(FLOW_DIR)/$(NETLIST_STAGE).v $(EQ_DIR)/in/prbx_placed.v
-	cd $(EQ_DIR) && $(PIN) $(EQUIVALENCE) in/eqcheck_placed.yaml > ../logs/eqcheck.log 2>&1; \
-	    status=$$?; tail -5 ../logs/eqcheck.log; exit $$status
+	python3 scripts/remove_output_port.py scan_out $(FLOW_DIR)/$(NETLIST_STAGE).v $(EQ_DIR)/placed/in/prbx_placed.v
+	for job in synth placed; do \
+	    (cd $(EQ_DIR)/$$job && $(PIN) $(EQUIVALENCE) in/eqcheck_$$job.yaml > ../../logs/eqcheck_$$job.log 2>&1); \
+	    status=$$?; tail -2 $(FLOW_DIR)/logs/eqcheck_$$job.log; test $$status -eq 0 || exit $$status; \
+	done
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
