@@ -72,7 +72,8 @@
       "+test=reset_bf",
       "+test=reset_random",
       "+test=reset_sweep_core",
-      "+test=reset_sweep_bf"
+      "+test=reset_sweep_bf",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

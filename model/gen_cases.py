@@ -13,13 +13,14 @@ from prbx_model import (COUNTERS, CPLANE_FULL, CPLANE_LATE, ID, MALFORMED, PRBS,
 OUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 # BENCH OPERATIONS
-SEND, IDLE, IDLE_BF, DELAY_PS, STROBE, WAIT_IQ, WAIT_RSP, RESET, READY, MODE, WAIT_FH, END, INFO, REPEAT, WAIT_RESET = \
-    range(1, 16)
+SEND, IDLE, IDLE_BF, DELAY_PS, STROBE, WAIT_IQ, WAIT_RSP, RESET, READY, MODE, WAIT_FH, END, INFO, REPEAT, WAIT_RESET, \
+    TEST_MODE, SCAN_CLOCK, SCAN_ENABLE, EXPECT = range(1, 20)
 BACKGROUND, BURST = 1, 2
 EXPECT_DRAIN = 1
 CORE, BF, HELD = 1, 2, 4
 HIGH, LOW, RANDOM, SPARSE, ALTERNATE = range(5)
 IGNORE, COMPARE, CLOSE = range(3)
+HELD_RESPONSE, HELD_TRANSFER = 1, 2
 DRAIN_MODES = {"strict": 0, "cut": 1, "truncated": 2}
 
 # C-plane inserts become visible within SECTIONS / 2 + 8 cycles, plus one for each U-plane header in between.
@@ -1382,8 +1383,48 @@ def table():
     return case
 
 
+# TEST MODES
+
+def capture():
+    """Responses and IQ transfers held by their readies, then one capture of two pulses in each domain."""
+    case = Case("capture", 131)
+    pos = position(2, 0, 5)
+    case.ready()
+    case.dummy()
+    case.idle(8)
+    case.write(SYMBOL, symbol_register(pos))
+    case.idle(64)
+
+    # a drain of zero-filled PRBs and four responses, all held
+    case.ready(iq=LOW, rsp=LOW)
+    case.strobe()
+    case.read(ID, SYMBOL, STATUS, UPLANE_NO_MATCH)
+    case.idle(16)
+    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER)
+
+    # shift pulses load the controllers' idle state, and the readies are still low
+    case.op(TEST_MODE, a=1)
+    case.op(SCAN_CLOCK, a=4)
+    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER)
+
+    # one capture moves two transfers on each side
+    case.ready()
+    case.op(SCAN_ENABLE, a=0)
+    case.idle(32)
+    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER, 2, 2)
+    case.idle(32)
+    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER)
+
+    # the rest leaves in functional mode
+    case.op(TEST_MODE, a=0)
+    case.wait_drain()
+    case.wait_rsp()
+    case.clean()
+    return case
+
+
 CASES = [workload, config, errors, review, backpressure, table, reset_core, reset_bf, reset_random, reset_sweep_core,
-         reset_sweep_bf]
+         reset_sweep_bf, capture]
 
 
 

@@ -28,6 +28,10 @@ module prbx_tb;
   localparam logic [7:0] OP_INFO = 13;
   localparam logic [7:0] OP_REPEAT = 14;
   localparam logic [7:0] OP_WAIT_RESET = 15;
+  localparam logic [7:0] OP_TEST_MODE = 16;
+  localparam logic [7:0] OP_SCAN_CLOCK = 17;
+  localparam logic [7:0] OP_SCAN_ENABLE = 18;
+  localparam logic [7:0] OP_EXPECT = 19;
 
   localparam int MODE_IGNORE = 0;
   localparam int MODE_COMPARE = 1;
@@ -42,6 +46,8 @@ module prbx_tb;
   localparam int DRAIN_STRICT = 0;
   localparam int DRAIN_CUT = 1;
   localparam int DRAIN_TRUNCATED = 2;
+
+  localparam real SCAN_PERIOD = 10.0;
 
   // CLOCKS
   real core_period = 0.941176;
@@ -86,6 +92,8 @@ module prbx_tb;
   logic bw_tvalid;
   logic bw_tready = 1'b1;
   logic sym_strobe = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [15:0] scan_out;
 
   prbx dut (
@@ -94,8 +102,8 @@ module prbx_tb;
     .scan_clk(scan_clk),
     .core_rst_n(core_rst_n),
     .bf_rst_n(bf_rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in(16'h0000),
     .scan_out(scan_out),
     .fh_tdata(fh_tdata),
@@ -138,7 +146,7 @@ module prbx_tb;
   longint core_cycle = 0;
   longint bf_cycle = 0;
   int output_mode = MODE_COMPARE;
-  logic checking = 1'b0;               // outputs are judged once the power-on reset has acted
+  logic checking = 1'b0;               // outputs are judged after the power-on reset, outside test mode
   string step = "start";
 
   task automatic fail(input string message);
@@ -324,6 +332,13 @@ module prbx_tb;
       fail($sformatf("drain %0d closed after %0d transfers", drain_index, transfer_index));
     drain_open = 1'b0;
   endtask
+
+  function automatic logic [387:0] expected_transfer(input int index);
+    for (int pointer = iq_pointer; pointer < iq_end; pointer++)
+      if (int'(iq_memory[pointer][407:392]) == index)
+        return iq_memory[pointer][387:0];
+    return {2'b10, 2'(index % 4), 384'b0};
+  endfunction
 
   function automatic logic vector_pending(input int layer);
     for (int index = bw_pointer[layer]; index < bw_end; index++)
@@ -545,6 +560,8 @@ module prbx_tb;
   int b;
   int pc = 0;
   longint waited;
+  logic [159:0] expected_response;
+  logic [387:0] expected_iq;
 
   task automatic run_reset(input logic [7:0] which, input int lengths, input int rises);
     real core_hold;
@@ -577,6 +594,13 @@ module prbx_tb;
   endtask
 
   task automatic to_core_edge();
+    @(negedge core_clk);
+    #0.010;
+  endtask
+
+  // A bf_clk low phase is longer than a core_clk period, so both clocks are low here.
+  task automatic to_low_clocks();
+    @(negedge bf_clk);
     @(negedge core_clk);
     #0.010;
   endtask
@@ -712,6 +736,60 @@ module prbx_tb;
           rsp_ready_mode = (a >> 8) & 15;
           bf_random = 32'(b) ^ 32'h9E37_79B9;
           core_random = 32'(b) ^ 32'h7F4A_7C15;
+        end
+        OP_TEST_MODE: begin
+          to_low_clocks();
+          if (a != 0) begin
+            checking = 1'b0;
+            test_mode = 1'b1;
+            scan_en = 1'b1;
+          end else begin
+            test_mode = 1'b0;
+            scan_en = 1'b0;
+            rsp_stalled = 1'b0;
+            iq_stalled = 1'b0;
+            bw_stalled = 1'b0;
+            checking = 1'b1;
+          end
+        end
+        OP_SCAN_CLOCK: begin
+          repeat (a) begin
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = 1'b1;
+            #(SCAN_PERIOD / 2.0);
+            scan_clk = 1'b0;
+          end
+          to_core_edge();
+        end
+        OP_SCAN_ENABLE: begin
+          to_low_clocks();
+          scan_en = a[0];
+        end
+        OP_EXPECT: begin
+          // Transfers made on test-mode clocks are not seen by the monitors, so the held outputs are compared here
+          // and the transfers in between are counted as taken. Unknown values fail.
+          if (flags[0]) begin
+            if (rsp_pointer + a >= rsp_count) begin
+              fail($sformatf("response %0d is beyond the case", rsp_pointer + a));
+            end else begin
+              expected_response = rsp_memory[rsp_pointer + a];
+              if (rsp_tvalid !== 1'b1 || ((rsp_tdata ^ expected_response[63:0]) & expected_response[127:64]) !== '0)
+                fail($sformatf("rsp_tvalid %b, rsp_tdata %h, expected response %0d (%h) after %0d left in test mode",
+                               rsp_tvalid, rsp_tdata, rsp_pointer + a, expected_response[63:0], a));
+              rsp_pointer += a;
+            end
+          end
+          if (flags[1]) begin
+            expected_iq = expected_transfer(transfer_index + b);
+            if (!drain_open || transfer_index + b >= TRANSFERS)
+              fail($sformatf("IQ transfer %0d is outside the drain", transfer_index + b));
+            else if (iq_tvalid !== 1'b1 || iq_tuser !== expected_iq[387:384] || iq_tdata !== expected_iq[383:0])
+              fail($sformatf("iq_tvalid %b, iq_tuser %h, expected transfer %0d (tuser %h) after %0d left in test mode",
+                             iq_tvalid, iq_tuser, transfer_index + b, expected_iq[387:384], b));
+            transfer_index += b;
+            while (iq_pointer < iq_end && int'(iq_memory[iq_pointer][407:392]) < transfer_index)
+              iq_pointer++;
+          end
         end
         OP_MODE: begin
           if (a == MODE_CLOSE)
