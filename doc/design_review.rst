@@ -25,20 +25,20 @@ First review
      - high
      - The half of s is closed from the strobe of s until its drain ends. Late s and early s+2 are dropped and
        counted in UPLANE_WINDOW.
-     - bench run review (late and early U-plane during a drain)
+     - bench run review (late and early U-plane during a drain), errors (early and late positions)
    * - R2
      - One section per symbol with a new beam each time. The allocator reuses entry 5 after it retires, the
        next drain sees the same entry index and sends no vector.
      - high
      - Every drain starts each layer's previous-entry register at a code that no entry uses.
-     - bench run review (reused entry index, full table)
+     - bench run review (an entry reused with another beam after a full table)
    * - R3
      - A one-bit strobe carries no slot or symbol. After reset the count starts at 0 while traffic is at slot 1,
        symbol 9, and every U-plane is dropped.
      - high
      - The SYMBOL register names the position of the next drain. Until it is written, U-plane is dropped and
        counted and strobes drain nothing.
-     - bench runs errors and review (U-plane before alignment, alignment at an arbitrary position)
+     - bench runs errors and review (U-plane before alignment, an arbitrary position, the wrap)
    * - R4
      - A bf reset alone flushes a weight vector but not its opening IQ item, so every later section leaves with
        its successor's weights. A core reset alone clears a Gray pointer in several bits while the flush crosses
@@ -46,14 +46,15 @@ First review
      - high
      - The crossing reset is a request and an acknowledge. Pointers clear only while both sides hold it, a
        transfer already offered finishes, and the reader abandons its drain.
-     - bench runs core_reset, bf_reset, resets (each cycle of a transfer), unit test of the crossing FIFO
+     - bench runs reset_core, reset_bf, reset_sweep_core and reset_sweep_bf (each cycle of a transfer), unit
+       test of the crossing reset and FIFO
    * - R5
      - After an odd number of strobes a bf reset alone clears the toggle and the core sees an edge, so the
        reader drains one symbol early from then on.
      - high
      - The toggle clears only with the crossing reset, and the core's edge detector follows the synchronized
        toggle during the crossing reset and for the synchronizer depth after it.
-     - bench runs bf_reset and core_reset (odd and even strobe counts, no drain started)
+     - bench runs reset_bf and reset_core (odd and even strobe counts, no drain started)
    * - R6
      - From pin to the farthest core sink the slow-corner floor is about 338 ps with the planned cells, 355 ps
        with derate, against the 350 ps target in capture.
@@ -68,26 +69,27 @@ First review
      - medium
      - An insert queue of SECTIONS/2 + 2 records. A key becomes valid with its payload write. Earlier U-plane
        misses and is counted.
-     - bench run review (full-size C-plane message followed at once by its U-plane)
+     - bench run review (a full table of records at line rate followed at once by their U-plane)
    * - R8
      - A section for symbols 0 to 13 leaves the fill offset at 217 after symbol 0, so symbol 1 finds nothing
        left to deliver.
      - medium
      - The fill offset is stored with the symbol of its last write. Another symbol restarts at the section's
        start PRB, and the forward compares entry and symbol.
-     - bench runs workload and review (multi-symbol sections, back-to-back headers of one record)
+     - bench runs workload, review and table (multi-symbol records, back-to-back headers of one record)
    * - R9
      - numPrbc = 0 (all PRBs) is stored as a count of 0 and every U-plane header is refused.
      - medium
      - A count of 0 is stored as 217 minus the start PRB, in C-plane and U-plane alike.
-     - bench run review (whole-carrier sections)
+     - bench runs review, table and workload (count 0 in C-plane and U-plane)
    * - R10
      - The reset synchronizers need an asynchronous clear that no ASAP7 scan flop has, and the clock
        controller's flops ran on the raw clock, so not every flop was on a chain.
      - medium
      - Synchronizers are built from scan flops that sample the raw reset. The controller's flops take scan_clk
        in shift through its own mux and sit on a chain, loaded with the idle state.
-     - scan shift simulation through all 16 chains (not run yet), unit test of the clock controller
+     - scan shift simulation through all 16 chains on the placed netlist (every flop on a chain), clock
+       controller pulse check
    * - R11
      - In shift, scan_clk reaches every flop through both trees, and a 300 ps core tree against a 250 ps bf tree
        gives more than 80 ps of skew.
@@ -114,39 +116,41 @@ Second review
      - A vector of layer L is offered only after the previous IQ transfer of layer L has been accepted, and the
        opening transfer only after its vector. bw_tuser carries the layer, and a vector replaces that layer's
        weights.
-     - bench run backpressure (ready patterns at section boundaries)
+     - bench run backpressure (iq_tready low with bw_tready high at openings, and the reverse)
    * - S2
      - A bf reset across two strobes loses them, while SYMBOL has already moved on, so the block drains one or
        two symbols late from then on and sends zeros.
      - high
      - Every crossing reset invalidates SYMBOL and empties the table and buffers. Drains resume after SYMBOL is
        written again.
-     - bench run bf_reset
+     - bench run reset_bf (strobes lost in a long bf reset, strobes refused until SYMBOL is written)
    * - S3
      - A C-plane record that arrives after its last symbol has drained stays for a frame, and a record of the
        next frame with the same key then matches too. Two hits OR-encoded give a third entry.
      - medium
      - Records whose last symbol has drained, that lie 28 or more positions ahead, or that arrive while SYMBOL is
        invalid are dropped and counted. The lowest matching entry wins.
-     - bench runs errors and review (late record, duplicate keys)
+     - bench runs errors (late records hold no entry) and review (duplicate keys)
    * - S4
      - The raw reset, ANDed after the synchronizer, is a data input to thousands of synchronously reset flops.
        Its edge inside a setup window leaves the FIFO's push half applied.
      - high
      - The functional reset comes from the synchronizer output alone, for assertion as well as release. The
        minimum reset length includes the synchronizer.
-     - bench run resets (reset edges in every phase of a drain), crossings check of the sign-off
+     - bench runs reset_sweep_core and reset_sweep_bf (reset edges in every eighth of a cycle during a drain);
+       the sign-off crossings check on the final netlist is not run yet
    * - S5
      - When scan_en falls, the clock controller's control flops move from scan_clk to the functional clock while
        their scan enables may still be high, so they shift at core speed and the pulse count goes wrong.
      - medium
      - The control flops' clock select can only follow their scan enable, and the idle state lets a short
        first pulse change only the first synchronizer stage.
-     - unit test of the clock controller, clock controller netlist simulation (not run yet)
+     - bench run capture, unit test of the clock controller, clock controller pulse check on the netlist
+       (which also counts the delay cells on the select path)
    * - S6
      - A core reset that ends inside a long U-plane packet makes a parser that expects a header decode payload,
        which can match the configuration eAxC ID.
      - medium
      - After a core reset the parser discards everything up to and including the first tlast, so a sender starts
        with a short dummy packet.
-     - bench run core_reset (release inside a packet and at a packet's first beat)
+     - bench run reset_core (release inside a packet and at a packet's first beat)
