@@ -15,3 +15,7 @@ place-3,4e6c65f,detailed placement,capture,core_clk,68.0,0.0,-8.4,0.100,not rout
 place-3,4e6c65f,detailed placement,capture,bf_clk,197.5,0.0,45.3,0.100,not routed,56129,10424.0,
 place-3,4e6c65f,detailed placement,capture,path delay,237.6,0.0,,0.100,not routed,56129,10424.0,
 place-3,4e6c65f,detailed placement,shift,scan_clk,2717.0,0.0,-8.4,0.100,not routed,56129,10424.0,
+eqcheck-1,4e6c65f,equivalence,func,all,,,,,,,,placed netlist against RTL with scan_en held low: inconclusive (exit 2) after 1136 s
+eqcheck-2,4e6c65f,equivalence,func,all,,,,,,,,synthesized netlist against RTL with hints: inconclusive (exit 2)
+eqcheck-3,4e6c65f,equivalence,func,all,,,,,,,,placed netlist with test_mode held low and both resets named: inconclusive (exit 2) after 2772 s
+eqcheck-4,2237319,equivalence,func,all,,,,,,,,synthesized and placed netlists against RTL with golden_x dont_care: both equivalent in 28 s
