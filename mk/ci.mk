@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# The function checks on the RTL, the flow through detailed placement with its
+# The function checks on the RTL with coverage and mutants, the flow through detailed placement with its
 # constraint, floorplan and scan checks, the equivalence proof of the placed
 # netlist, and the early sign-off of the placed layout. Each step fails the run.
 CI_DIR ?= build/ci
@@ -10,7 +10,7 @@ ci: ci-function ci-layout ci-early
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(PIN) signoff run signoff/prbx.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+	$(PIN) signoff run signoff/prbx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 
 ci-layout:
 	$(MAKE) place check-constraints check-floorplan check-floorplan-fails eqcheck NETLIST_STAGE=6_placed FLOW_DIR=$(CI_DIR)/flow
