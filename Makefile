@@ -54,7 +54,7 @@ synth: $(FLOW_DIR)/synth/prbx.v
 # LAYOUT STAGES
 layout_stage = @mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
 	FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
-	|| (tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1); echo "$(1) done"
+	|| { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }; echo "$(1) done"
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.stamp
 	$(call layout_stage,floorplan)

@@ -3,15 +3,6 @@ source [file join [file dirname [info script]] modes.tcl]
 load_stage 6_placed
 set block [ord::get_db_block]
 
-# OCC CELLS
-# The select delay of each OCC's control mux is a chain of hold buffers, which
-# repair would otherwise remove as a plain buffer chain.
-foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select} {
-    foreach inst [get_cells -quiet $pattern] {
-        set_dont_touch $inst
-    }
-}
-
 # TREE ROOTS
 # Each OCC drives its domain from the output mux and its own five control
 # flops from the control mux.
@@ -49,6 +40,23 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Half the flops sit behind the 899 clock gates. Listed with the roots, each
+# gated net would get a tree that is not balanced against the others, and left
+# out it gets none. The gated trees are therefore built first, so that the
+# root trees see their delay behind each gate and balance it. The controllers'
+# own pulse gates feed only their test muxes.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+clock_tree_synthesis -clk_nets $gated_nets -max_skew 25 \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_L
+report_cts -out_file $flow_dir/reports/cts_gated.txt
+
 clock_tree_synthesis -clk_nets $root_nets -max_skew 25 \
     -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
@@ -82,8 +90,10 @@ proc term_pin {term} {
 # MACRO CLOCKS
 # The fakeram macros need 50 ps of hold, and each clock pin loads like fifty
 # flops. Every macro gets a buffer of its own, hung on the ancestor of its
-# writers' leaf net whose arrival lies closest to 40 ps before theirs.
-set macro_lead 40.0
+# writers' leaf net whose arrival lies closest to 30 ps before theirs. With a
+# lead of 40 ps the earliest macro set the domain's skew at 83 ps; hold repair
+# covers the rest of the 50 ps.
+set macro_lead 30.0
 set macro_terms {}
 foreach {term root} $macro_pins {
     dict lappend macro_terms [$term getInst] $term
@@ -190,8 +200,14 @@ dict for {clock occ} $occs {
     set sinks [get_fanout -from $loads -endpoints_only]
     lassign [[$mux findITerm Y] getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
+    # The mux is under dont_touch, so each delay buffer goes in ahead of the
+    # net's loads rather than behind its driver.
     while {[early_arrival func_slow $sinks] < $target - 8.0} {
-        lappend delay_cells [insert_buffer -net [[[$mux findITerm Y] getNet] getName] \
+        set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            term_pin $term
+        }]
+        lappend delay_cells [insert_buffer -load_pins $loads \
             -buffer_cell BUFx2_ASAP7_75t_R -location $location \
             -buffer_name ${occ}_control_delay -net_name ${occ}_control_clk]
         estimate_parasitics -placement
@@ -208,6 +224,11 @@ set core_shift [early_arrival shift_slow $core_pins]
 set bf_shift [early_arrival shift_slow $bf_pins]
 set early_occ [expr {$core_shift < $bf_shift ? "u_core_occ" : "u_bf_occ"}]
 set loads [list $early_occ.u_test_mux.u_pass1/B $early_occ.u_control_mux.u_pass1/B]
+# The two scan gates are under dont_touch, which also bars a buffer ahead of
+# their pins. It is lifted while the delay goes in and the gates stay as they
+# are.
+set scan_gates [get_cells [list $early_occ.u_test_mux.u_pass1 $early_occ.u_control_mux.u_pass1]]
+unset_dont_touch $scan_gates
 set scan_delay 0
 while {abs($core_shift - $bf_shift) > 12.0} {
     set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx2_ASAP7_75t_R \
@@ -221,6 +242,7 @@ while {abs($core_shift - $bf_shift) > 12.0} {
 }
 puts [format "shift arrival core %.1f ps, bf %.1f ps" $core_shift $bf_shift]
 puts "scan delay buffers: $scan_delay"
+set_dont_touch $scan_gates
 foreach cell $delay_cells {
     set_dont_touch $cell
 }

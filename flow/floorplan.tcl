@@ -9,6 +9,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK CONTROLLER CELLS
+# The controllers' kit cells are instantiated by hand. Repair would take the
+# select delay line for a removable buffer chain and resize the mux gates, so
+# every one is kept as it is from here to the final netlist.
+foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select u_*_occ.u_*_mux.u_* u_*_occ.u_pulse_gate.u_cell} {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+        error "no clock controller cell matches $pattern"
+    }
+    set_dont_touch $cells
+}
+
 # OUTLINE
 # Utilization counts the cells of the scan netlist and the macros over the
 # core, so each flop is counted as the scan flop that replaces it.
@@ -32,20 +44,60 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.270
 set core_width [expr {ceil(sqrt($aspect * $core_area) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 
 # The margin is a whole number of rows and sites.
 set margin 2.160
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$margin + $core_width}]
-set core_uy [expr {$margin + $core_height}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
-source $platform/openRoad/make_tracks.tcl
+proc make_floorplan {rows} {
+    set core_ux [expr {$::margin + $::core_width}]
+    set core_uy [expr {$::margin + $rows * $::row_height}]
+    initialize_floorplan -site asap7sc7p5t \
+        -die_area [list 0 0 [expr {$core_ux + $::margin}] [expr {$core_uy + $::margin}]] \
+        -core_area [list $::margin $::margin $core_ux $core_uy]
+    source $::platform/openRoad/make_tracks.tcl
+}
+make_floorplan $rows
+
+# TRACK GRID
+# The macros' pins are short M4 stubs on their west edge, which the router
+# reaches only where a horizontal M4 track runs through their middle.
+set m4 [[$db getTech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_pitch
+
+proc pin_middle {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+            if {[$box getTechLayer] eq $::m4} {
+                return [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    error "[$master getName] has no signal pin on M4"
+}
+
+proc track_gap {y} {
+    expr {($y - $::track_origin) % $::track_pitch}
+}
+
+# The north row is flipped and flush with the top of the core, so its pins
+# stand at the core's top edge less their height in the master. Rows are added
+# until that lands on a track.
+set ram_pin [pin_middle [$db findMaster fakeram7_256x256]]
+set added 0
+while {[track_gap [expr {[[$block getCoreArea] yMax] - $ram_pin}]]} {
+    if {[incr added] > $track_pitch} {
+        error "no row count puts the north macros' pins on the M4 tracks"
+    }
+    make_floorplan [incr rows]
+}
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %d rows added for the M4 tracks" \
+    $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $added]
 
 # MACROS
 # Each layer's two buffer halves face each other across one channel, which
@@ -111,19 +163,28 @@ place_macro -macro_name $weights -exact -orientation MX \
 set payload_master [[$block findInst $payload] getMaster]
 set payload_height [expr {[$payload_master getHeight] / double($dbu)}]
 set payload_width [expr {[$payload_master getWidth] / double($dbu)}]
+set payload_y [expr {round(($core_ly + $core_uy - $payload_height) / 2 * $dbu)}]
+set payload_y [expr {$payload_y - [track_gap [expr {$payload_y + [pin_middle $payload_master]}]]}]
 place_macro -macro_name $payload -exact -orientation R0 -location [list \
-    [on_grid [expr {$macros_lx - $payload_width - 12.0}]] \
-    [on_grid [expr {($core_ly + $core_uy - $payload_height) / 2}]]]
+    [on_grid [expr {$macros_lx - $payload_width - 12.0}]] [expr {$payload_y / double($dbu)}]]
 
-# Every macro must lie in the core, on the manufacturing grid, and clear of
-# the others.
+# Every macro must lie in the core, on the manufacturing grid, clear of the
+# others, and with each signal pin on an M4 track.
 set macros [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set inst
 }]
-set core [$block getCoreArea]
 foreach inst $macros {
     $inst setPlacementStatus FIRM
+    set off_track 0
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        set pin [$term getBBox]
+        if {[track_gap [expr {([$pin yMin] + [$pin yMax]) / 2}]]} { incr off_track }
+    }
+    if {$off_track} {
+        error "macro [$inst getName] has $off_track pins off the M4 tracks"
+    }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

@@ -8,9 +8,18 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(FLOW_DIR)/9_final.def
 
 # ROUTED VIEW
-# Signal routing on M2 to M7 over the placed cells; the supply grid and the
-# fillers are hidden so that the buses and channels show.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# Display controls need the GUI, so the supply grid and the fillers are taken
+# out of this session's copy instead, and the buses and channels show.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 save_image -width 1600 doc/images/prbx_routed.png

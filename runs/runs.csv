@@ -19,3 +19,14 @@ eqcheck-1,4e6c65f,equivalence,func,all,,,,,,,,placed netlist against RTL with sc
 eqcheck-2,4e6c65f,equivalence,func,all,,,,,,,,synthesized netlist against RTL with hints: inconclusive (exit 2)
 eqcheck-3,4e6c65f,equivalence,func,all,,,,,,,,placed netlist with test_mode held low and both resets named: inconclusive (exit 2) after 2772 s
 eqcheck-4,2237319,equivalence,func,all,,,,,,,,synthesized and placed netlists against RTL with golden_x dont_care: both equivalent in 28 s
+place-4,4e6c65f,detailed placement,func,all,,,,,not routed,56160,10415.7,macro pins on the M4 tracks; clock controller cells under dont_touch; not timed on its own
+cts-1,4e6c65f,clock tree,func,all,36.8,0.0,10.0,,not routed,62468,11176.4,gated trees built first and macro lead 30 ps; placement parasitics; core_clk skew 55.7 ps and insertion 321.0 ps at SS
+cts-1,4e6c65f,clock tree,capture,all,25.9,0.0,10.0,,not routed,62468,11176.4,core_clk insertion 354.0 ps at SS
+cts-1,4e6c65f,clock tree,shift,scan_clk,3519.7,0.0,10.0,,not routed,62468,11176.4,core_clk insertion 357.8 ps at SS
+route-1,4e6c65f,detailed route,func,core_clk,51.1,0.0,7.1,0,0,65709,11460.6,extracted; setup at SS and hold at FF; 5 gcell edges over derated capacity with free tracks; router violations 0
+route-1,4e6c65f,detailed route,func,bf_clk,149.2,0.0,13.6,0,0,65709,11460.6,
+route-1,4e6c65f,detailed route,func,path delay,238.9,0.0,,0,0,65709,11460.6,crossings and resets
+route-1,4e6c65f,detailed route,capture,core_clk,40.5,0.0,7.1,0,0,65709,11460.6,
+route-1,4e6c65f,detailed route,capture,bf_clk,108.0,0.0,9.1,0,0,65709,11460.6,
+route-1,4e6c65f,detailed route,capture,path delay,227.5,0.0,,0,0,65709,11460.6,
+route-1,4e6c65f,detailed route,shift,scan_clk,3579.5,0.0,3.5,0,0,65709,11460.6,
