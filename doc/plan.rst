@@ -367,7 +367,7 @@ core tree to 300 ps, with SLVT controller cells and trunk buffers on M5 to M7 (R
 
 - The controller's output mux is the root of each tree. Trunks use large SLVT buffers, leaves LVT buffers.
 - The macros' clock pins are taken off the tree before it is built and hung back on the level that clocks them
-  about 40 ps ahead of the flops that write them, which gives most of their 50 ps hold.
+  about 30 ps ahead of the flops that write them, which gives most of their 50 ps hold.
 - The controllers' five control flops are clocked by their own mux outside the tree. Each group gets a short
   delay chain that brings it to its domain's arrival.
 - scan_clk's branch to the bf controller carries a buffer that brings the two domains' shift arrivals within

@@ -7,6 +7,6 @@ SIGNOFF_DIR ?= build/signoff/prbx
 .PHONY: signoff
 signoff: $(FLOW_DIR)/9_final.gds
 	$(PIN) signoff run signoff/prbx.toml -j 8 --out $(SIGNOFF_DIR); status=$$?; \
-	$(MAKE) checks CLOCK_DEF=$(FLOW_DIR)/8_route.def CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	$(MAKE) -k checks CLOCK_DEF=$(FLOW_DIR)/8_route.def CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
 	    VT_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	exit $$status
