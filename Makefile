@@ -13,7 +13,7 @@ LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
             $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: all synth floorplan place timing early eqcheck check-floorplan \
+.PHONY: all synth floorplan place timing early equivalence check-floorplan \
         check-floorplan-fails ci-flow check-constraints image versions FORCE
 all: timing
 
@@ -95,18 +95,18 @@ early: $(FLOW_DIR)/6_placed.def
 # The synthesized netlist and the last netlist of the flow against the RTL,
 # the second with scan held off.
 NETLIST_STAGE ?= 6_placed
-EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
-eqcheck: $(FLOW_DIR)/$(NETLIST_STAGE).def
+EQ_DIR = $(realpath $(FLOW_DIR))/equivalence
+equivalence: $(FLOW_DIR)/$(NETLIST_STAGE).def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synth/in $(EQ_DIR)/placed/in
 	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/prbx.v $(FLOW_DIR)/synth/prbx_ref.v $(FLOW_DIR)/synth/prbx_ref.v.boxes \
-	    $(FLOW_DIR)/synth/eqcheck_synth.yaml $(EQ_DIR)/synth/in/
-	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/eqcheck_placed.yaml $(EQ_DIR)/placed/in/
+	    $(FLOW_DIR)/synth/equivalence_synth.yaml $(EQ_DIR)/synth/in/
+	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/equivalence_placed.yaml $(EQ_DIR)/placed/in/
 	$(REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/placed/in/prbx_ref_noscan.v $(RTL) \
 	    > $(FLOW_DIR)/logs/reference.log 2>&1 || (tail $(FLOW_DIR)/logs/reference.log; exit 1)
 	python3 scripts/remove_output_port.py scan_out $(FLOW_DIR)/$(NETLIST_STAGE).v $(EQ_DIR)/placed/in/prbx_placed.v
 	for job in synth placed; do \
-	    (cd $(EQ_DIR)/$$job && $(PIN) $(EQUIVALENCE) in/eqcheck_$$job.yaml > ../../logs/eqcheck_$$job.log 2>&1); \
-	    status=$$?; tail -2 $(FLOW_DIR)/logs/eqcheck_$$job.log; test $$status -eq 0 || exit $$status; \
+	    (cd $(EQ_DIR)/$$job && $(PIN) $(EQUIVALENCE) in/equivalence_$$job.yaml > ../../logs/equivalence_$$job.log 2>&1); \
+	    status=$$?; tail -2 $(FLOW_DIR)/logs/equivalence_$$job.log; test $$status -eq 0 || exit $$status; \
 	done
 
 # FLOORPLAN CHECK

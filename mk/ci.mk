@@ -13,7 +13,7 @@ ci-function:
 	$(PIN) signoff run signoff/prbx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 
 ci-layout:
-	$(MAKE) place check-constraints check-floorplan check-floorplan-fails eqcheck NETLIST_STAGE=6_placed FLOW_DIR=$(CI_DIR)/flow
+	$(MAKE) place check-constraints check-floorplan check-floorplan-fails equivalence NETLIST_STAGE=6_placed FLOW_DIR=$(CI_DIR)/flow
 
 ci-early: ci-layout
 	$(PIN) signoff run signoff/prbx.toml -j 8 --early $(CI_DIR)/flow/6_placed.def --out $(CI_DIR)/early

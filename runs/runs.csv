@@ -8,17 +8,17 @@ place-2,4e6c65f,detailed placement,capture,core_clk,90.6,0.0,-8.0,0.100,not rout
 place-2,4e6c65f,detailed placement,capture,bf_clk,217.8,0.0,43.3,0.100,not routed,56042,10396.2,
 place-2,4e6c65f,detailed placement,capture,path delay,249.2,0.0,,0.100,not routed,56042,10396.2,
 place-2,4e6c65f,detailed placement,shift,scan_clk,2730.3,0.0,-8.0,0.100,not routed,56042,10396.2,OCC mux gating checks failed by 1231 ps before they were disabled in shift
-place-3,4e6c65f,detailed placement,func,core_clk,68.0,0.0,-8.4,0.100,not routed,56129,10424.0,OCCs held beside their clock pins; synthesis writes eqcheck hints
+place-3,4e6c65f,detailed placement,func,core_clk,68.0,0.0,-8.4,0.100,not routed,56129,10424.0,OCCs held beside their clock pins; synthesis writes hints for the equivalence check
 place-3,4e6c65f,detailed placement,func,bf_clk,197.5,0.0,45.3,0.100,not routed,56129,10424.0,
 place-3,4e6c65f,detailed placement,func,path delay,249.1,0.0,,0.100,not routed,56129,10424.0,crossings and resets
 place-3,4e6c65f,detailed placement,capture,core_clk,68.0,0.0,-8.4,0.100,not routed,56129,10424.0,
 place-3,4e6c65f,detailed placement,capture,bf_clk,197.5,0.0,45.3,0.100,not routed,56129,10424.0,
 place-3,4e6c65f,detailed placement,capture,path delay,237.6,0.0,,0.100,not routed,56129,10424.0,
 place-3,4e6c65f,detailed placement,shift,scan_clk,2717.0,0.0,-8.4,0.100,not routed,56129,10424.0,
-eqcheck-1,4e6c65f,equivalence,func,all,,,,,,,,placed netlist against RTL with scan_en held low: inconclusive (exit 2) after 1136 s
-eqcheck-2,4e6c65f,equivalence,func,all,,,,,,,,synthesized netlist against RTL with hints: inconclusive (exit 2)
-eqcheck-3,4e6c65f,equivalence,func,all,,,,,,,,placed netlist with test_mode held low and both resets named: inconclusive (exit 2) after 2772 s
-eqcheck-4,2237319,equivalence,func,all,,,,,,,,synthesized and placed netlists against RTL with golden_x dont_care: both equivalent in 28 s
+equivalence-1,4e6c65f,equivalence,func,all,,,,,,,,placed netlist against RTL with scan_en held low: inconclusive (exit 2) after 1136 s
+equivalence-2,4e6c65f,equivalence,func,all,,,,,,,,synthesized netlist against RTL with hints: inconclusive (exit 2)
+equivalence-3,4e6c65f,equivalence,func,all,,,,,,,,placed netlist with test_mode held low and both resets named: inconclusive (exit 2) after 2772 s
+equivalence-4,2237319,equivalence,func,all,,,,,,,,synthesized and placed netlists against RTL with golden_x dont_care: both equivalent in 28 s
 place-4,4e6c65f,detailed placement,func,all,,,,,not routed,56160,10415.7,macro pins on the M4 tracks; clock controller cells under dont_touch; not timed on its own
 cts-1,4e6c65f,clock tree,func,all,36.8,0.0,10.0,,not routed,62468,11176.4,gated trees built first and macro lead 30 ps; placement parasitics; core_clk skew 55.7 ps and insertion 321.0 ps at SS
 cts-1,4e6c65f,clock tree,capture,all,25.9,0.0,10.0,,not routed,62468,11176.4,core_clk insertion 354.0 ps at SS
