@@ -59,7 +59,7 @@ report_checks -path_count 20 > $out/paths.txt
 write_reference -findings $out/reference.findings $out/prbx_ref.v
 
 # EQUIVALENCE JOBS
-# Each job runs in a folder of its own under eqcheck beside the netlist, with
+# Each job runs in a folder of its own under equivalence beside the netlist, with
 # its inputs copied into the folder in below it. The hints carry the stages and
 # the clock gates, which the proof takes as enables. The layout's netlist
 # carries the scan chains, so it is compared with scan_en low and without the
@@ -78,7 +78,7 @@ foreach {job reference netlist extra} {
     synth prbx_ref prbx {}
     placed prbx_ref_noscan prbx_placed {constants: {scan_en: 0}}
 } {
-    set file [open $out/eqcheck_$job.yaml w]
+    set file [open $out/equivalence_$job.yaml w]
     puts $file "input_paths:"
     puts $file "  - \['in/$reference.v', 'in/$reference.v.boxes'\]"
     puts $file "  - \['in/$netlist.v', 'in/$reference.v.boxes'\]"
