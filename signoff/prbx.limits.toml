@@ -105,3 +105,9 @@ max = 0
 [[goal]]
 figure = "bench_iq_prbs_per_kcycle"     # IQ transfers per 1,000 bf_clk cycles of a drain, ready held high
 min = 1000
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"                 # 330.804 x 208.440 um die of the 53% starting outline, fixed at RTL freeze
+max = 68953
