@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and who saw only the requirements and the plan.
-They worked concrete cases through it and reported the faults that they could show. Each row gives the failing case,
+The plan was put through two reviews. Each was made by reviewers who had no part in the plan and who worked from the
+requirements and the plan only. They worked concrete cases through it and reported the faults that they could show. Each row gives the failing case,
 its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
 the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
 
