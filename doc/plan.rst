@@ -326,9 +326,12 @@ offset of both open symbols, since the two positions that the gather accepts alw
 Floorplan
 ---------
 
-The outline follows from the first scan netlist. Standard cells (each flop counted as its scan flop) take
-9,932 um2 and the ten macros 25,371 um2. At 53% utilization the core needs 66,640 um2, which at 1.6:1 gives
-326.48 x 204.12 um, rounded to whole sites and rows. The die adds a margin of 2.16 um (8 rows) on each side.
+The outline was derived from the first scan netlist and is fixed since. Standard cells (each flop counted as its
+scan flop) take 9,932 um2 and the ten macros 25,371 um2. At 53% utilization the core needs 66,640 um2, which at
+1.6:1 gives 326.48 x 204.12 um, rounded to whole sites and rows. The die adds a margin of 2.16 um (8 rows) on each
+side, 330.80 x 208.44 um (68,953 um2), the specification's die area. A later netlist keeps this outline, and the
+floorplan stops if its scan netlist and macros fill more than 58% of the core. That leaves room under the
+placement density of 60% for the clock trees and hold buffers, which took route-1 from 53.0% to 55.7%.
 
 - The layer buffers stand as facing pairs, each layer's two halves mirrored so that their pin edges face one 16 um
   channel. The channel holds that layer's write register, read mux and read register, and a straight M4 wire joins

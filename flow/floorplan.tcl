@@ -22,8 +22,20 @@ foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select u_*_occ.u_*_mu
 }
 
 # OUTLINE
+# The outline is fixed, so that a netlist change no longer moves the die.
 # Utilization counts the cells of the scan netlist and the macros over the
-# core, so each flop is counted as the scan flop that replaces it.
+# core, each flop as the scan flop that replaces it.
+set row_height 0.270
+set core_width 326.484
+set core_height 204.120
+set margin 2.160
+set max_utilization 0.58
+set rows [expr {round($core_height / $row_height)}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $rows * $row_height}]]
+source $platform/openRoad/make_tracks.tcl
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,25 +50,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil(sqrt($aspect * $core_area) / $site_width) * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-
-# The margin is a whole number of rows and sites.
-set margin 2.160
-proc make_floorplan {rows} {
-    set core_ux [expr {$::margin + $::core_width}]
-    set core_uy [expr {$::margin + $rows * $::row_height}]
-    initialize_floorplan -site asap7sc7p5t \
-        -die_area [list 0 0 [expr {$core_ux + $::margin}] [expr {$core_uy + $::margin}]] \
-        -core_area [list $::margin $::margin $core_ux $core_uy]
-    source $::platform/openRoad/make_tracks.tcl
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $rows * $row_height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
+    $cell_area $macro_area $core_width [expr {$rows * $row_height}] $utilization]
+if {$utilization > $max_utilization} {
+    error [format "the netlist fills %.1f%% of the fixed core, more than %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 }
-make_floorplan $rows
 
 # TRACK GRID
 # The macros' pins are short M4 stubs on their west edge, which the router
@@ -81,23 +81,17 @@ proc track_gap {y} {
 }
 
 # The north row is flipped and flush with the top of the core, so its pins
-# stand at the core's top edge less their height in the master. Rows are added
-# until that lands on a track.
+# stand at the core's top edge less their height in the master, which must
+# land on a track.
 set ram_pin [pin_middle [$db findMaster fakeram7_256x256]]
-set added 0
-while {[track_gap [expr {[[$block getCoreArea] yMax] - $ram_pin}]]} {
-    if {[incr added] > $track_pitch} {
-        error "no row count puts the north macros' pins on the M4 tracks"
-    }
-    make_floorplan [incr rows]
+if {[track_gap [expr {[[$block getCoreArea] yMax] - $ram_pin}]]} {
+    error "the north macros' pins miss the M4 tracks in the fixed core"
 }
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %d rows added for the M4 tracks" \
-    $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $added]
 
 # MACROS
 # Each layer's two buffer halves face each other across one channel, which

@@ -7,8 +7,9 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-UTILIZATION = 0.53          # cells of the scan netlist and macros over the core
-UTILIZATION_TOLERANCE = 0.01
+CORE_UM = (326.484, 204.120)    # fixed outline
+MARGIN_UM = 2.160
+MAX_UTILIZATION = 0.58      # cells of the scan netlist and macros over the core
 ASPECT = 1.6                # core width over height
 ASPECT_TOLERANCE = 0.05
 HALO_UM = 2.0               # no cell this close to a macro
@@ -138,8 +139,10 @@ def macros(layout):
 
 
 def check_outline(layout, floorplan, flow, faults):
-    for name, value, target in (("utilization", setting(flow, "utilization"), UTILIZATION),
-                                ("aspect", setting(flow, "aspect"), ASPECT),
+    for name, value, target in (("core_width", setting(flow, "core_width"), CORE_UM[0]),
+                                ("core_height", setting(flow, "core_height"), CORE_UM[1]),
+                                ("margin", setting(flow, "margin"), MARGIN_UM),
+                                ("max_utilization", setting(flow, "max_utilization"), MAX_UTILIZATION),
                                 ("halo", setting(flow, "halo"), HALO_UM),
                                 ("channel", setting(flow, "channel"), CHANNEL_UM)):
         if abs(value - target) > 1e-6:
@@ -152,8 +155,10 @@ def check_outline(layout, floorplan, flow, faults):
     utilization = used / area
     aspect = (ux - lx) / (uy - ly)
     print(f"core {ux - lx:.2f} x {uy - ly:.2f} um, utilization {utilization:.3f}, aspect {aspect:.3f}")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"floorplan utilization {utilization:.3f}, target {UTILIZATION}")
+    if utilization > MAX_UTILIZATION:
+        faults.append(f"floorplan utilization {utilization:.3f}, at most {MAX_UTILIZATION}")
+    if abs(ux - lx - CORE_UM[0]) > 1e-3 or abs(uy - ly - CORE_UM[1]) > 1e-3:
+        faults.append(f"core {ux - lx:.3f} x {uy - ly:.3f} um, fixed at {CORE_UM[0]} x {CORE_UM[1]}")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"core aspect {aspect:.3f}, target {ASPECT}")
     return lx, ly, ux, uy
