@@ -33,3 +33,4 @@ route-1,4e6c65f,detailed route,shift,scan_clk,3579.5,0.0,3.5,0,0,65709,11460.6,
 signoff-1,4e6c65f,sign-off,func,all,62.9,0.0,6.6,0,0,65709,11460.6,SIGNOFF FAIL: gatesim equiv rtl structure crossings electrical record; slack drc lvs routing ir pass; setup at SS and hold at FF
 signoff-1,4e6c65f,sign-off,capture,all,47.6,0.0,3.1,0,0,65709,11460.6,own clock report: core_clk insertion 382.3 ps against 350
 signoff-1,4e6c65f,sign-off,shift,all,3588.4,0.0,4.4,0,0,65709,11460.6,own clock report: core_clk insertion 384.9 ps against 350
+config-1,4e6c65f,sign-off (crossings structure equiv rtl),all,all,,,,,,,,"configuration at 11aea25 on route-1: crossings, structure, equiv and rtl pass"
