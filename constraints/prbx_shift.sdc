@@ -31,6 +31,17 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n bf_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n bf_rst_n}]
 
 # OCC MUXES
-# scan_en moves the OCC mux selects only while the test controller holds every
-# clock quiet, between shift and capture, so their gating checks do not apply.
-set_disable_inferred_clock_gating [get_cells {u_core_occ.u_*_mux.u_* u_bf_occ.u_*_mux.u_*}]
+# The output mux's select is test_mode, which changes only with every clock
+# stopped.
+set_disable_inferred_clock_gating [get_cells {u_core_occ.u_output_mux.u_* u_bf_occ.u_output_mux.u_*}]
+# The test mux changes with scan_en while scan_clk is held low and the pulse
+# gate is closed, so neither of its clocks is high.
+set_disable_inferred_clock_gating [get_cells {u_core_occ.u_test_mux.u_* u_bf_occ.u_test_mux.u_*}]
+# The control mux switches to the free-running source clock after scan_en
+# falls, so it can pass a runt pulse. The runt is harmless while the control
+# flops' scan enables are low by then, which the clock report checks, because
+# in the idle state every control flop except the synchronizer's first stage
+# samples the 0 that it already holds. The first stage may take the new 1 or go
+# metastable, and the second stage resolves it. The select rises with scan_en
+# and only cuts a source high phase short, which no flop samples.
+set_disable_inferred_clock_gating [get_cells {u_core_occ.u_control_mux.u_* u_bf_occ.u_control_mux.u_*}]

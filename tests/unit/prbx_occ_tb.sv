@@ -8,6 +8,20 @@ module prbx_occ_tb;
   localparam int BF_HALF = 1017;             // 2034 ps stands for 2034.505 ps
   localparam int SCAN_HALF = 5000;
   localparam int PATTERNS = 40;
+  localparam int SWEEP_STEP = 1;
+
+  // With the routed cell delays, edges move by the difference of rise and
+  // fall delays along each path, and the select reaches the control mux
+  // after the delay line.
+`ifdef TIMED_CELLS
+  localparam int TOLERANCE = 12;
+  localparam int SELECT_LAG = 3 * `HOLD_FALL;
+  localparam int RELEASE_LAG = `OR_RISE + `INVERTER_FALL + 2 * `NAND_RISE;
+`else
+  localparam int TOLERANCE = 0;
+  localparam int SELECT_LAG = 130;
+  localparam int RELEASE_LAG = 0;
+`endif
 
   logic core_clk = 1'b0;
   logic bf_clk = 1'b0;
@@ -66,10 +80,10 @@ module prbx_occ_tb;
       return;
     end
     if (test_mode && scan_en) begin
-      if (high != SCAN_HALF) begin
+      if (high < SCAN_HALF - TOLERANCE || high > SCAN_HALF + TOLERANCE) begin
         fail($sformatf("%s: shift pulse high for %0t ps", name, high));
       end
-    end else if (high != half) begin
+    end else if (high < half - TOLERANCE || high > half + TOLERANCE) begin
       fail($sformatf("%s: pulse high for %0t ps, not %0d ps", name, high, half));
     end
   endtask
@@ -115,16 +129,23 @@ module prbx_occ_tb;
   // CONTROL CLOCK
   // The control flops must not see a source edge until the delay line has
   // passed the fall of scan_en, nor one after scan_en rises.
-  localparam int SELECT_LAG = 130;
   realtime scan_en_fall = 0;
+  realtime scan_en_rise = 0;
 
   always @(negedge scan_en) begin
     scan_en_fall = $realtime;
   end
 
+  // The select rises through the OR gate and the mux, so a source edge
+  // already on its way may still reach the control flops just after scan_en
+  // rises.
+  always @(posedge scan_en) begin
+    scan_en_rise = $realtime;
+  end
+
   always @(posedge u_core_occ.control_clk or posedge u_bf_occ.control_clk) begin
     if (checking && test_mode && !scan_clk) begin
-      if (scan_en || $realtime - scan_en_fall < SELECT_LAG) begin
+      if ((scan_en && $realtime - scan_en_rise > RELEASE_LAG) || (!scan_en && $realtime - scan_en_fall < SELECT_LAG)) begin
         fail($sformatf("control flops clocked %0t ps after scan_en fell, scan_en %b", $realtime - scan_en_fall, scan_en));
       end
     end
@@ -154,9 +175,113 @@ module prbx_occ_tb;
   endtask
 
   task automatic check_spacing(string name, realtime rises [$], int period);
-    if (rises.size() == 2 && rises[1] - rises[0] != period) begin
+    if (rises.size() == 2 && (rises[1] - rises[0] < period - TOLERANCE || rises[1] - rises[0] > period + TOLERANCE)) begin
       fail($sformatf("%s: capture pulses %0t ps apart, not %0d ps", name, rises[1] - rises[0], period));
     end
+  endtask
+
+  // PHASE SWEEP MONITORS
+  int core_sweep_edges = 0;
+  int bf_sweep_edges = 0;
+  logic core_first_stage1;
+  logic bf_first_stage1;
+  // The control clock's high phases after scan_en falls, to count the runts
+  // that the switch to the source clock leaves.
+  logic sweeping = 1'b0;
+  int core_runts = 0;
+  int bf_runts = 0;
+  realtime core_control_rise = 0;
+  realtime bf_control_rise = 0;
+
+  always @(posedge u_core_occ.control_clk) core_control_rise = $realtime;
+  always @(posedge u_bf_occ.control_clk) bf_control_rise = $realtime;
+
+  always @(negedge u_core_occ.control_clk) begin
+    if (sweeping && !scan_en && $realtime - core_control_rise < CORE_HALF - TOLERANCE) begin
+      core_runts++;
+    end
+  end
+
+  always @(negedge u_bf_occ.control_clk) begin
+    if (sweeping && !scan_en && $realtime - bf_control_rise < BF_HALF - TOLERANCE) begin
+      bf_runts++;
+    end
+  end
+
+  // The first edge after the switch, full or runt, may load only the first
+  // synchronizer stage, because every other control flop already holds the
+  // value that its input presents in the idle state.
+  task automatic check_after_first_edge(string name, logic stage2, logic seen, logic [1:0] pulse);
+    if ({stage2, seen, pulse} != 4'b0) begin
+      fail($sformatf("%s: first control edge changed stage2 %b, capture_seen %b, pulse_enable %b", name, stage2, seen,
+                     pulse));
+    end
+  endtask
+
+  always @(posedge u_core_occ.control_clk) begin
+    if (sweeping && !scan_en && core_sweep_edges++ == 0) begin
+      #1;
+      check_after_first_edge("core", u_core_occ.u_capture_sync.stage2, u_core_occ.capture_seen, u_core_occ.pulse_enable);
+      core_first_stage1 = u_core_occ.u_capture_sync.stage1;
+    end
+  end
+
+  always @(posedge u_bf_occ.control_clk) begin
+    if (sweeping && !scan_en && bf_sweep_edges++ == 0) begin
+      #1;
+      check_after_first_edge("bf", u_bf_occ.u_capture_sync.stage2, u_bf_occ.capture_seen, u_bf_occ.pulse_enable);
+      bf_first_stage1 = u_bf_occ.u_capture_sync.stage1;
+    end
+  end
+
+  // Low phase between the two capture pulses.
+  task automatic check_capture(string name, realtime rises [$], int period, realtime fall_time, output realtime delay);
+    delay = rises.size() > 0 ? rises[0] - fall_time : -1;
+    if (rises.size() != 2) begin
+      fail($sformatf("%s: %0d capture pulses, the first %0t ps after scan_en fell", name, rises.size(),
+                     rises.size() > 0 ? rises[0] - fall_time : 0));
+    end else if (rises[1] - rises[0] < period - TOLERANCE || rises[1] - rises[0] > period + TOLERANCE) begin
+      fail($sformatf("%s: capture pulses %0t ps apart", name, rises[1] - rises[0]));
+    end
+  endtask
+
+  task automatic check_done(string name, logic stage1, logic stage2, logic seen, logic [1:0] pulse);
+    if ({stage1, stage2, seen, pulse} != 5'b11100) begin
+      fail($sformatf("%s: control flops %b%b%b%b after the capture, not 11100", name, stage1, stage2, seen, pulse));
+    end
+  endtask
+
+  // One capture with scan_en falling a given time after a rising edge of
+  // the chosen source; returns the delay to each domain's first pulse.
+  task automatic sweep_capture(bit on_core, int phase, output realtime core_delay, output realtime bf_delay);
+    realtime fall_time;
+    shift(5);
+    #(SCAN_HALF);
+    check_idle();
+    if (on_core) begin
+      @(posedge core_clk);
+    end else begin
+      @(posedge bf_clk);
+    end
+    #(phase);
+    core_capture_rise.delete();
+    bf_capture_rise.delete();
+    core_sweep_edges = 0;
+    bf_sweep_edges = 0;
+    sweeping = 1'b1;
+    fall_time = $realtime;
+    scan_en_fall = $realtime;
+    scan_en = 1'b0;
+    #(8 * 2 * BF_HALF);
+    check_capture("core", core_capture_rise, 2 * CORE_HALF, fall_time, core_delay);
+    check_capture("bf", bf_capture_rise, 2 * BF_HALF, fall_time, bf_delay);
+    check_done("core", u_core_occ.u_capture_sync.stage1, u_core_occ.u_capture_sync.stage2, u_core_occ.capture_seen,
+               u_core_occ.pulse_enable);
+    check_done("bf", u_bf_occ.u_capture_sync.stage1, u_bf_occ.u_capture_sync.stage2, u_bf_occ.capture_seen,
+               u_bf_occ.pulse_enable);
+    sweeping = 1'b0;
+    scan_en = 1'b1;
+    #(SCAN_HALF);
   endtask
 
   // SEQUENCE
@@ -224,6 +349,38 @@ module prbx_occ_tb;
       fail($sformatf("short capture: %0d core and %0d bf pulses", core_pulses - core_start, bf_pulses - bf_start));
     end
 
+
+    // Phase sweep: scan_en falls at every ps of one period of each source.
+    begin
+      realtime core_delay;
+      realtime bf_delay;
+      realtime shortest;
+      realtime longest;
+      int loaded;
+      int runts;
+      for (int source = 0; source < 2; source++) begin
+        shortest = 1e9;
+        longest = 0;
+        loaded = 0;
+        runts = source == 0 ? core_runts : bf_runts;
+        for (int phase = 0; phase < (source == 0 ? 2 * CORE_HALF : 2 * BF_HALF); phase += SWEEP_STEP) begin
+          sweep_capture(source == 0, phase, core_delay, bf_delay);
+          if (source == 0) begin
+            loaded += core_first_stage1;
+            shortest = core_delay < shortest ? core_delay : shortest;
+            longest = core_delay > longest ? core_delay : longest;
+          end else begin
+            loaded += bf_first_stage1;
+            shortest = bf_delay < shortest ? bf_delay : shortest;
+            longest = bf_delay > longest ? bf_delay : longest;
+          end
+        end
+        runts = (source == 0 ? core_runts : bf_runts) - runts;
+        $display("prbx_occ_tb: %s sweep in %0d ps steps, %0d runts at the control flops, first edge loaded stage 1 %0d times, first pulse %0t to %0t ps after scan_en fell",
+                 source == 0 ? "core" : "bf", SWEEP_STEP, runts, loaded, shortest, longest);
+      end
+    end
+
     if (errors == 0) begin
       $display("prbx_occ_tb: %0d patterns, 1 passed, 0 failed", PATTERNS);
       $display("BENCH PASS");
@@ -236,7 +393,7 @@ module prbx_occ_tb;
 
   // Watchdog
   initial begin
-    #(100_000_000);
+    #(1_000_000_000);
     $fatal(1, "BENCH FAIL: watchdog");
   end
 
