@@ -15,7 +15,9 @@ from check_scan_shift import read_chains  # noqa: E402
 SCAN_HALF_PS = 5000
 CONTROL_FLOPS = 5
 SELECT_DELAY_CELLS = 3
+LEAVES = 3
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
+CELL_MODULE = re.compile(r"\bmodule\s+(\w+)\b.*?\bendmodule\b", re.S)
 
 
 def fail(message):
@@ -41,6 +43,55 @@ class Controller:
                             if master.startswith(("DFF", "SDF")))
         select = cells["u_control_select"][1]
         self.select_delay = [count_delay_cells(select.get(pin), drivers) for pin in ("A", "B")]
+        self.root = cells["u_output_mux.u_output"][1].get("Y")
+        self.leaves = []
+
+
+def find_leaves(controller, netlist, count):
+    """A few flops on the controller's tree: the first, one halfway and the last found, breadth first."""
+    loads = {}
+    for master, name, pins in netlist.instances:
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((master, name, pin, pins))
+    found = []
+    queue = [controller.root]
+    seen = set(queue)
+    while queue:
+        net = queue.pop(0)
+        for master, name, pin, pins in loads.get(net, []):
+            if master.startswith(("DFF", "SDF")) and pin == "CLK":
+                found.append(name)
+            elif PASS_THROUGH.match(master) and pin == "A" and pins.get("Y") not in seen:
+                seen.add(pins["Y"])
+                queue.append(pins["Y"])
+    if len(found) < count:
+        raise NetlistError(f"{controller.prefix}: {len(found)} flops on the tree, {count} wanted")
+    picks = sorted({0, len(found) // 2, len(found) - 1})
+    return [found[index] for index in picks]
+
+
+def write_timed_variants(masters, files, path):
+    """Copies of the kit's RVT cell models under each L and SL name, with their timing blocks.
+
+    SDF annotates a cell by its type, so every threshold needs a model of its
+    own name with its own specify block. Returns the cells that have no model.
+    """
+    texts = {}
+    for model in files:
+        for match in CELL_MODULE.finditer(open(model).read()):
+            texts[match.group(1)] = match.group(0)
+    missing = []
+    with open(path, "w") as out:
+        for master in sorted(set(masters)):
+            if master in texts:
+                continue
+            base = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
+            if base not in texts:
+                missing.append(master)
+                continue
+            body = re.sub(r"^module\s+\w+", f"module {master}", texts[base])
+            out.write(f"`timescale 1ns/10ps\n`celldefine\n{body}\n`endcelldefine\n\n")
+    return missing
 
 
 def trace_to_port(net, drivers):
@@ -100,16 +151,52 @@ def shift_pattern(chains, controllers):
     return length, patterns
 
 
-def write_testbench(path, netlist, controllers, periods, shift_length, patterns, captures):
+def width_monitor(name, signal):
+    """Verilog that records the high phases of a clock point and its low phases between two capture pulses."""
+    return [
+        f"  wire {name} = {signal};",
+        f"  realtime {name}_rise = -1;",
+        f"  realtime {name}_fall = -1;",
+        f"  int {name}_fall_capture = -1;",
+        f"  realtime {name}_high_min = 1e9;",
+        f"  realtime {name}_high_max = 0;",
+        f"  realtime {name}_low_min = 1e9;",
+        f"  always @(posedge {name}) begin",
+        f"    if (phase == 2 && {name}_fall_capture == capture && $realtime - {name}_fall < {name}_low_min)",
+        f"      {name}_low_min = $realtime - {name}_fall;",
+        f"    {name}_rise = $realtime;",
+        "  end",
+        f"  always @(negedge {name}) begin",
+        f"    if (phase == 2 && {name}_rise >= 0) begin",
+        f"      if ($realtime - {name}_rise < {name}_high_min) {name}_high_min = $realtime - {name}_rise;",
+        f"      if ($realtime - {name}_rise > {name}_high_max) {name}_high_max = $realtime - {name}_rise;",
+        f"      {name}_fall = $realtime;",
+        f"      {name}_fall_capture = capture;",
+        "    end",
+        "  end",
+    ]
+
+
+def end_state(flop):
+    """QN of a control flop after a whole capture: both stages and capture_seen hold 1, the enables 0."""
+    return "1'b1" if ".pulse_enable" in flop else "1'b0"
+
+
+def write_testbench(path, netlist, controllers, periods, shift_length, patterns, captures, tolerance, sdf):
     lines = ["`timescale 1ps/1fs", "", "module occ_pulses_tb;", ""]
     for port, (direction, width) in sorted(netlist.ports.items()):
         vector = f"[{width - 1}:0] " if width > 1 else ""
         lines.append(f"  {'wire' if direction == 'output' else 'reg'} {vector}{port};")
     lines += ["", "  // DESIGN", f"  {escaped(netlist.top)} dut ("]
     lines.append(",\n".join(f"    .{escaped(port)}({port})" for port in sorted(netlist.ports)))
-    lines += ["  );", "", "  int errors = 0;", "  int phase = 0;            // 0 functional, 1 shift, 2 capture, 3 mode change", ""]
+    lines += ["  );", ""]
+    if sdf:
+        lines += ["  // ROUTED DELAYS", f"  initial $sdf_annotate(\"{os.path.abspath(sdf)}\", dut);", ""]
+    lines += ["  int errors = 0;", "  int capture = 0;",
+              "  int phase = 0;            // 0 functional, 1 shift, 2 capture, 3 mode change", ""]
 
     # CLOCKS AND MONITORS
+    points = []
     for index, controller in enumerate(controllers):
         half = periods[controller.source] / 2
         source = controller.source
@@ -130,18 +217,26 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
             "  end",
             f"  always @(negedge {name}) begin",
             f"    if ({name}_rise >= 0 && phase != 3) begin",
-            f"      if (phase == 1 && (($realtime - {name}_rise) < {SCAN_HALF_PS - 1} || ($realtime - {name}_rise) > {SCAN_HALF_PS + 1})) begin",
-            f"        errors++;",
+            f"      if (phase == 1 && (($realtime - {name}_rise) < {SCAN_HALF_PS - tolerance} || ($realtime - {name}_rise) > {SCAN_HALF_PS + tolerance})) begin",
+            "        errors++;",
             f"        $display(\"OCC ERROR {controller.prefix} shift pulse of %0.3f ps\", $realtime - {name}_rise);",
             "      end",
-            f"      if (phase != 1 && (($realtime - {name}_rise) < {half - 1:.4f} || ($realtime - {name}_rise) > {half + 1:.4f})) begin",
-            f"        errors++;",
+            f"      if (phase != 1 && (($realtime - {name}_rise) < {half - tolerance:.4f} || ($realtime - {name}_rise) > {half + tolerance:.4f})) begin",
+            "        errors++;",
             f"        $display(\"OCC ERROR {controller.prefix} pulse of %0.3f ps in phase %0d\", $realtime - {name}_rise, phase);",
             "      end",
             "    end",
             "  end",
             "",
         ]
+        points.append((f"{name}_root", f"dut.{escaped(controller.output)}.Y", f"{controller.prefix} root"))
+        for number, leaf in enumerate(controller.leaves):
+            points.append((f"{name}_leaf{number}", f"dut.{escaped(leaf)}.CLK", leaf))
+
+    # PULSE WIDTHS
+    for name, signal, _ in points:
+        lines += width_monitor(name, signal)
+    lines.append("")
 
     # IDLE STATE
     lines.append("  task automatic check_idle();")
@@ -151,6 +246,18 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
                 f"    if (dut.{escaped(flop)}.QN !== 1'b1) begin",
                 "      errors++;",
                 f"      $display(\"OCC ERROR {flop} holds %b after the load\", ~dut.{escaped(flop)}.QN);",
+                "    end",
+            ]
+    lines += ["  endtask", ""]
+
+    # STATE AFTER A CAPTURE
+    lines.append("  task automatic check_done();")
+    for controller in controllers:
+        for flop in controller.flops:
+            lines += [
+                f"    if (dut.{escaped(flop)}.QN !== {end_state(flop)}) begin",
+                "      errors++;",
+                f"      $display(\"OCC ERROR {flop} holds %b after capture %0d\", ~dut.{escaped(flop)}.QN, capture);",
                 "    end",
             ]
     lines += ["  endtask", ""]
@@ -199,10 +306,8 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         "    #(20000);",
         "    phase = 1;",
     ]
-    for capture, offset in enumerate(captures):
-        lines += [
-            f"    // capture {capture}",
-        ]
+    for number, (anchor, offset) in enumerate(captures):
+        lines += [f"    // capture {number}", f"    capture = {number};"]
         for index in range(len(controllers)):
             lines.append(f"    domain{index}_edges = 0;")
         lines += ["    load();", f"    #({SCAN_HALF_PS});"]
@@ -214,22 +319,28 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
                 "    end",
                 f"    domain{index}_edges = 0;",
             ]
-        lines += ["    check_idle();", f"    #({offset});", "    phase = 2;", "    scan_en = 1'b0;", "    #(40000);",
+        lines.append("    check_idle();")
+        if anchor is not None:
+            lines.append(f"    @(posedge {anchor});")
+        lines += [f"    #({offset});", "    phase = 2;", "    scan_en = 1'b0;", "    #(40000);", "    check_done();",
                   "    scan_en = 1'b1;", "    phase = 1;", f"    #({SCAN_HALF_PS});"]
         for index, controller in enumerate(controllers):
             period = periods[controller.source]
             lines += [
-                f"    if (domain{index}_edges != 2 || domain{index}_second - domain{index}_first < {period - 1:.4f}"
-                f" || domain{index}_second - domain{index}_first > {period + 1:.4f}) begin",
+                f"    if (domain{index}_edges != 2 || domain{index}_second - domain{index}_first < {period - tolerance:.4f}"
+                f" || domain{index}_second - domain{index}_first > {period + tolerance:.4f}) begin",
                 "      errors++;",
-                f"      $display(\"OCC ERROR {controller.prefix} capture {capture}: %0d pulses, the first two %0.3f ps apart\","
+                f"      $display(\"OCC ERROR {controller.prefix} capture {number}: %0d pulses, the first two %0.3f ps apart\","
                 f" domain{index}_edges, domain{index}_second < 0 ? 0.0 : domain{index}_second - domain{index}_first);",
                 "    end",
                 f"    domain{index}_first = -1;",
                 f"    domain{index}_second = -1;",
             ]
-        lines.append(f"    $display(\"OCC CAPTURE {capture} {' '.join(f'{c.prefix} %0d' for c in controllers)}\", "
+        lines.append(f"    $display(\"OCC CAPTURE {number} {' '.join(f'{c.prefix} %0d' for c in controllers)}\", "
                      f"{', '.join(f'domain{index}_edges' for index in range(len(controllers)))});")
+    for name, _, label in points:
+        lines.append(f"    $display(\"OCC WIDTH {name} high %0.3f %0.3f low %0.3f {label}\", "
+                     f"{name}_high_min, {name}_high_max, {name}_low_min);")
     lines += [
         f"    $display(\"OCC RESULT captures {len(captures)} errors %0d\", errors);",
         "    $finish;",
@@ -249,6 +360,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="command line; {files} {top} {work} are filled in")
     parser.add_argument("--captures", type=int, default=6)
+    parser.add_argument("--phases", type=int, default=0,
+                        help="captures at this many phases of each source period instead of --captures")
+    parser.add_argument("--sdf", help="routed delays; the cell models then keep their timing blocks")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="ps that a pulse phase may differ by")
     parser.add_argument("--timeout", type=int, default=900)
     options = parser.parse_args()
 
@@ -286,18 +401,33 @@ def main():
             # their own logic, which holds them at 0 while scan_en is 1.
             shift_length, patterns = 8, {}
 
-        # Falls of scan_en spread over both source periods.
-        span = max(periods[controller.source] for controller in controllers)
-        captures = [round(span * index / options.captures + 37.5 * index, 3) for index in range(options.captures)]
+        # Falls of scan_en spread over both source periods, or set at even
+        # phases after a rising edge of each source in turn.
+        if options.phases:
+            captures = [(controller.source, round(periods[controller.source] * index / options.phases, 3))
+                        for controller in controllers for index in range(options.phases)]
+        else:
+            span = max(periods[controller.source] for controller in controllers)
+            captures = [(None, round(span * index / options.captures + 37.5 * index, 3))
+                        for index in range(options.captures)]
+        for controller in controllers:
+            controller.leaves = find_leaves(controller, netlist, LEAVES)
 
         os.makedirs(options.work, exist_ok=True)
         variants = os.path.join(options.work, "cell_variants.v")
-        missing = write_variant_models([master for master, _, _ in netlist.instances], models, variants)
+        masters = [master for master, _, _ in netlist.instances]
+        if options.sdf:
+            if not os.path.isfile(options.sdf):
+                fail(f"{options.sdf} does not exist")
+            missing = write_timed_variants(masters, files, variants)
+        else:
+            missing = write_variant_models(masters, models, variants)
         missing = [master for master in missing if not any(master in open(model).read() for model in options.models)]
         if missing:
             fail(f"no model for {', '.join(missing)}")
         bench = os.path.join(options.work, "occ_pulses_tb.sv")
-        write_testbench(bench, netlist, controllers, periods, shift_length, patterns, captures)
+        write_testbench(bench, netlist, controllers, periods, shift_length, patterns, captures, options.tolerance,
+                        options.sdf)
         sources = files + [variants] + options.models + [options.netlist, bench]
         log = run_simulation(options.simulate, sources, "occ_pulses_tb", options.work, options.timeout)
     except (NetlistError, SimulationError) as error:
@@ -307,6 +437,26 @@ def main():
     for line in log.splitlines():
         if line.startswith(("OCC ERROR", "OCC FUNCTIONAL", "OCC CAPTURE")):
             print(line)
+
+    # PULSE WIDTHS
+    # Both phases of every capture pulse at the root and the leaves, against
+    # half the source period.
+    widths = [line.split() for line in log.splitlines() if line.startswith("OCC WIDTH")]
+    expected = sum(1 + len(controller.leaves) for controller in controllers)
+    if len(widths) != expected:
+        fail(f"the simulation printed {len(widths)} pulse widths, not {expected}")
+    print(f"{'clock point':60} {'half':>8} {'high min':>9} {'high max':>9} {'low min':>9}")
+    for words in widths:
+        controller = next(c for c in controllers if words[2].startswith(f"domain{controllers.index(c)}_"))
+        half = periods[controller.source] / 2
+        high_min, high_max, low_min = float(words[4]), float(words[5]), float(words[7])
+        print(f"{' '.join(words[8:]):60} {half:8.1f} {high_min:9.1f} {high_max:9.1f} {low_min:9.1f}")
+        if high_min > 1e8 or low_min > 1e8:
+            problems.append(f"{' '.join(words[8:])}: no capture pulse pair seen")
+        elif high_min < half - options.tolerance or high_max > half + options.tolerance:
+            problems.append(f"{' '.join(words[8:])}: capture pulse high for {high_min:.1f} to {high_max:.1f} ps")
+        elif low_min < half - options.tolerance:
+            problems.append(f"{' '.join(words[8:])}: capture pulses low for {low_min:.1f} ps between them")
     result = [line for line in log.splitlines() if line.startswith("OCC RESULT")]
     if len(result) != 1:
         fail("the simulation printed no result line")
@@ -317,7 +467,8 @@ def main():
         print(f"FAIL: {problem}")
     if problems:
         sys.exit(1)
-    print(f"PASS: {len(controllers)} controllers, {len(captures)} captures of two pulses each")
+    print(f"PASS: {len(controllers)} controllers, {len(captures)} captures of two pulses each, "
+          f"each phase within {options.tolerance:g} ps of half the source period")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_clock -name bf_clk -period 2034.505 [get_ports bf_clk]
+set_propagated_clock [all_clocks]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
