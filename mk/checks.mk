@@ -5,26 +5,53 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-pulses x-check clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-pulses occ-timed x-check clock-report vt-util checks-fail
 
-checks: scan-shift occ-pulses x-check clock-report vt-util
+checks: scan-shift occ-pulses occ-timed x-check clock-report vt-util
+
+# ROUTED LAYOUT
+# The checks read this flow's routed netlist and layout and the parasitics of
+# the last sign-off run. They do not build them.
+ROUTED_NETLIST ?= $(FLOW_DIR)/9_final.v
+ROUTED_DEF ?= $(FLOW_DIR)/9_final.def
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+PARASITICS_DIR ?= $(SIGNOFF_DIR)/parasitics
 
 # SCAN SHIFT
-# The placed netlist of this flow, else the last one stitched in scratch.
-SCAN_DIR ?= $(if $(wildcard $(FLOW_DIR)/6_placed.v),$(FLOW_DIR),build/scratch/flow)
 SCAN_SHIFT = $(PIN) python3 scripts/check_scan_shift.py --models $(MACRO_MODELS) --simulate '$(GATE_SIMULATE)'
 
 scan-shift:
-	$(SCAN_SHIFT) --netlist $(SCAN_DIR)/6_placed.v --chains $(SCAN_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan_shift
+	$(SCAN_SHIFT) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_shift
 
 # CLOCK CONTROLLERS
 # The synthesized netlist loads the idle state through the controllers' own
-# logic, the placed one through the chains.
+# logic, the routed one through the chains.
 OCC_PULSES = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS) --simulate '$(GATE_SIMULATE)'
 
-occ-pulses: $(FLOW_DIR)/synth/prbx.v $(FLOW_DIR)/6_placed.def
+occ-pulses:
 	$(OCC_PULSES) --netlist $(FLOW_DIR)/synth/prbx.v --work $(CHECKS_DIR)/occ_synth
-	$(OCC_PULSES) --netlist $(FLOW_DIR)/6_placed.v --chains $(FLOW_DIR)/scan_chains.txt --work $(CHECKS_DIR)/occ_placed
+	$(OCC_PULSES) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/occ_routed
+
+# CLOCK CONTROLLERS WITH ROUTED DELAYS
+# Delays of each corner written from the routed layout and its parasitics,
+# and scan_en dropped at OCC_PHASES phases of each source period. A pulse
+# phase may differ from half the source period by OCC_TOLERANCE ps, the
+# spread of rise and fall delays along the controller and its tree.
+OCC_PHASES ?= 8
+OCC_TOLERANCE ?= 20
+OCC_TIMED = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS) --simulate '$(GATE_TIMED_SIMULATE)' \
+	--phases $(OCC_PHASES) --tolerance $(OCC_TOLERANCE) --timeout 3600
+
+occ-timed:
+	@status=0; for corner in SS FF; do \
+	    work=$(CHECKS_DIR)/occ_timed_$$corner; mkdir -p $$work; \
+	    echo "occ-timed $$corner: delays"; \
+	    SDF_CORNER=$$corner SDF_DEF=$(ROUTED_DEF) SDF_SPEF=$(PARASITICS_DIR)/$$corner.spef SDF_OUT=$$work/prbx.sdf \
+	        $(PIN) $(CLOCK_TIMER) scripts/occ_timed_sdf.tcl > $$work/sdf.log 2>&1 \
+	        && grep -q '^SDF WRITTEN' $$work/sdf.log || { tail -5 $$work/sdf.log; echo "FAIL: no $$corner delays"; exit 1; }; \
+	    echo "occ-timed $$corner: simulation"; \
+	    $(OCC_TIMED) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --sdf $$work/prbx.sdf --work $$work || status=1; \
+	done; exit $$status
 
 # UNKNOWN OUTPUTS
 X_CHECK = $(PIN) python3 scripts/check_x_outputs.py --simulate '$(RTL_SIMULATE)'
@@ -32,14 +59,17 @@ X_CHECK = $(PIN) python3 scripts/check_x_outputs.py --simulate '$(RTL_SIMULATE)'
 x-check:
 	$(X_CHECK) --models models/asap7_cells.sv $(MACRO_MODELS) --work $(CHECKS_DIR)/x_check
 
-# CLOCK TREES
-# Give the DEF of a stage with clock trees: make clock-report CLOCK_DEF=...
-CLOCK_DEF ?= $(FLOW_DIR)/6_placed.def
-CLOCK_SPEF ?=
+# CLOCK TREES AND SCAN ENABLE
+# Insertion and skew at SS in every mode, and scan_en's fall against the
+# first capture edge and the control mux switch at SS and FF.
+CLOCK_DEF ?= $(ROUTED_DEF)
+CLOCK_SPEF ?= $(PARASITICS_DIR)/SS.spef
+SCAN_ENABLE_CORNERS = SS=$(PARASITICS_DIR)/SS.spef FF=$(PARASITICS_DIR)/FF.spef
 CLOCK_REPORT = $(PIN) python3 scripts/check_clock_tree.py --timer '$(CLOCK_TIMER)'
 
 clock-report:
 	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(addprefix --mode ,$(MODE_SDC)) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	    --scan-enable-sdc constraints/prbx_capture.sdc $(addprefix --scan-enable ,$(SCAN_ENABLE_CORNERS)) \
 	    --work $(CHECKS_DIR)/clock_report
 
 # THRESHOLD VOLTAGES AND UTILIZATION
@@ -66,4 +96,7 @@ checks-fail:
 	@python3 tests/cases/clock_tree/flat_clock_def.py > $(FAIL_DIR)/flat_clock.def
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/flat_clock.def \
 	    --mode func=tests/cases/clock_tree/core_clk.sdc --work $(FAIL_DIR)/clock_report,clock_report,no clock tree)
+	@python3 tests/cases/scan_enable/late_scan_enable.py > $(FAIL_DIR)/late_scan_enable.v
+	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/late_scan_enable.v --scan-enable SS=none \
+	    --scan-enable-sdc tests/cases/scan_enable/capture.sdc --work $(FAIL_DIR)/scan_enable,scan_enable,control core_clk: slack)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
