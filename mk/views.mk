@@ -1,0 +1,63 @@
+# VIEWS FOR CHIP INTEGRATION
+# Abstract, netlists, parasitics, resolved constraints and timing models of
+# the routed block in FLOW_DIR, written to VIEWS_DIR.
+VIEWS_DIR ?= build/views
+VIEW_THREADS ?= 2
+VIEW_MODES = func capture shift
+VIEW_CORNERS = SS FF
+VIEW_LOGS = $(VIEWS_DIR)/logs
+view_session = @mkdir -p $(VIEW_LOGS); \
+	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) $(3) $(PIN) $(LAYOUT) flow/$(1).tcl \
+	    > $(VIEW_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(2).log; exit 1; }; echo "$(2) done"
+
+LAYOUT_VIEWS = $(VIEWS_DIR)/prbx.lef $(VIEWS_DIR)/prbx.v $(VIEWS_DIR)/prbx_physical.v $(VIEWS_DIR)/prbx_lvs.v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/prbx_$(corner).spef)
+SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/prbx_$(mode).sdc $(VIEWS_DIR)/prbx_$(mode)_model.sdc)
+MODEL_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/prbx_$(mode)_$(corner).lib))
+
+.PHONY: views views-check
+
+views: $(VIEWS_DIR)/prbx.gds $(LAYOUT_VIEWS) $(SDC_VIEWS) $(MODEL_VIEWS)
+
+# The views follow the content of the final layout through a stamp of their
+# own. Naming the flow's files as prerequisites would let make rebuild the
+# layout from the working tree before writing any view.
+$(VIEWS_DIR)/final.stamp: FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@sha256sum $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The fill and the macros' black boxes are in the flow's merged GDS already.
+$(VIEWS_DIR)/prbx.gds: $(VIEWS_DIR)/final.stamp
+	cp $(FLOW_DIR)/9_final.gds $@
+
+$(LAYOUT_VIEWS) &: $(VIEWS_DIR)/final.stamp flow/platform.tcl flow/views_layout.tcl
+	$(call view_session,views_layout,layout)
+
+# One SDC for each mode, and its copy without driving cells for the models.
+define sdc_view
+$(VIEWS_DIR)/prbx_$(1).sdc $(VIEWS_DIR)/prbx_$(1)_model.sdc &: $(SDC) $(VIEWS_DIR)/prbx_SS.spef \
+        flow/views_setup.tcl flow/views_sdc.tcl
+	$$(call view_session,views_sdc,sdc_$(1),MODE=$(1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
+
+# One session for each mode and corner, with that corner's libraries alone.
+define model_view
+$(VIEWS_DIR)/prbx_$(1)_$(2).lib: $(VIEWS_DIR)/prbx_$(1)_model.sdc $(VIEWS_DIR)/prbx_$(2).spef \
+        flow/views_setup.tcl flow/views_model.tcl
+	$$(call view_session,views_model,model_$(1)_$(2),MODE=$(1) CORNER=$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_view,$(mode),$(corner)))))
+
+# READ-BACK CHECK
+# Port slack through each model within VIEW_TOLERANCE ps of the block's own.
+VIEW_TOLERANCE ?= 10
+VIEWS_CHECK = $(PIN) python3 scripts/check_views.py --timer '$(LAYOUT)' --unmatched '$(UNMATCHED_CONSTRAINT)' \
+	--threads $(VIEW_THREADS) --tolerance $(VIEW_TOLERANCE)
+
+views-check: views
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --def $(FLOW_DIR)/9_final.def --lef $(VIEWS_DIR)/prbx.lef \
+	    --netlist $(VIEWS_DIR)/prbx.v $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS_DIR)/prbx_$(mode).sdc) \
+	    --models $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner))) \
+	    --work $(VIEWS_DIR)/check
