@@ -48,7 +48,11 @@ class Controller:
 
 
 def find_leaves(controller, netlist, count):
-    """A few flops on the controller's tree: the first, one halfway and the last found, breadth first."""
+    """A few flops on the controller's tree: the first, one halfway and the last found, breadth first.
+
+    A netlist whose controller drives no flop, such as the check's own failing
+    case, has none, and only the root is measured.
+    """
     loads = {}
     for master, name, pins in netlist.instances:
         for pin, net in pins.items():
@@ -64,10 +68,10 @@ def find_leaves(controller, netlist, count):
             elif PASS_THROUGH.match(master) and pin == "A" and pins.get("Y") not in seen:
                 seen.add(pins["Y"])
                 queue.append(pins["Y"])
-    if len(found) < count:
-        raise NetlistError(f"{controller.prefix}: {len(found)} flops on the tree, {count} wanted")
+    if not found:
+        return []
     picks = sorted({0, len(found) // 2, len(found) - 1})
-    return [found[index] for index in picks]
+    return [found[index] for index in picks][:count]
 
 
 def write_timed_variants(masters, files, path):
@@ -238,6 +242,31 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         lines += width_monitor(name, signal)
     lines.append("")
 
+    # SWITCH TO THE SOURCE CLOCK
+    # The first edge at each control flop after scan_en falls, and the fall of
+    # its scan enable, both counted from scan_en's fall.
+    lines += ["  realtime scan_en_fall = 0;", "  always @(negedge scan_en) scan_en_fall = $realtime;"]
+    for index, controller in enumerate(controllers):
+        for number, flop in enumerate(controller.flops):
+            name = f"control{index}_{number}"
+            cell = f"dut.{escaped(flop)}"
+            lines += [
+                f"  realtime {name}_edge = -1;",
+                f"  realtime {name}_enable = -1;",
+                f"  always @(posedge {cell}.CLK) if (phase == 2 && {name}_edge < 0) {name}_edge = $realtime - scan_en_fall;",
+                f"  always @(negedge {cell}.SE) if (phase == 2) {name}_enable = $realtime - scan_en_fall;",
+            ]
+    lines.append("  task automatic report_switch();")
+    for index, controller in enumerate(controllers):
+        for number, flop in enumerate(controller.flops):
+            name = f"control{index}_{number}"
+            lines += [
+                f"    $display(\"OCC SWITCH %0d {flop} edge %0.1f enable %0.1f\", capture, {name}_edge, {name}_enable);",
+                f"    {name}_edge = -1;",
+                f"    {name}_enable = -1;",
+            ]
+    lines += ["  endtask", ""]
+
     # IDLE STATE
     lines.append("  task automatic check_idle();")
     for controller in controllers:
@@ -322,7 +351,7 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         lines.append("    check_idle();")
         if anchor is not None:
             lines.append(f"    @(posedge {anchor});")
-        lines += [f"    #({offset});", "    phase = 2;", "    scan_en = 1'b0;", "    #(40000);", "    check_done();",
+        lines += [f"    #({offset});", "    phase = 2;", "    scan_en = 1'b0;", "    #(40000);", "    check_done();", "    report_switch();",
                   "    scan_en = 1'b1;", "    phase = 1;", f"    #({SCAN_HALF_PS});"]
         for index, controller in enumerate(controllers):
             period = periods[controller.source]
@@ -435,8 +464,22 @@ def main():
 
     # RESULT
     for line in log.splitlines():
+        if line.startswith("OCC CAPTURE"):
+            anchor, offset = captures[int(line.split()[2])]
+            line += f" (scan_en falls {offset} ps after {'a rising edge of ' + anchor if anchor else 'the load'})"
         if line.startswith(("OCC ERROR", "OCC FUNCTIONAL", "OCC CAPTURE")):
             print(line)
+
+    # SCAN ENABLES AGAINST THE FIRST CONTROL EDGE
+    # A control flop whose first source edge comes before its scan enable is
+    # low shifts at speed in that capture.
+    late = {}
+    for words in (line.split() for line in log.splitlines() if line.startswith("OCC SWITCH")):
+        edge, enable = float(words[5]), float(words[7])
+        if enable >= 0 and 0 <= edge < enable:
+            late.setdefault(words[3], []).append(f"{words[2]} ({edge:.0f} before {enable:.0f} ps)")
+    for flop, cases in sorted(late.items()):
+        print(f"{flop}: first source edge before its scan enable fell in captures {', '.join(cases)}")
 
     # PULSE WIDTHS
     # Both phases of every capture pulse at the root and the leaves, against
