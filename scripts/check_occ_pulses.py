@@ -41,6 +41,7 @@ class Controller:
             raise NetlistError(f"{prefix}: the source clock does not come from a port")
         self.flops = sorted(f"{prefix}.{name}" for name, (master, _) in cells.items()
                             if master.startswith(("DFF", "SDF")))
+        self.scan_flops = {f"{prefix}.{name}" for name, (master, _) in cells.items() if master.startswith("SDF")}
         select = cells["u_control_select"][1]
         self.select_delay = [count_delay_cells(select.get(pin), drivers) for pin in ("A", "B")]
         self.root = cells["u_output_mux.u_output"][1].get("Y")
@@ -254,8 +255,9 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
                 f"  realtime {name}_edge = -1;",
                 f"  realtime {name}_enable = -1;",
                 f"  always @(posedge {cell}.CLK) if (phase == 2 && {name}_edge < 0) {name}_edge = $realtime - scan_en_fall;",
-                f"  always @(negedge {cell}.SE) if (phase == 2) {name}_enable = $realtime - scan_en_fall;",
             ]
+            if flop in controller.scan_flops:
+                lines.append(f"  always @(negedge {cell}.SE) if (phase == 2) {name}_enable = $realtime - scan_en_fall;")
     lines.append("  task automatic report_switch();")
     for index, controller in enumerate(controllers):
         for number, flop in enumerate(controller.flops):
