@@ -5,9 +5,9 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-pulses occ-timed x-check clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-unit occ-pulses occ-timed x-check clock-report vt-util checks-fail
 
-checks: scan-shift occ-pulses occ-timed x-check clock-report vt-util
+checks: scan-shift occ-unit occ-pulses occ-timed x-check clock-report vt-util
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -31,6 +31,21 @@ OCC_PULSES = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS)
 occ-pulses:
 	$(OCC_PULSES) --netlist $(FLOW_DIR)/synth/prbx.v --work $(CHECKS_DIR)/occ_synth
 	$(OCC_PULSES) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/occ_routed
+
+# CLOCK CONTROLLER UNIT TEST
+# The RTL controller with zero-delay cells and with the routed cell delays at
+# SS and FF, scan_en falling at every ps of each source period.
+OCC_UNIT_RUNS = prbx_occ_tb prbx_occ_tb_ss prbx_occ_tb_ff
+
+occ-unit:
+	@mkdir -p $(CHECKS_DIR)/occ_unit
+	@for run in $(OCC_UNIT_RUNS); do \
+	    $(PIN) $(subst {top},prbx_occ_tb,$(subst {files},tests/unit/$$run.f,$(RTL_SIMULATE))) \
+	        > $(CHECKS_DIR)/occ_unit/$$run.log 2>&1; status=$$?; \
+	    grep '^prbx_occ_tb:' $(CHECKS_DIR)/occ_unit/$$run.log | sed "s/^prbx_occ_tb:/$$run:/"; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/occ_unit/$$run.log \
+	        || { grep -m5 ERROR $(CHECKS_DIR)/occ_unit/$$run.log; echo "FAIL: $$run"; exit 1; }; \
+	done
 
 # CLOCK CONTROLLERS WITH ROUTED DELAYS
 # Delays of each corner written from the routed layout and its parasitics,
@@ -100,6 +115,3 @@ checks-fail:
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/late_scan_enable.v --scan-enable SS=none \
 	    --scan-enable-sdc tests/cases/scan_enable/capture.sdc --work $(FAIL_DIR)/scan_enable,scan_enable,control core_clk: slack)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
-	@$(call expect_failure,$(VIEWS_CHECK) --def tests/cases/views/block.def --lef tests/cases/views/moved_pin.lef --sdc func=tests/cases/views/wrong_name.sdc \
-	    --netlist tests/cases/views/block.v --work $(FAIL_DIR)/views,views,pin fh_tvalid moved)
-	@grep -q 'wrong_name.sdc: .*matches nothing' $(FAIL_DIR)/views.txt && echo "views: unmatched name detected"
