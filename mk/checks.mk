@@ -115,3 +115,6 @@ checks-fail:
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/late_scan_enable.v --scan-enable SS=none \
 	    --scan-enable-sdc tests/cases/scan_enable/capture.sdc --work $(FAIL_DIR)/scan_enable,scan_enable,control core_clk: slack)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
+	@$(call expect_failure,$(VIEWS_CHECK) --def tests/cases/views/block.def --lef tests/cases/views/moved_pin.lef --sdc func=tests/cases/views/wrong_name.sdc \
+	    --netlist tests/cases/views/block.v --work $(FAIL_DIR)/views,views,pin fh_tvalid moved)
+	@grep -q 'wrong_name.sdc: .*matches nothing' $(FAIL_DIR)/views.txt && echo "views: unmatched name detected"
