@@ -14,7 +14,7 @@ OUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 
 
 # BENCH OPERATIONS
 SEND, IDLE, IDLE_BF, DELAY_PS, STROBE, WAIT_IQ, WAIT_RSP, RESET, READY, MODE, WAIT_FH, END, INFO, REPEAT, WAIT_RESET, \
-    TEST_MODE, SCAN_CLOCK, SCAN_ENABLE, EXPECT = range(1, 20)
+    TEST_MODE, SCAN_CLOCK, SCAN_ENABLE, EXPECT, SCAN_PROBE, SCAN_PREPARE = range(1, 22)
 BACKGROUND, BURST = 1, 2
 EXPECT_DRAIN = 1
 CORE, BF, HELD = 1, 2, 4
@@ -1386,40 +1386,74 @@ def table():
 # TEST MODES
 
 def capture():
-    """Responses and IQ transfers held by their readies, then one capture of two pulses in each domain."""
+    """Responses and IQ transfers held by their readies, then two captures of two pulses in each domain."""
     case = Case("capture", 131)
     pos = position(2, 0, 5)
-    case.ready()
+    held = HELD_RESPONSE | HELD_TRANSFER
+    readies_high = HIGH | (HIGH << 4) | (HIGH << 8)
+    readies_low = LOW | (HIGH << 4) | (LOW << 8)
+
+    # the chain probe leaves the flops in a pattern, so both domains are reset as at power-up
+    case.op(TEST_MODE, a=1)
+    case.op(SCAN_PROBE)
+    case.op(TEST_MODE, a=0)
+    case.reset(core=16, bf=8)
+    settle(case)
     case.dummy()
     case.idle(8)
     case.write(SYMBOL, symbol_register(pos))
     case.idle(64)
 
-    # a drain of zero-filled PRBs and four responses, all held
+    # a drain of zero-filled PRBs and six responses, all held
     case.ready(iq=LOW, rsp=LOW)
     case.strobe()
-    case.read(ID, SYMBOL, STATUS, UPLANE_NO_MATCH)
+    case.read(ID, SYMBOL, STATUS, UPLANE_NO_MATCH, CPLANE_LATE, MALFORMED)
     case.idle(16)
-    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER)
+    case.op(EXPECT, held)
 
-    # shift pulses load the controllers' idle state, and the readies are still low
+    # no functional pulse reaches the flops while scan_en is high, even with the readies high
     case.op(TEST_MODE, a=1)
-    case.op(SCAN_CLOCK, a=4)
-    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER)
+    case.op(READY, a=readies_high)
+    case.idle(64)
+    case.op(EXPECT, held)
 
-    # one capture moves two transfers on each side
-    case.ready()
-    case.op(SCAN_ENABLE, a=0)
-    case.idle(32)
-    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER, 2, 2)
-    case.idle(32)
-    case.op(EXPECT, HELD_RESPONSE | HELD_TRANSFER)
+    # each capture moves exactly two transfers on each side
+    for number in range(2):
+        if number:
+            case.op(SCAN_ENABLE, a=1)
+        case.op(READY, a=readies_low)
+        case.op(SCAN_PREPARE, a=4)
+        case.op(EXPECT, held)
+        case.op(READY, a=readies_high)
+        case.op(SCAN_ENABLE, a=0)
+        case.idle(32)
+        case.op(EXPECT, held, 2, 2)
+        case.idle(32)
+        case.op(EXPECT, held)
 
     # the rest leaves in functional mode
     case.op(TEST_MODE, a=0)
+    case.ready()
     case.wait_drain()
     case.wait_rsp()
+
+    # a reset of both domains, then ordinary traffic
+    # In the routed netlist the shifts clock the macros with whatever the chains hold, so the weights are
+    # written again.
+    case.reset(core=16, bf=8)
+    settle(case)
+    case.dummy()
+    case.idle(8)
+    beams = list(range(8))
+    case.weights(beams)
+    pos = position(2, 1, 3)
+    case.write(SYMBOL, symbol_register(pos))
+    case.idle(16)
+    deliver(case, quick_plan(case, pos, mixed_layout(case.rng, beams, 2)))
+    drain(case)
     case.clean()
+    case.read_counters()
+    case.wait_rsp()
     return case
 
 

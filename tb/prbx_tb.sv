@@ -32,6 +32,8 @@ module prbx_tb;
   localparam logic [7:0] OP_SCAN_CLOCK = 17;
   localparam logic [7:0] OP_SCAN_ENABLE = 18;
   localparam logic [7:0] OP_EXPECT = 19;
+  localparam logic [7:0] OP_SCAN_PROBE = 20;
+  localparam logic [7:0] OP_SCAN_PREPARE = 21;
 
   localparam int MODE_IGNORE = 0;
   localparam int MODE_COMPARE = 1;
@@ -48,6 +50,9 @@ module prbx_tb;
   localparam int DRAIN_TRUNCATED = 2;
 
   localparam real SCAN_PERIOD = 10.0;
+  localparam int CHAINS = 16;
+  localparam int CHAIN_LIMIT = 2048;          // longest chain that the probe can measure
+  localparam int CONTROL_BITS = 4;            // first two stages of each controller's synchronizer
 
   // CLOCKS
   real core_period = 0.941176;
@@ -57,16 +62,26 @@ module prbx_tb;
   logic core_clk = 1'b0;
   logic bf_clk = 1'b0;
   logic scan_clk = 1'b0;
+  logic core_running = 1'b1;           // a stopped clock finishes its high phase and stays low
+  logic bf_running = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.941176;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_running || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #0.377;
-    forever #(bf_period / 2.0) bf_clk = ~bf_clk;
+    forever begin
+      #(bf_period / 2.0);
+      if (bf_running || bf_clk)
+        bf_clk = ~bf_clk;
+    end
   end
 
   // DUT
@@ -94,7 +109,8 @@ module prbx_tb;
   logic sym_strobe = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
   prbx dut (
     .core_clk(core_clk),
@@ -104,7 +120,7 @@ module prbx_tb;
     .bf_rst_n(bf_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(16'h0000),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .fh_tdata(fh_tdata),
     .fh_tkeep(fh_tkeep),
@@ -552,6 +568,179 @@ module prbx_tb;
     end
   end
 
+  // SCAN CHAINS
+  // The RTL and the synthesized netlist have no chains, so scan_clk with scan_en high clocks their flops
+  // as a functional edge. The routed netlist shifts instead, and a capture there must find both stages of
+  // each controller's synchronizer at 0 after the shift. The probe tells the two cases apart and, where the
+  // chains exist, finds those four flops.
+  logic chains_found = 1'b0;
+  int chain_length [CHAINS];
+  int longest_chain = 0;
+  int control_chain [CONTROL_BITS];
+  int control_position [CONTROL_BITS];
+  logic chain_data [CHAINS][CHAIN_LIMIT];      // unloaded values by position, 0 next to scan_in
+
+  task automatic shift_chains(input logic [CHAINS-1:0] data);
+    scan_in = data;
+    #(SCAN_PERIOD / 4.0);
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+  endtask
+
+  function automatic logic is_control(input int chain, input int position);
+    for (int bit_index = 0; bit_index < CONTROL_BITS; bit_index++)
+      if (control_chain[bit_index] == chain && control_position[bit_index] == position)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every chain is unloaded and loaded back in one pass of the longest chain's length. Each stage inverts,
+  // so the value of flop k leaves at scan_out inverted k + 1 times relative to the flop next to scan_in, and
+  // an input reaches flop k inverted k times. With clear_control the controller stages are loaded with 0.
+  task automatic rotate_chains(input logic clear_control);
+    logic [CHAINS-1:0] seen;
+    logic [CHAINS-1:0] data;
+    int unloaded;
+    int position;
+    for (int step = 0; step < longest_chain; step++) begin
+      seen = scan_out;
+      data = '0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (step < chain_length[chain])
+          chain_data[chain][chain_length[chain] - 1 - step] = ~seen[chain] ^ step[0];
+        unloaded = step - (longest_chain - chain_length[chain]);
+        if (unloaded >= 0) begin
+          position = chain_length[chain] - 1 - unloaded;
+          data[chain] = chain_data[chain][position] ^ position[0];
+          if (clear_control && is_control(chain, position))
+            data[chain] = position[0];
+        end
+      end
+      shift_chains(data);
+    end
+  endtask
+
+  task automatic probe_chains();
+    logic uniform;                               // value of every flop once the chains are flushed
+    logic [CHAINS-1:0] present;
+    logic [CHAINS-1:0] found;
+    int shortest;
+    int ones;
+
+    // flush
+    // An alternating input leaves every flop of an inverting chain at the last input.
+    uniform = 1'b0;
+    present = '1;
+    for (int step = 0; step < CHAIN_LIMIT; step++) begin
+      if (step >= CHAIN_LIMIT - 2)
+        present &= ~(scan_out ^ {CHAINS{~uniform}});
+      uniform = ~uniform;
+      shift_chains({CHAINS{uniform}});
+    end
+
+    // marker
+    // One flop that differs from the rest reaches scan_out after as many shifts as the chain has flops.
+    shift_chains({CHAINS{uniform}});
+    uniform = ~uniform;
+    found = '0;
+    for (int step = 1; step <= CHAIN_LIMIT && found != present; step++) begin
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (present[chain] && !found[chain] && scan_out[chain] !== ~uniform) begin
+          found[chain] = 1'b1;
+          chain_length[chain] = step;
+          if (step > longest_chain)
+            longest_chain = step;
+        end
+      uniform = ~uniform;
+      shift_chains({CHAINS{uniform}});
+    end
+    if (present == '0) begin
+      $display("%s: no scan chains at scan_out", test);
+      return;
+    end
+    if (present != '1 || found != present) begin
+      fail($sformatf("scan chains %b of %b seen, %b of them measured", present, {CHAINS{1'b1}}, found));
+      return;
+    end
+    chains_found = 1'b1;
+    shortest = longest_chain;
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (chain_length[chain] < shortest)
+        shortest = chain_length[chain];
+    $display("%s: %0d scan chains of %0d to %0d flops", test, CHAINS, shortest, longest_chain);
+
+    // all flops to 0
+    if (uniform) begin
+      uniform = 1'b0;
+      shift_chains('0);
+    end
+
+    // synchronizer stages
+    // With every flop at 0 the controllers are idle. Two edges of one source clock, with scan_en low and the
+    // other clock stopped, set that controller's two synchronizer stages and clock no other flop.
+    bf_running = 1'b0;
+    wait (bf_clk == 1'b0);
+    @(negedge core_clk);
+    #0.010;
+    scan_en = 1'b0;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    #0.010;
+    scan_en = 1'b1;
+    core_running = 1'b0;
+    wait (core_clk == 1'b0);
+    bf_running = 1'b1;
+    @(negedge bf_clk);
+    #0.010;
+    scan_en = 1'b0;
+    repeat (2) @(posedge bf_clk);
+    @(negedge bf_clk);
+    #0.010;
+    scan_en = 1'b1;
+    core_running = 1'b1;
+
+    rotate_chains(1'b0);
+    ones = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < chain_length[chain]; position++)
+        if (chain_data[chain][position] !== 1'b0) begin
+          if (ones < CONTROL_BITS) begin
+            control_chain[ones] = chain;
+            control_position[ones] = position;
+          end
+          ones++;
+        end
+    if (ones != CONTROL_BITS)
+      fail($sformatf("%0d flops changed with two edges of each source clock, expected the %0d synchronizer stages",
+                     ones, CONTROL_BITS));
+    else
+      $display("%s: synchronizer stages at chain %0d flop %0d, %0d %0d, %0d %0d, %0d %0d", test,
+               control_chain[0], control_position[0], control_chain[1], control_position[1],
+               control_chain[2], control_position[2], control_chain[3], control_position[3]);
+  endtask
+
+  // Loads the controllers' idle state. Without chains scan_clk clocks it in. With chains every flop keeps
+  // its value but the synchronizer stages, which were 1 since the last capture.
+  task automatic prepare_capture(input int pulses);
+    if (!chains_found) begin
+      repeat (pulses) begin
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = 1'b0;
+      end
+      return;
+    end
+    rotate_chains(1'b1);
+    for (int bit_index = 0; bit_index < CONTROL_BITS; bit_index++)
+      if (chain_data[control_chain[bit_index]][control_position[bit_index]] !== 1'b1)
+        fail($sformatf("synchronizer stage at chain %0d flop %0d held %b before the capture",
+                       control_chain[bit_index], control_position[bit_index],
+                       chain_data[control_chain[bit_index]][control_position[bit_index]]));
+  endtask
+
   // PROGRAM
   logic [63:0] word;
   logic [7:0] code;
@@ -759,6 +948,14 @@ module prbx_tb;
             #(SCAN_PERIOD / 2.0);
             scan_clk = 1'b0;
           end
+          to_core_edge();
+        end
+        OP_SCAN_PROBE: begin
+          probe_chains();
+          to_core_edge();
+        end
+        OP_SCAN_PREPARE: begin
+          prepare_capture(a);
           to_core_edge();
         end
         OP_SCAN_ENABLE: begin
