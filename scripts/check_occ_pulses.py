@@ -474,14 +474,15 @@ def main():
 
     # SCAN ENABLES AGAINST THE FIRST CONTROL EDGE
     # A control flop whose first source edge comes before its scan enable is
-    # low shifts at speed in that capture.
-    late = {}
+    # low, or within the flop's setup time after it, shifts at speed.
+    closest = {}
     for words in (line.split() for line in log.splitlines() if line.startswith("OCC SWITCH")):
         edge, enable = float(words[5]), float(words[7])
-        if enable >= 0 and 0 <= edge < enable:
-            late.setdefault(words[3], []).append(f"{words[2]} ({edge:.0f} before {enable:.0f} ps)")
-    for flop, cases in sorted(late.items()):
-        print(f"{flop}: first source edge before its scan enable fell in captures {', '.join(cases)}")
+        if enable >= 0 and edge >= 0 and (words[3] not in closest or edge - enable < closest[words[3]][0]):
+            closest[words[3]] = (edge - enable, words[2], edge, enable)
+    for flop, (gap, capture, edge, enable) in sorted(closest.items()):
+        print(f"{flop}: first source edge {gap:.1f} ps after its scan enable fell at the closest, "
+              f"in capture {capture} ({edge:.1f} and {enable:.1f} ps after scan_en)")
 
     # PULSE WIDTHS
     # Both phases of every capture pulse at the root and the leaves, against
