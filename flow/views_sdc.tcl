@@ -48,6 +48,16 @@ foreach command $commands {
 set ::clock_tree_built 1
 source $source_sdc
 
+# MEAN CLOCK ARRIVALS
+# The port budgets count from these, at the register picked above.
+set arrivals [open $views_dir/prbx_${mode}_clocks.txt w]
+puts $arrivals [format "%-9s %9s %9s" clock SS_ps FF_ps]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $arrivals [format "%-9s %9.1f %9.1f" $name [mean_clock_arrival $name SS] [mean_clock_arrival $name FF]]
+}
+close $arrivals
+
 # OBJECTS TO NAMES
 proc object_query {type} {
     dict get {Port get_ports Pin get_pins Clock get_clocks Instance get_cells Net get_nets

@@ -12,7 +12,8 @@ view_session = @mkdir -p $(VIEW_LOGS); \
 
 LAYOUT_VIEWS = $(VIEWS_DIR)/prbx.lef $(VIEWS_DIR)/prbx.v $(VIEWS_DIR)/prbx_physical.v $(VIEWS_DIR)/prbx_lvs.v \
                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/prbx_$(corner).spef)
-SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/prbx_$(mode).sdc $(VIEWS_DIR)/prbx_$(mode)_model.sdc)
+SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/prbx_$(mode).sdc $(VIEWS_DIR)/prbx_$(mode)_model.sdc \
+                $(VIEWS_DIR)/prbx_$(mode)_clocks.txt)
 MODEL_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/prbx_$(mode)_$(corner).lib))
 
 .PHONY: views views-check
@@ -34,9 +35,10 @@ $(VIEWS_DIR)/prbx.gds: $(VIEWS_DIR)/final.stamp
 $(LAYOUT_VIEWS) &: $(VIEWS_DIR)/final.stamp flow/platform.tcl flow/views_layout.tcl
 	$(call view_session,views_layout,layout)
 
-# One SDC for each mode, and its copy without driving cells for the models.
+# One SDC for each mode, its copy without driving cells for the models, and
+# the mean clock arrivals that its port budgets count from.
 define sdc_view
-$(VIEWS_DIR)/prbx_$(1).sdc $(VIEWS_DIR)/prbx_$(1)_model.sdc &: $(SDC) $(VIEWS_DIR)/prbx_SS.spef \
+$(VIEWS_DIR)/prbx_$(1).sdc $(VIEWS_DIR)/prbx_$(1)_model.sdc $(VIEWS_DIR)/prbx_$(1)_clocks.txt &: $(SDC) $(VIEWS_DIR)/prbx_SS.spef \
         flow/views_setup.tcl flow/views_sdc.tcl
 	$$(call view_session,views_sdc,sdc_$(1),MODE=$(1))
 endef
