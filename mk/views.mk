@@ -53,7 +53,8 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_view,$(mode),$(corner)))))
 
 # READ-BACK CHECK
-# Port slack through each model within VIEW_TOLERANCE ps of the block's own.
+# Each SDC stands alone and reads as the project's own, and the port slack
+# through each model lies within VIEW_TOLERANCE ps of the block's own.
 VIEW_TOLERANCE ?= 10
 VIEWS_CHECK = $(PIN) python3 scripts/check_views.py --timer '$(LAYOUT)' --unmatched '$(UNMATCHED_CONSTRAINT)' \
 	--threads $(VIEW_THREADS) --tolerance $(VIEW_TOLERANCE)
@@ -61,5 +62,6 @@ VIEWS_CHECK = $(PIN) python3 scripts/check_views.py --timer '$(LAYOUT)' --unmatc
 views-check: views
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --def $(FLOW_DIR)/9_final.def --lef $(VIEWS_DIR)/prbx.lef \
 	    --netlist $(VIEWS_DIR)/prbx.v $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS_DIR)/prbx_$(mode).sdc) \
+	    $(foreach mode,$(VIEW_MODES),--project-sdc $(mode)=constraints/prbx_$(mode).sdc) \
 	    --models $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner))) \
 	    --work $(VIEWS_DIR)/check

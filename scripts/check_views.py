@@ -23,6 +23,14 @@ FUNCTIONAL_CLOCKS = {"west": "core_clk", "east": "bf_clk", "south": "bf_clk"}
 MODE_CLOCKS = {"func": FUNCTIONAL_CLOCKS, "capture": FUNCTIONAL_CLOCKS,
                "shift": {"west": "scan_clk", "east": "scan_clk", "south": "scan_clk"}}
 
+EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
+              "set_clock_groups", "set_disable_timing", "set_disable_inferred_clock_gating", "set_logic_zero",
+              "set_logic_one", "set_sense", "set_clock_sense")
+SDC_COMMANDS = EXCEPTIONS + (
+    "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency", "set_clock_transition",
+    "set_propagated_clock", "set_driving_cell", "set_input_transition", "set_load", "set_timing_derate",
+    "set_input_delay", "set_output_delay", "set_max_transition", "set_max_capacitance", "set_max_fanout")
+
 failures = []
 
 
@@ -182,6 +190,52 @@ def run_timer(args, name, env):
     return text
 
 
+def check_standalone(mode, sdc):
+    """Only constraint commands, and a reason above each exception or group of alike exceptions."""
+    lines = [line.rstrip("\n") for line in open(sdc)]
+    commands = 0
+    for number, line in enumerate(lines):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        commands += 1
+        if words[0] not in SDC_COMMANDS:
+            fail(f"{sdc}:{number + 1}: {words[0]} is not a constraint, so the file does not stand alone")
+            continue
+        if words[0] in EXCEPTIONS and "#" not in line:
+            above = number - 1
+            while above >= 0 and lines[above].split()[:1] == [words[0]]:
+                above -= 1
+            if above < 0 or not lines[above].lstrip().startswith("#"):
+                fail(f"{sdc}:{number + 1}: {words[0]} has no reason above it")
+    if not commands:
+        fail(f"{sdc}: no constraint")
+
+
+def check_same(args, mode, written, project):
+    """The timer writes the same constraints back from the project's SDC and from the written one."""
+    texts = []
+    for label, sdc in (("project", project), ("views", written)):
+        report = os.path.join(args.work, f"same_{mode}_{label}.sdc")
+        run_timer(args, f"same_{mode}_{label}", {"TASK": "same", "SDC": os.path.abspath(sdc),
+                  "NETLIST": os.path.abspath(args.netlist),
+                  "SPEF": os.path.abspath(os.path.join(args.views, "prbx_CORNER.spef")) if args.views else "",
+                  "REPORT": report})
+        if not os.path.isfile(report):
+            stop(f"{mode}: the timer wrote no constraints for {sdc}")
+        texts.append([line for line in open(report) if not line.startswith("#")])
+    if not any(line.startswith("create_clock") for line in texts[0]):
+        stop(f"{mode}: no clock written back from {project}")
+    for number, (theirs, mine) in enumerate(zip(*texts)):
+        if theirs != mine:
+            fail(f"{mode}: {written} differs from {project} as read: {mine.strip()[:160]} against {theirs.strip()[:160]}")
+            return
+    if len(texts[0]) != len(texts[1]):
+        fail(f"{mode}: {written} gives {len(texts[1])} constraints, {project} {len(texts[0])}")
+        return
+    print(f"constraints {mode}: {os.path.basename(written)} reads as {project} ({len(texts[0])} lines written back)")
+
+
 def check_names(args, mode, sdc, netlist):
     text = run_timer(args, f"names_{mode}", {"TASK": "names", "CORNER": "SS", "SDC": os.path.abspath(sdc),
                                              "NETLIST": os.path.abspath(netlist)})
@@ -311,10 +365,12 @@ def check_model(args, mode, corner, model, netlist, spef, model_sdc):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", help="folder of the views")
+    parser.add_argument("--views", help="folder of the views; without it constraints are compared without parasitics")
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
     parser.add_argument("--lef", help="abstract to compare with the DEF")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints to read")
+    parser.add_argument("--project-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="the project's SDC that the --sdc of the same mode was written from")
     parser.add_argument("--netlist", help="final netlist without physical cells")
     parser.add_argument("--models", nargs="*", default=[], metavar="MODE:CORNER",
                         help="models prbx_MODE_CORNER.lib in --views to compare with the block")
@@ -335,7 +391,15 @@ def main():
         mode, _, path = entry.partition("=")
         if not os.path.isfile(path) or not args.netlist:
             stop(f"constraints {entry}: file or --netlist missing")
+        check_standalone(mode, path)
         check_names(args, mode, path, args.netlist)
+        checks += 1
+    written = dict(entry.partition("=")[::2] for entry in args.sdc)
+    for entry in args.project_sdc:
+        mode, _, project = entry.partition("=")
+        if mode not in written or not args.netlist or not os.path.isfile(project):
+            stop(f"project constraints {entry}: no --sdc of that mode, no --netlist, or no file")
+        check_same(args, mode, written[mode], project)
         checks += 1
     for entry in args.models:
         mode, _, corner = entry.partition(":")

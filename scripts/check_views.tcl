@@ -1,7 +1,31 @@
 source [file join [file dirname [info script]] .. flow views_setup.tcl]
-set corner $::env(CORNER)
 set task $::env(TASK)
 
+# SAME CONSTRAINTS
+# The project's SDC and the written one, each read with both corners and the
+# parasitics, so that the sign-off helper picks its reference pins as it did
+# when the views were written. The caller compares what the timer writes back.
+if {$task eq "same"} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach library [corner_libraries $corner] {
+            read_liberty -corner $corner $library
+        }
+    }
+    read_verilog $::env(NETLIST)
+    link_design prbx
+    if {$::env(SPEF) ne ""} {
+        foreach corner {SS FF} {
+            read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]
+        }
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    write_sdc -digits 6 $::env(REPORT)
+    exit 0
+}
+
+set corner $::env(CORNER)
 foreach library [corner_libraries $corner] {
     read_liberty $library
 }
