@@ -116,5 +116,8 @@ checks-fail:
 	    --scan-enable-sdc tests/cases/scan_enable/capture.sdc --work $(FAIL_DIR)/scan_enable,scan_enable,control core_clk: slack)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
 	@$(call expect_failure,$(VIEWS_CHECK) --def tests/cases/views/block.def --lef tests/cases/views/moved_pin.lef --sdc func=tests/cases/views/wrong_name.sdc \
+	    --sdc changed=tests/cases/views/changed_budget.sdc --project-sdc changed=tests/cases/views/block.sdc \
 	    --netlist tests/cases/views/block.v --work $(FAIL_DIR)/views,views,pin fh_tvalid moved)
 	@grep -q 'wrong_name.sdc: .*matches nothing' $(FAIL_DIR)/views.txt && echo "views: unmatched name detected"
+	@grep -q 'changed_budget.sdc differs from' $(FAIL_DIR)/views.txt && grep -q 'set_false_path has no reason' $(FAIL_DIR)/views.txt \
+	    && echo "views: changed budget and missing reason detected"
