@@ -44,7 +44,7 @@ Pins are 24 nm wide and reach 84 nm into the die from its edge (views-1, prbx.le
      - none
      -
 
-The north edge has no pin. Bus pins keep their order within each group, and their exact places are in prbx.lef.
+The north edge has no pin. The place of every pin is in prbx.lef.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -290,8 +290,9 @@ Capture adds the pulse gate to the functional tree, which moves these figures by
 Views
 -----
 
-``make views`` writes every view from the final routed database into build/views, in 2 min 19 s and 1.24 GB with
-two threads in views-1. ``make views-check`` reads them back (35 s).
+``make views`` writes every view from the final routed database into build/views, in 2 min 22 s and 1.33 GB with
+two threads in views-1. ``make views-check`` reads them back in 54 s: the abstract against the DEF, each SDC on
+the netlist and against the project's SDC as the timer reads both, and each model against the block.
 
 .. list-table::
    :header-rows: 1
