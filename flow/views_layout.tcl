@@ -6,7 +6,7 @@ source $platform/setRC.tcl
 
 # ABSTRACT
 # Shapes grow by the default factor before they merge, so the obstructions
-# follow the routing on M1 to M7 and leave the free tracks of M5 to M7 open.
+# follow the routing on M1 to M7 and leave its free tracks open.
 write_abstract_lef $views_dir/prbx.lef
 
 # NETLISTS

@@ -3,7 +3,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 
 # ONE CORNER
-# With a second corner loaded, the fast model took the slow clock-to-output.
+# Each model sees one corner's libraries alone, because with a second corner
+# loaded a fast model can take the slow clock-to-output and hide hold misses.
 foreach library [corner_libraries $corner] {
     read_liberty $library
 }
