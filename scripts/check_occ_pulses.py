@@ -99,6 +99,33 @@ def write_timed_variants(masters, files, path):
     return missing
 
 
+def without_first_stage_checks(sdf, path):
+    """Copies an SDF without the timing checks of the controllers' first synchronizer stages.
+
+    That stage samples the asynchronous fall of scan_en and may see the runt
+    of the control mux, so it can go metastable by design. The simulator would
+    turn its violation into an unknown that the second stage never resolves,
+    so the copy leaves the stage to take the value at the edge, which stands
+    for either resolution. Returns the number of stages changed.
+    """
+    first_stage = re.compile(r"\(INSTANCE u_\w+_occ\\\.u_capture_sync\\\.stage1\b")
+    changed = 0
+    inside = False
+    depth = 0
+    with open(sdf) as source, open(path, "w") as out:
+        for line in source:
+            if line.startswith(" (CELL"):
+                inside = False
+            elif first_stage.search(line):
+                inside = True
+                changed += 1
+            if depth or (inside and line.strip().startswith("(TIMINGCHECK")):
+                depth += line.count("(") - line.count(")")
+                continue
+            out.write(line)
+    return changed
+
+
 def trace_to_port(net, drivers):
     while net is not None:
         if net not in drivers:
@@ -456,9 +483,15 @@ def main():
         missing = [master for master in missing if not any(master in open(model).read() for model in options.models)]
         if missing:
             fail(f"no model for {', '.join(missing)}")
+        sdf = None
+        if options.sdf:
+            sdf = os.path.join(options.work, "routed.sdf")
+            stages = without_first_stage_checks(options.sdf, sdf)
+            if stages != len(controllers):
+                fail(f"{options.sdf} holds {stages} first synchronizer stages, not {len(controllers)}")
         bench = os.path.join(options.work, "occ_pulses_tb.sv")
         write_testbench(bench, netlist, controllers, periods, shift_length, patterns, captures, options.tolerance,
-                        options.sdf)
+                        sdf)
         sources = files + [variants] + options.models + [options.netlist, bench]
         log = run_simulation(options.simulate, sources, "occ_pulses_tb", options.work, options.timeout)
     except (NetlistError, SimulationError) as error:
