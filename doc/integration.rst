@@ -261,7 +261,8 @@ output takes 5,000 ps (max) and 0 (min) on scan_clk from its mean arrival, with 
 tree is part of their budget. Every output port carries a load of 10 fF, the east outputs 20 fF, and every input is
 driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
 
-For timing against the pins, the block's own timing with zero delay at the pin in views-1 was:
+For timing against the pins, the block's own timing with zero delay at the pin in views-1 is given below, as the
+worst of the ports that the check samples and with the clock uncertainty included.
 
 .. list-table:: func, from the clock pin, ps (views-1, block with parasitics)
    :header-rows: 1
