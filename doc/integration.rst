@@ -11,7 +11,7 @@ Figures below come from the runs named with them. Runs recorded in runs/ (route-
 and its first sign-off. views-1 is ``make views views-check`` on the route-1 layout with the constraints at commit
 9e9f1c4, and clock-report-1 is ``make clock-report`` on the same layout and the signoff-1 parasitics, both made
 while this note was written. The views are written again with ``make views FLOW_DIR=...`` on the final layout, and
-its figures will differ somewhat from these.
+their figures will differ somewhat from these.
 
 Outline and pins
 ----------------
