@@ -896,6 +896,15 @@ def review():
                                            "prbs": [random_prb(rng) for _ in range(5)]}])])
     case.idle(16)
     drain(case)
+
+    # every transfer opens a section: each odd PRB of a whole-carrier record is replaced by a second record
+    pos = pos + 2
+    plan = Plan(case, pos)
+    for layer in range(4):
+        plan.record(layer, 0, PRBS, 20 + layer)
+        plan.record(layer, 0, PRBS, 30 + layer, pieces=[(prb, 1, 1) for prb in range(1, PRBS, 2)])
+    deliver(case, plan)
+    drain(case)
     case.read_counters()
     case.wait_rsp()
     return case
@@ -1261,6 +1270,18 @@ def reset_sweep_bf():
 
 # SECTION TABLE
 
+# Free entries that the table case leaves before each refill: entry lead, then pairs from entry first on, one
+# pair every period entries. Taken two records a beat, the two lowest free entries and the next one fall on either
+# side of another merge of the allocator's prefix in every pattern. model/table_holes.py counts the merges reached.
+HOLE_PATTERNS = [(0, 2, 1), (1, 2, 3), (0, 3, 3), (0, 4, 3), (0, 5, 5), (0, 6, 5), (0, 7, 5), (1, 4, 5), (0, 8, 5),
+                 (0, 9, 9), (0, 10, 9), (0, 11, 9), (1, 8, 9), (0, 12, 9), (0, 13, 9), (0, 14, 9), (0, 15, 9),
+                 (0, 16, 9)] + [(0, first, 18) for first in range(17, 25)]
+
+
+def holes(lead, first, period):
+    return [lead] + [entry for entry in range(first, SECTIONS) if (entry - first) % period < 2]
+
+
 def table():
     """Whole-carrier counts in every record slot, records over two symbols in every entry, and a table with
     every second entry free that is filled again at two records a beat."""
@@ -1378,6 +1399,37 @@ def table():
         drain(case)
         case.read(CPLANE_FULL, UPLANE_NO_MATCH)
         pos = pos + 3
+
+    # hole patterns across the allocator's prefix
+    # The table stays full through 13 drains of a slot. Each drain frees the entries of one pattern, and one packet
+    # fills them again at two records a beat, each with the last symbol of its entry's next pattern.
+    pos = position(5, 0, 0)
+    case.write(SYMBOL, symbol_register(pos))
+    case.idle(16)
+    section_ids = iter(range(1000, 4096))
+
+    def record(entry, last_symbol):
+        return {"section_id": next(section_ids), "start_prb": entry, "prb_count": 1, "symbol_count": last_symbol + 1,
+                "beam": entry}
+
+    for slot_patterns in (HOLE_PATTERNS[:13], HOLE_PATTERNS[13:]):
+        rounds = [holes(*pattern) for pattern in slot_patterns]
+
+        def next_round(entry, after):
+            return next((later for later in range(after + 1, len(rounds)) if entry in rounds[later]), 13)
+
+        case.send([cplane_packet(0, pos, [record(entry, next_round(entry, -1)) for entry in range(SECTIONS)],
+                                 start_symbol=0)])
+        for number, free in enumerate(rounds):
+            case.idle(VISIBLE)
+            drain(case)
+            case.send([cplane_packet(0, pos, [record(entry, next_round(entry, number)) for entry in free],
+                                     start_symbol=0)])
+        case.idle(VISIBLE)
+        drain(case)
+        pos = pos + 14
+    case.send([cplane_packet(0, pos, [record(entry, 13) for entry in range(SECTIONS)], start_symbol=0)])
+    case.read(CPLANE_FULL, CPLANE_LATE)
     case.clean()
     case.wait_rsp()
     return case
