@@ -1,9 +1,13 @@
 # MODE
-# The OCC muxes pass scan_clk to every flop. Scan enable stays high through
-# the shift, and its fall ahead of the first capture pulse is checked by the
-# clock report.
+# Scan enable stays high through the shift, so every OCC mux selects
+# scan_clk. The selects are held at their mux pins rather than at the port,
+# because an ICG whose test enable is a constant 1 passes no clock in the
+# timer. scan_en stays live and is timed to the scan enable pins.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins {u_core_occ.u_test_mux.u_select_inverter/A u_core_occ.u_test_mux.u_pass1/A}]
+set_case_analysis 1 [get_pins {u_bf_occ.u_test_mux.u_select_inverter/A u_bf_occ.u_test_mux.u_pass1/A}]
+set_case_analysis 1 [get_pins {u_core_occ.u_control_mux.u_select_inverter/A u_core_occ.u_control_mux.u_pass1/A}]
+set_case_analysis 1 [get_pins {u_bf_occ.u_control_mux.u_select_inverter/A u_bf_occ.u_control_mux.u_pass1/A}]
 
 # CLOCKS
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
