@@ -22,6 +22,12 @@ an entry: the two reset synchronizers, the Gray pointers of both FIFOs, the stro
 request and acknowledge, and the FIFO words qualified by the synchronized pointers. No entry needed its own test
 mode, since no reset is bypassed in capture.
 
+Holding scan_en at 1 at the port made every clock gate's test enable a constant 1, and the timer passes no clock
+edge through such a gate, so the registers behind the 899 gates were untimed in shift. At commit d5cbb60 the
+shift SDC holds the selects of the controllers' test and control muxes at their pins instead and leaves scan_en
+live. crossings passes with that form too (379 s, shift again taken as a pure shift), and all 17,791 register
+clock pins of route-1 take scan_clk in shift.
+
 The 10 constant outputs (bw_tlast, rsp_tlast and the eight bits of rsp_tkeep) are listed with the reason that
 the interface note gives for them.
 
