@@ -143,10 +143,14 @@ Second review
      - When scan_en falls, the clock controller's control flops move from scan_clk to the functional clock while
        their scan enables may still be high, so they shift at core speed and the pulse count goes wrong.
      - medium
-     - The control flops' clock select can only follow their scan enable, and the idle state lets a short
-       first pulse change only the first synchronizer stage.
-     - bench run capture, unit test of the clock controller, clock controller pulse check on the netlist
-       (which also counts the delay cells on the select path)
+     - The control flops' clock select falls only after a delay line, which must outlast scan_en's path to their
+       scan enables, and the idle state lets a runt after the switch change only the first synchronizer stage.
+     - bench run capture, unit test of the clock controller (scan_en falling at every ps of both source periods,
+       with and without the routed cell delays), the clock report's scan_en check at SS and FF, clock controller
+       pulse checks on the routed netlist with and without routed delays. The scan_en check and the pulse check
+       with routed delays fail on route-1: scan_en reaches the core synchronizer's scan enables after the switch
+       (slack -215.3 ps at SS, -96.2 ps at FF), and the core controller gives three pulses at 10 of 16 phases
+       of scan_en's fall at SS and 9 of 16 at FF
    * - S6
      - A core reset that ends inside a long U-plane packet makes a parser that expects a header decode payload,
        which can match the configuration eAxC ID.

@@ -248,9 +248,55 @@ cycles. The functional path passes only the output mux, never the gate, because 
 by case analysis passes no edge in the timer.
 
 The controller's five control flops shift on scan_clk and count on the source clock, selected by a mux of their
-own. Its select rises with scan_en and falls only after a delay line, so the source clock reaches the control flops
-after their scan enables are low. Every pattern loads them with 0, the idle state, in which a short first pulse
-after the switch can change only the first synchronizer stage.
+own. Its select rises with scan_en and falls only after a delay line (three hold buffers and the OR gate). The
+source clock runs while the select falls, so the switch can leave a runt pulse on the control clock. The runt is
+harmless under two conditions:
+
+- The control flops' scan enables are low before the first source edge reaches their clock pins. scan_en's latest
+  arrival at those SE pins, plus setup, must come before the earliest switch plus the control clock's path from the
+  mux.
+- Every pattern loads the control flops with 0, the idle state. With scan_en low, every control flop except the
+  synchronizer's first stage then samples the 0 that it already holds, so a runt can change only the first stage,
+  and the second stage resolves its metastability.
+
+The first capture pulse leaves the source pin no sooner than s - f + 3T after scan_en falls at its pin, with s the
+earliest switch at the mux, f the latest fall of the source's first high phase at the mux and T the source period.
+The runt is the earliest edge that can load stage 1, the next two source edges load stage 2 and pulse_enable[0],
+and the gate passes the edge after that. scan_en's fall must reach every SE pin of the domain's scan flops and
+clock gates, plus setup, before that pulse reaches the pin's clock. The clock report (``make clock-report``) times
+both conditions at SS and FF on the routed layout, with 5% OCV and the setup uncertainty. On route-1 with the
+sign-off parasitics (signoff-1) the switch comes 340.0 ps (SS) and 159.3 ps (FF) after scan_en falls in the core
+controller, and 430.4 ps and 214.5 ps in the bf controller. The slack in ps is:
+
+.. list-table:: scan_en's fall on route-1
+   :header-rows: 1
+
+   * - Condition
+     - Domain
+     - SS
+     - FF
+   * - Scan enables low before the first capture pulse
+     - core_clk
+     - 1,953.6
+     - 2,138.6
+   * -
+     - bf_clk
+     - 4,750.3
+     - 4,903.4
+   * - Control flops' scan enables low before the switch
+     - core_clk
+     - -215.3
+     - -96.2
+   * -
+     - bf_clk
+     - -38.2
+     - -57.1
+
+The second condition fails on route-1. The scan_en branch to the core synchronizer's SE pins passes eleven buffer
+and inverter stages and falls 724.5 ps after the pin at SS. In the gate-level simulation with routed delays
+(``make occ-timed``) the second stage's scan enable falls 6.0 ps (SS) and 26.0 ps (FF) before the runt, within its
+setup time, so the synchronizer shifts at speed and the core controller gives three pulses at 10 of 16 phases of
+scan_en's fall at SS and 9 of 16 at FF.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -382,5 +428,7 @@ Scan
 Every flop is a scan flop (SDFH of the same drive and threshold, swapped in after the floorplan) on one of 16 chains,
 14 in the core domain and 2 in the bf domain, each balanced within its domain and stitched in placement order. No
 chain ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so the chains invert. scan_en drives every
-SE pin and the test enable of every clock gate through its own buffer tree. In shift the controllers pass scan_clk,
-and the reset synchronizers and the controllers' control flops shift like every other flop (R10).
+SE pin and the test enable of every clock gate through its own buffer tree. The branch to the controllers' control
+flops must reach them before the select delay line ends (see Clocks, resets and modes), so that branch is kept
+short and no repair may lengthen it. In shift the controllers pass scan_clk, and the reset synchronizers and the controllers' control flops
+shift like every other flop (R10).
