@@ -2,6 +2,91 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 load_stage 6_placed
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PORT BUFFERS
+# Every input port that reaches more than one buffer, every scan input, and
+# every output port not driven by a buffer, gets a buffer of its own at its
+# pin. The scan inputs' buffer also covers their hold against scan_clk. buffer_ports
+# leaves out the clocks and the inputs under case analysis, so they are made
+# here. The kept OCC cells behind the clock pins are freed for the change.
+proc port_buffer {port master} {
+    set block [ord::get_db_block]
+    set net [$port getNet]
+    set name [string map {[ _ ] _} [$port getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+    set inner [odb::dbNet_create $block ${name}_port]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach term [$net getITerms] {
+            set kept [[$term getInst] isDoNotTouch]
+            [$term getInst] setDoNotTouch 0
+            $term disconnect
+            $term connect $inner
+            [$term getInst] setDoNotTouch $kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set core [$block getCoreArea]
+    lassign [$port getFirstPinLocation] found x y
+    set inset [ord::microns_to_dbu 1.0]
+    set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset - [[$buffer getMaster] getWidth]))}]
+    set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set clock_ports {core_clk u_core_occ scan_clk u_core_occ bf_clk u_bf_occ}
+set port_buffers 0
+set kept_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set masters {}
+    foreach term [$net getITerms] {
+        if {[$port getIoType] eq "INPUT" ? [$term isInputSignal] : [$term isOutputSignal]} {
+            lappend masters [[[$term getInst] getMaster] getName]
+        }
+    }
+    if {![llength $masters]} continue
+    if {[$port getIoType] eq "INPUT" && [llength $masters] == 1 && [string match BUF* $masters] &&
+        ![string match scan_in* [$port getName]]} continue
+    if {[$port getIoType] eq "OUTPUT" && [regexp {^(BUF|INV|TIE)} $masters]} continue
+    set master [expr {[dict exists $clock_ports [$port getName]] ? "BUFx4f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_R"}]
+    set buffer [port_buffer $port [$db findMaster $master]]
+    lappend kept_buffers [get_cells [$buffer getName]]
+    incr port_buffers
+
+    # A clock pin's buffer joins the region of the OCC that it feeds, so
+    # that it stands between the pin and the OCC's muxes.
+    if {[dict exists $clock_ports [$port getName]]} {
+        [$block findGroup [dict get $clock_ports [$port getName]]] addInst $buffer
+    }
+}
+global_connect
+# Repair would otherwise merge a port buffer into its own chain on the long
+# reset nets, which left both resets unbuffered at their pins.
+set_dont_touch $kept_buffers
+puts "port buffers: $port_buffers"
+
+# CLOCK GATES
+# The 899 clock gates from synthesis are RVT and each adds a level to the
+# tree, so they take their SLVT twin.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG\w+_ASAP7_75t)_(R|L)$} $master -> stem]} {
+        $inst swapMaster [$db findMaster ${stem}_SL]
+        incr swapped
+    }
+}
+puts "clock gates on SLVT: $swapped"
 
 # TREE ROOTS
 # Each OCC drives its domain from the output mux and its own five control
@@ -36,7 +121,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# The trunks run on M5 to M7 with strong SLVT buffers, the leaves on LVT.
+# The trunks run on M5 to M7 with strong SLVT buffers. The gated trees and
+# leaves are SLVT too, because they lie on the longest paths of the tree.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -53,14 +139,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
 clock_tree_synthesis -clk_nets $gated_nets -max_skew 25 \
-    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-    -sink_clustering_buffer BUFx8_ASAP7_75t_L
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_SL
 report_cts -out_file $flow_dir/reports/cts_gated.txt
 
 clock_tree_synthesis -clk_nets $root_nets -max_skew 25 \
     -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
-    -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-    -sink_clustering_buffer BUFx8_ASAP7_75t_L
+    -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_SL
 report_cts -out_file $flow_dir/reports/cts.txt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -149,6 +235,105 @@ dict for {inst terms} $macro_terms {
         [mid_arrival [lindex $clock_pins 0]] [expr {$target + $macro_lead}] [$best getName]]
 }
 
+# INPUT REGISTERS
+# Input hold is timed from the domain's mean clock arrival with a minimum
+# delay of 0, so a register on a late leaf took up to eight hold buffers on
+# route-1 (u_parser.beat_data). The ungated core registers that an input
+# reaches through buffers alone are moved, leaf by leaf, to a buffer of their
+# own, hung where the tree's arrival lies closest to 15 ps before the
+# domain's mean.
+set input_lead 15.0
+set control_ports {core_clk bf_clk scan_clk scan_en test_mode core_rst_n bf_rst_n}
+
+proc buffered_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend loads {*}[buffered_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $term
+        }
+    }
+    return $loads
+}
+
+proc gated {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_term $net]
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![string match BUF* $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set input_leaves {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || $name in $control_ports || [string match scan_in* $name]} continue
+    foreach term [buffered_loads [$port getNet]] {
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] ne "D" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock_pin [term_pin [$inst findITerm CLK]]
+        set cell [get_name [get_property $clock_pin instance]]
+        if {![dict exists $domains $cell] || [dict get $domains $cell] ne "core_clk"} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {[gated $leaf]} continue
+        dict lappend input_leaves $leaf $clock_pin
+    }
+}
+set domain_mean {}
+foreach clock {core_clk} {
+    set sample {}
+    set index 0
+    dict for {name domain} $domains {
+        if {$domain ne $clock || [incr index] % 10} continue
+        set pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] 0]
+        if {$pin ne ""} { lappend sample [get_full_name $pin] }
+    }
+    dict set domain_mean $clock [mean_arrival $sample]
+}
+set moved 0
+dict for {leaf pins} $input_leaves {
+    set clock [dict get $domains [get_name [get_property [lindex $pins 0] instance]]]
+    set target [expr {[dict get $domain_mean $clock] - $input_lead}]
+    if {[mid_arrival [lindex $pins 0]] <= $target} continue
+    set name [string map {\\ {} . _ \[ _ \] _} [$leaf getName]]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_SL \
+        -buffer_name ${name}_input -net_name ${name}_input]
+    set input [[$block findInst [get_name $buffer]] findITerm A]
+    set best ""
+    set best_gap 1e9
+    set net $leaf
+    while {$net ne ""} {
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [mid_arrival [lindex $pins 0]]
+        if {abs($arrival - $target) < $best_gap} {
+            set best $net
+            set best_gap [expr {abs($arrival - $target)}]
+        }
+        if {$arrival < $target} break
+        set driver [[driver_term $net] getInst]
+        set net ""
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "%-40s %3d registers %6.1f ps, aim %6.1f ps" [$leaf getName] [llength $pins] \
+        [mid_arrival [lindex $pins 0]] $target]
+    incr moved [llength $pins]
+}
+estimate_parasitics -placement
+puts [format "input registers moved: %d on %d leaves, core mean %.1f ps" $moved \
+    [dict size $input_leaves] [dict get $domain_mean core_clk]]
+
 # MODES AND CORNERS
 set ::clock_tree_built 1
 load_modes
@@ -185,13 +370,14 @@ proc clock_pins {domains clock {step 1}} {
 # OCC CONTROL FLOPS
 # The five control flops of each OCC sit on the control mux, a short net of
 # their own that bypasses the capture gate. A delay chain behind the mux
-# brings them midway between their domain's functional and capture arrivals,
-# so that the domain's skew holds them in both modes.
+# brings them a quarter of the way from their domain's functional to its
+# capture arrival, so that the domain's skew holds them in both modes. Aimed
+# midway, on route-1 they were the latest core sink in functional mode.
 set delay_cells {}
 set dbu [$block getDbUnitsPerMicron]
 dict for {clock occ} $occs {
     set sample [clock_pins $domains $clock 10]
-    set target [expr {([early_arrival func_slow $sample] + [early_arrival capture_slow $sample]) / 2}]
+    set target [expr {(3 * [early_arrival func_slow $sample] + [early_arrival capture_slow $sample]) / 4}]
     set mux [$block findInst $occ.u_control_mux.u_output]
     set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
         if {![$term isInputSignal]} continue
@@ -250,11 +436,13 @@ detailed_placement
 
 # TIMING REPAIR
 # Every mode at both corners, with port budgets now counted from the tree's
-# mean arrival.
+# mean arrival. Hold is repaired without margin here, because routing repairs
+# it again on global routes: with a margin of 10 ps at both stages, route-1
+# took 4,719 hold buffers here and 3,240 more there.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 

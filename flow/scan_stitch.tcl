@@ -60,21 +60,56 @@ dict for {inst clock} $domain {
     }
 }
 
-# ORDER BY PLACE
-# Each domain is cut into upright strips of equal flop count, one a chain. A
-# chain runs up the west half of its strip and back down the east half, so it
-# starts and ends near its scan pins on the south edge.
+# ORDER BY CLOCK GATE AND PLACE
+# A link between flops behind different clock gates sees the skew between
+# their gated trees: on route-1 a third of such links needed hold buffers,
+# and one of 5,437 links inside a leaf. The flops of each clock gate are
+# therefore kept together as a group placed at its centre, and every ungated
+# flop is a group of its own. Each domain is cut into upright strips of equal
+# flop count, one a chain. A chain runs up the west half of its strip and back
+# down the east half, so it starts and ends near its scan pins on the south
+# edge.
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {![string match BUF* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc mean {values} {
+    expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}
+}
+
 set order {}
 dict for {clock indices} $chains {
-    set flops [lmap {inst flop_clock} $domain {
+    set groups {}
+    dict for {inst flop_clock} $domain {
         if {$flop_clock ne $clock} continue
-        list $inst {*}[center $inst]
+        set gate [clock_gate $inst]
+        dict lappend groups [expr {$gate eq "" ? $inst : $gate}] [list $inst {*}[center $inst]]
+    }
+    set units [lmap {gate members} $groups {
+        list [mean [lmap member $members { lindex $member 1 }]] [mean [lmap member $members { lindex $member 2 }]] $members
     }]
-    set flops [lsort -integer -index 1 $flops]
+    set flops {}
+    foreach unit [lsort -real -index 0 $units] {
+        lassign $unit x y members
+        foreach member $members { lappend flops [list {*}$member $x $y] }
+    }
     set count [llength $indices]
     set total [llength $flops]
     set start 0
@@ -83,8 +118,8 @@ dict for {clock indices} $chains {
         set strip [lrange $flops $start [expr {$start + $length - 1}]]
         incr start $length
         set half [expr {($length + 1) / 2}]
-        set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+        set up [lsort -real -index 4 [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]]
+        set down [lsort -real -decreasing -index 4 [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
         set members [lmap flop [concat $up $down] { lindex $flop 0 }]
         if {[dict exists $first_stages [lindex $members end]]} {
             set last [lsearch -not -exact [lmap member $members {

@@ -43,3 +43,24 @@ doc/images/prbx_routed.png: $(FLOW_DIR)/9_final.def flow/image_routed.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -exit flow/image_routed.tcl \
 	    > $(FLOW_DIR)/logs/image_routed.log 2>&1
+
+# CLOCK AND HOLD BREAKDOWNS
+# The stages of the path to each domain's latest sink in every mode, read like
+# the clock report (CLOCK_DEF, CLOCK_SPEF), and the hold buffers of a layout by
+# the class of the pins they end on.
+HOLD_DEF ?= $(FLOW_DIR)/9_final.def
+.PHONY: clock-breakdown hold-buffers
+
+clock-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in func capture shift; do \
+	    CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/prbx_$$mode.sdc CLOCK_SPEF=$(CLOCK_SPEF) \
+	        $(PIN) openroad -exit -no_splash scripts/clock_breakdown.tcl > $(CHECKS_DIR)/breakdown_$$mode.log 2>&1; \
+	    grep -q '^BREAKDOWN END' $(CHECKS_DIR)/breakdown_$$mode.log || { tail $(CHECKS_DIR)/breakdown_$$mode.log; exit 1; }; \
+	    echo "mode $$mode"; grep -E '^(BREAKDOWN|STAGE)' $(CHECKS_DIR)/breakdown_$$mode.log | grep -v END; \
+	done
+
+hold-buffers:
+	@HOLD_DEF=$(HOLD_DEF) $(PIN) openroad -exit -no_splash scripts/hold_buffers.tcl > $(FLOW_DIR)/logs/hold_buffers.log 2>&1 \
+	    || { tail $(FLOW_DIR)/logs/hold_buffers.log; exit 1; }
+	@grep '^HOLD' $(FLOW_DIR)/logs/hold_buffers.log
