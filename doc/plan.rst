@@ -414,7 +414,8 @@ every sink, macros included, in every mode. The core domain's farthest sink lies
 and the controller adds its output mux in every mode and its gate in capture. We therefore build the functional
 core tree to 300 ps, with SLVT controller cells and trunk buffers on M5 to M7 (R6).
 
-- The controller's output mux is the root of each tree. Trunks use large SLVT buffers, leaves LVT buffers.
+- The controller's output mux is the root of each tree, behind a buffer at the clock pin. Trunks, gated trees,
+  leaves and the 899 clock gates use SLVT cells.
 - The macros' clock pins are taken off the tree before it is built and hung back on the level that clocks them
   about 30 ps ahead of the flops that write them, which gives most of their 50 ps hold.
 - The controllers' five control flops are clocked by their own mux outside the tree. Each group gets a short

@@ -34,3 +34,7 @@ signoff-1,4e6c65f,sign-off,func,all,62.9,0.0,6.6,0,0,65709,11460.6,SIGNOFF FAIL:
 signoff-1,4e6c65f,sign-off,capture,all,47.6,0.0,3.1,0,0,65709,11460.6,own clock report: core_clk insertion 382.3 ps against 350
 signoff-1,4e6c65f,sign-off,shift,all,3588.4,0.0,4.4,0,0,65709,11460.6,own clock report: core_clk insertion 384.9 ps against 350
 config-1,4e6c65f,sign-off (crossings structure equiv rtl),all,all,,,,,,,,"configuration at 11aea25 on route-1: crossings, structure, equiv and rtl pass"
+place-5,a0a7205,detailed placement,func,all,,,,,not routed,56160,,fixed outline 326.484 x 204.120 um; same die and grid; chains grouped by clock gate
+route-2,e407972,detailed route,func,core_clk,73.8,0.0,9.7,0,0,62904,11218.7,extracted; hold buffers 5069 (route-1 7961); scan SI 495 (4221)
+route-2,e407972,detailed route,capture,core_clk,65.6,0.0,5.6,0,0,62904,11218.7,trial clock report core_clk 368.7 ps capture; 329.6 func
+route-2,e407972,detailed route,shift,scan_clk,3115.1,0.0,9.7,0,0,62904,11218.7,trial clock report core_clk 362.3 ps shift
