@@ -5,9 +5,9 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-unit occ-pulses occ-timed x-check clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-unit occ-pulses occ-timed x-check bounds clock-report vt-util checks-fail
 
-checks: scan-shift occ-unit occ-pulses occ-timed x-check clock-report vt-util
+checks: scan-shift occ-unit occ-pulses occ-timed x-check bounds clock-report vt-util
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -74,6 +74,14 @@ X_CHECK = $(PIN) python3 scripts/check_x_outputs.py --simulate '$(RTL_SIMULATE)'
 x-check:
 	$(X_CHECK) --models models/asap7_cells.sv $(MACRO_MODELS) --work $(CHECKS_DIR)/x_check
 
+# POINTER BOUNDS
+# Every bench run on the RTL with checks bound into the two queues whose
+# pointers could pass their arrays.
+BOUNDS = $(PIN) python3 scripts/check_bounds.py --simulate '$(RTL_SIMULATE)' --models models/asap7_cells.sv $(MACRO_MODELS)
+
+bounds:
+	$(BOUNDS) --work $(CHECKS_DIR)/bounds
+
 # CLOCK TREES AND SCAN ENABLE
 # Insertion and skew at SS in every mode, and scan_en's fall against the
 # first capture edge and the control mux switch at SS and FF.
@@ -107,6 +115,8 @@ checks-fail:
 	@grep -q 'on no chain' $(FAIL_DIR)/scan_shift.txt && echo "scan_shift: flop on no chain detected"
 	@$(call expect_failure,$(OCC_PULSES) --netlist tests/cases/occ_pulses/netlist.v --captures 2 \
 	    --work $(FAIL_DIR)/occ_pulses,occ_pulses,capture 0: 1 pulses)
+	@$(call expect_failure,$(BOUNDS) --replace tests/cases/bounds/prbx_response.sv --tests config \
+	    --work $(FAIL_DIR)/bounds,bounds,reads the response queue word 7)
 	@$(call expect_failure,$(X_CHECK) --files tests/cases/x_check/prbx.sv --work $(FAIL_DIR)/x_check,x_check,UNKNOWN rsp_tvalid)
 	@python3 tests/cases/clock_tree/flat_clock_def.py > $(FAIL_DIR)/flat_clock.def
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/flat_clock.def \

@@ -374,7 +374,7 @@ def main():
     parser.add_argument("--netlist", help="final netlist without physical cells")
     parser.add_argument("--models", nargs="*", default=[], metavar="MODE:CORNER",
                         help="models prbx_MODE_CORNER.lib in --views to compare with the block")
-    parser.add_argument("--timer", default="laypnr -exit", help="timer command line taking a Tcl script")
+    parser.add_argument("--timer", required=True, help="timer command line taking a Tcl script")
     parser.add_argument("--unmatched", required=True, help="regular expression of the timer's unmatched-name warnings")
     parser.add_argument("--tolerance", type=float, default=10.0, help="largest slack deviation, ps")
     parser.add_argument("--threads", type=int, default=2)
