@@ -75,6 +75,45 @@ global_connect
 set_dont_touch $kept_buffers
 puts "port buffers: $port_buffers"
 
+# CONTROL FLOP SCAN ENABLES
+# Each OCC's control mux turns to the source clock about 340 ps (SS) after
+# scan_en falls, and its control flops must have left shift by then. Through
+# the scan enable tree their enables fell up to 725 ps after the pin on
+# route-1, so each OCC's flops take scan_en from a buffer of their own on the
+# port buffer's output.
+set scan_enable [$block findNet scan_en_port]
+if {$scan_enable eq "NULL"} {
+    error "scan_en has no port buffer"
+}
+foreach occ {u_core_occ u_bf_occ} {
+    set terms {}
+    foreach inst [$block getInsts] {
+        if {![string match $occ.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        lappend terms [$inst findITerm SE]
+    }
+    if {[llength $terms] != 5} {
+        error "$occ has [llength $terms] scan flops, not its 5 control flops"
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] ${occ}_scan_enable]
+    set branch [odb::dbNet_create $block ${occ}_scan_enable]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach term $terms {
+        $term disconnect
+        $term connect $branch
+        set box [[$term getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {$x / 5}] [expr {$y / 5}]
+    $buffer setPlacementStatus PLACED
+    [$block findGroup $occ] addInst $buffer
+    set_dont_touch [get_cells ${occ}_scan_enable]
+}
+global_connect
+
 # CLOCK GATES
 # The 899 clock gates from synthesis are RVT and each adds a level to the
 # tree, so they take their SLVT twin.
