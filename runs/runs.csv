@@ -38,3 +38,6 @@ place-5,a0a7205,detailed placement,func,all,,,,,not routed,56160,,fixed outline 
 route-2,e407972,detailed route,func,core_clk,73.8,0.0,9.7,0,0,62904,11218.7,extracted; hold buffers 5069 (route-1 7961); scan SI 495 (4221)
 route-2,e407972,detailed route,capture,core_clk,65.6,0.0,5.6,0,0,62904,11218.7,trial clock report core_clk 368.7 ps capture; 329.6 func
 route-2,e407972,detailed route,shift,scan_clk,3115.1,0.0,9.7,0,0,62904,11218.7,trial clock report core_clk 362.3 ps shift
+route-3,1f75540,detailed route,func,all,43.0,0.0,9.1,0,0,62658,11184.6,own scan_en buffer for the OCC control flops; clock-report-2 core insertion 331.7 ps; skew 81.2 ps (flow extraction)
+route-3,1f75540,detailed route,capture,all,41.9,0.0,9.1,0,0,62658,11184.6,clock-report-2 core insertion 367.6 ps; scan_en at control flops +423.1 ps SS and +192.4 ps FF (core)
+route-3,1f75540,detailed route,shift,all,3460.5,0.0,9.1,0,0,62658,11184.6,clock-report-2 core insertion 363.0 ps; hold buffers 5049
