@@ -94,7 +94,7 @@ foreach occ {u_core_occ u_bf_occ} {
     if {[llength $terms] != 5} {
         error "$occ has [llength $terms] scan flops, not its 5 control flops"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] ${occ}_scan_enable]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] ${occ}_scan_enable_buffer]
     set branch [odb::dbNet_create $block ${occ}_scan_enable]
     [$buffer findITerm A] connect $scan_enable
     [$buffer findITerm Y] connect $branch
@@ -110,7 +110,7 @@ foreach occ {u_core_occ u_bf_occ} {
     $buffer setLocation [expr {$x / 5}] [expr {$y / 5}]
     $buffer setPlacementStatus PLACED
     [$block findGroup $occ] addInst $buffer
-    set_dont_touch [get_cells ${occ}_scan_enable]
+    set_dont_touch [get_cells ${occ}_scan_enable_buffer]
 }
 global_connect
 
