@@ -7,17 +7,18 @@ fronthaul on its west edge, drives the beamformer on its east edge, and has its 
 test pins on its south edge. The SoC routes over it on M8 and M9 and brings its supply down to the block's M7
 straps.
 
-Figures below come from the runs named with them. Runs recorded in runs/ (route-1, signoff-1) are the routed layout
-and its first sign-off. views-1 is ``make views views-check`` on the route-1 layout with the constraints at commit
-9e9f1c4, and clock-report-1 is ``make clock-report`` on the same layout and the signoff-1 parasitics, both made
-while this note was written. The views are written again with ``make views FLOW_DIR=...`` on the final layout, and
-their figures will differ somewhat from these.
+Figures below come from the runs named with them, recorded in runs/. The final layout is route-3 (commit 1f75540),
+built again at commit f96f09f, which only renames the clock controllers' two scan enable buffers. views-2 is
+``make views views-check`` on that layout, and clock-report-2 is ``make clock-report`` on route-3 with the SS and FF
+parasitics that ``make views`` extracts from it. The whole sign-off run of the final layout had not finished when
+this note was written, so the sign-off figures (IR drop, the extraction comparison) are still those of signoff-1 on
+route-1.
 
 Outline and pins
 ----------------
 
 The die is 330.804 x 208.440 um. The core lies 2.16 um inside every edge, so no cell stands in that margin.
-Pins are 24 nm wide and reach 84 nm into the die from its edge (views-1, prbx.lef against the route-1 DEF).
+Pins are 24 nm wide and reach 84 nm into the die from its edge (views-2, prbx.lef against the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ M2 are blocked over nearly the whole die, while M3 to M7 keep free tracks betwee
 route over the block on M8 and M9 only, because the free tracks on M3 to M7 follow this layout and change with
 every new routing of the block.
 
-.. list-table:: Blocked share of the die in prbx.lef (views-1)
+.. list-table:: Blocked share of the die in prbx.lef (views-2)
    :header-rows: 1
 
    * - M1
@@ -64,13 +65,13 @@ every new routing of the block.
      - M5
      - M6
      - M7
-   * - 91.5%
-     - 93.4%
-     - 70.1%
-     - 75.9%
-     - 37.7%
-     - 61.3%
-     - 33.2%
+   * - 90.9%
+     - 92.5%
+     - 68.3%
+     - 74.5%
+     - 35.0%
+     - 56.8%
+     - 30.6%
 
 No keep-out around the die is needed by the block itself. The SoC's wires reach the west and east pins on M4 and the
 south pins on M5, so the channels beside those edges must leave room for them.
@@ -82,8 +83,9 @@ VDD and VSS are pins on M7 only. Each is a set of vertical straps, 0.544 um wide
 to 206.289 um: 30 VDD straps from x = 4.976 um and 31 VSS straps from x = 3.888 um. The SoC must provide M8 and M9
 straps over the block that cross every one of them, with V7 vias at each crossing, and feed them from its bumps.
 
-The specification allows 3% static drop per rail. In signoff-1 every M7 strap was taken as an ideal source over its
-whole length, and the block alone dropped 2.07% (14.5 mV of 0.7 V) at 77.4 mW. That leaves 0.93% (6.5 mV) for the
+The specification allows 3% static drop per rail. In signoff-1 (route-1) every M7 strap was taken as an ideal source
+over its whole length, and the block alone dropped 2.07% (14.5 mV of 0.7 V) at 77.4 mW. The final layout has the
+same grid, and its own drop will come from its sign-off run. That leaves 0.93% (6.5 mV) for the
 SoC, from its bumps through M9 and M8 down to the M7 straps, and the M7 strap length between two M8 straps counts
 against the SoC's share. The platform's M8 and M9 carry no resistance, so the SoC's own drop analysis must give them
 one.
@@ -122,7 +124,7 @@ core_clk and bf_clk are asynchronous to each other, and the block bounds every p
 period. The port budgets count from the mean clock arrival at the block's registers, so the SoC's own registers
 that talk to the block should be clocked at that arrival.
 
-.. list-table:: Mean clock arrival from the pin, ps (views-1, prbx_MODE_clocks.txt)
+.. list-table:: Mean clock arrival from the pin, ps (views-2, prbx_MODE_clocks.txt)
    :header-rows: 1
 
    * - Mode
@@ -131,24 +133,56 @@ that talk to the block should be clocked at that arrival.
      - FF
    * - func
      - core_clk
-     - 285.6
-     - 188.6
+     - 277.6
+     - 185.4
    * - func
      - bf_clk
-     - 179.2
-     - 116.6
+     - 180.4
+     - 119.6
    * - capture
      - core_clk
-     - 321.9
-     - 210.2
+     - 314.1
+     - 207.1
    * - capture
      - bf_clk
-     - 214.9
-     - 138.1
+     - 216.3
+     - 141.1
    * - shift
      - scan_clk
-     - 324.0
-     - 206.4
+     - 310.7
+     - 202.0
+
+The specification allows each domain 350 ps of insertion delay and 80 ps of skew, measured at SS from the clock pin
+through the controller. clock-report-2 read them on the flow's parasitics:
+
+.. list-table:: Insertion delay and skew at SS, ps (clock-report-2)
+   :header-rows: 1
+
+   * - Mode
+     - core_clk insertion
+     - core_clk skew
+     - bf_clk insertion
+     - bf_clk skew
+   * - func
+     - 331.7
+     - 81.2
+     - 207.3
+     - 15.3
+   * - capture
+     - 367.6
+     - 75.4
+     - 242.9
+     - 35.8
+   * - shift
+     - 363.0
+     - 75.4
+     - 322.2
+     - 17.4
+
+core_clk misses the insertion delay in capture and shift, where its path passes the controller's pulse gate and
+test mux as well as the output mux. Its func skew is 1.2 ps over 80 ps on these parasitics, which carry about 7.6%
+more capacitance than the sign-off extraction (route-1). Both are open until the sign-off parasitics of the final
+layout are read. bf_clk is inside both limits in every mode.
 
 Test mode and the clock controllers
 -----------------------------------
@@ -162,14 +196,43 @@ at 1. A capture goes as follows:
    clock. The two domains' pulses are not aligned with each other.
 #. scan_en rises again only after both domains' pulses, and shift resumes.
 
-The block sets the least spacing between scan_en's fall and the first capture pulse itself. In clock-report-1 the
-first capture edge left the core_clk pin no sooner than 2,677.3 ps (SS) and 2,503.8 ps (FF) after scan_en fell at
-its pin, and the bf_clk pin no sooner than 5,499.9 ps and 5,291.5 ps. We derive from the controller's sequence
+The block sets the least spacing between scan_en's fall and the first capture pulse itself. In clock-report-2 the
+first capture edge left the core_clk pin no sooner than 2,715.1 ps (SS) and 2,517.4 ps (FF) after scan_en fell at
+its pin, and the bf_clk pin no sooner than 5,472.8 ps and 5,280.2 ps. We derive from the controller's sequence
 (PRBX plan, Clocks, resets and modes) that both pulses are over within six source periods of the fall, so scan_en
 must stay low for at least six bf_clk periods (12.2 ns). That bound is derived and was not timed.
 
-Note that clock-report-1 also found scan_en's fall reaching the controllers' own control flops after the first
-source edge (slack -215.3 ps for core_clk and -38.2 ps for bf_clk at SS). This is open in the block.
+Inside the block, scan_en's fall is timed from its pin to every scan enable pin. The scan flops must see it before
+the first capture edge. Each controller's five control flops must see it before their control mux switches to the
+source clock, which happens 391.5 ps (core_clk) and 416.5 ps (bf_clk) after the fall at SS, and 181.3 ps and
+211.2 ps at FF. These ten flops take scan_en from a buffer of their own beside the scan_en port buffer.
+
+.. list-table:: Slack of scan_en's fall, ps (clock-report-2)
+   :header-rows: 1
+
+   * - Scan enable pins
+     - core_clk, SS
+     - bf_clk, SS
+     - core_clk, FF
+     - bf_clk, FF
+   * - scan flops, against the first capture edge
+     - +1,821.9
+     - +4,593.0
+     - +2,077.6
+     - +4,830.7
+   * - control flops, against the control mux switch
+     - +423.1
+     - +320.9
+     - +192.4
+     - +124.6
+
+At SS the fall reaches the last core_clk scan flop 1,053.1 ps after the pin and the core_clk control flops after
+140.1 ps. On route-1 the control flops took scan_en from the scan enable tree and missed by 215.3 ps (core_clk) and
+38.2 ps (bf_clk) at SS. Their own buffer closed that.
+
+clock-report-2 ran before the two buffers were renamed. The buffer then had its net's name, so the timer could not
+attach those two nets' wire. Timed again on the renamed layout with the views-2 parasitics, the control flops' slack
+is +420.1 and +318.3 ps at SS and +189.5 and +122.6 ps at FF, 2 to 3 ps below the table.
 
 Resets
 ------
@@ -261,39 +324,40 @@ output takes 5,000 ps (max) and 0 (min) on scan_clk from its mean arrival, with 
 tree is part of their budget. Every output port carries a load of 10 fF, the east outputs 20 fF, and every input is
 driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
 
-For timing against the pins, the block's own timing with zero delay at the pin in views-1 is given below, as the
+For timing against the pins, the block's own timing with zero delay at the pin in views-2 is given below, as the
 worst of the ports that the check samples and with the clock uncertainty included.
 
-.. list-table:: func, from the clock pin, ps (views-1, block with parasitics)
+.. list-table:: func, from the clock pin, ps (views-2, block with parasitics)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - west inputs: setup before the edge, hold after it
-     - 103.4, 174.5
-     - 26.2, 147.3
+     - 113.0, 166.7
+     - 36.1, 140.7
    * - rsp outputs: clock-to-output, max and min
-     - 527.6, 414.4
-     - 308.8, 255.4
+     - 566.7, 393.5
+     - 339.5, 237.9
    * - east outputs: clock-to-output, max and min
-     - 466.1, 330.1
-     - 250.7, 188.8
+     - 561.5, 337.8
+     - 327.4, 190.8
    * - ready inputs: setup, hold
-     - 332.9, 70.6
-     - 189.6, 72.3
+     - 315.3, 103.1
+     - 177.4, 89.9
    * - sym_strobe: setup, hold
-     - 11.7, 122.0
-     - 17.7, 93.1
+     - 40.2, 101.7
+     - 28.2, 86.0
 
-Capture adds the pulse gate to the functional tree, which moves these figures by 25 to 45 ps.
+Capture adds the pulse gate to the functional tree, which moves these figures by 18 to 42 ps.
 
 Views
 -----
 
-``make views`` writes every view from the final routed database into build/views, in 2 min 22 s and 1.33 GB with
-two threads in views-1. ``make views-check`` reads them back in 54 s: the abstract against the DEF, each SDC on
-the netlist and against the project's SDC as the timer reads both, and each model against the block.
+``make views`` writes every view from the final routed database into build/views, in 2 min 1 s with two threads in
+views-2, and no session needed more than 1.07 GB. ``make views-check`` reads them back in 71 s: the abstract against the
+DEF, each SDC on the netlist and against the project's SDC as the timer reads both, and each model against the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -330,25 +394,27 @@ the netlist and against the project's SDC as the timer reads both, and each mode
      - SS and FF, one a mode
 
 The SPEF comes from the flow's extraction of the routed database with the platform's RC rules
-(rcx_patterns.rules) and via resistances (setRC.tcl). The rules hold one model, so the SS and FF files are the same
-extraction. Each model was written in a session of its own with one corner's libraries, the SPEF, and the mode's SDC
+(rcx_patterns.rules) and via resistances (setRC.tcl). It covers 65,091 nets with 113.1 pF in views-2. The rules hold
+one model, so the SS and FF files are the same extraction. Each model was written in a session of its own with one corner's libraries, the SPEF, and the mode's SDC
 without its driving cells, because the model would count a driving cell into every arc.
 
 The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold checks. Their clock-to-output
 arcs are nominal and take the derate that the SoC sets on the instance, as the block's own timing does. With the
-SoC's 5% derate on the instance, each model was within 5.2 ps of the block's own slack on every sampled port
+SoC's 5% derate on the instance, each model was within 1.0 ps of the block's own slack on every sampled port
 (fronthaul, responses, IQ and weight outputs, ready inputs, strobe) in every mode and corner, against a tolerance of
-10 ps (views-1). The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing
+10 ps (views-2). The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing
 bounds are such exceptions. They lie between the two clocks' registers, and the sampled ports matched without
-them.
+them. The ten outputs that are always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
 
 Caveats
 -------
 
 - The SRAM macros have only a typical timing view, which stands in at SS and FF. Every figure through a macro,
   insertion delays and the timing of the registers beside them included, is an estimate.
-- The views of this note come from route-1. The final layout needs ``make views views-check`` again, and the SoC
-  should take its clock arrivals from the new prbx_MODE_clocks.txt.
-- The flow's extraction gives 7.6% more total capacitance than the sign-off extraction (113.7 against 105.6 pF on
-  route-1). The views' delays are therefore somewhat longer than signoff-1's, which is pessimistic for setup and
-  optimistic for hold. Hold at the SoC's ports should keep a margin for it.
+- The flow's extraction gave 7.6% more total capacitance than the sign-off extraction on route-1 (113.7 against
+  105.6 pF). The views' delays are therefore somewhat longer than the sign-off's, which is pessimistic for setup
+  and optimistic for hold. Hold at the SoC's ports should keep a margin for it.
+- The whole sign-off run of the final layout was still running when this note was written. Its extraction, timing
+  and IR drop were not read here, so the figures above that name signoff-1 are route-1's.
+- Still open in the block: core_clk insertion delay in capture (367.6 ps) and shift (363.0 ps) against 350 ps, and
+  core_clk skew in func (81.2 ps against 80 ps) on the flow's parasitics (clock-report-2).

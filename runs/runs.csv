@@ -41,3 +41,4 @@ route-2,e407972,detailed route,shift,scan_clk,3115.1,0.0,9.7,0,0,62904,11218.7,t
 route-3,1f75540,detailed route,func,all,43.0,0.0,9.1,0,0,62658,11184.6,own scan_en buffer for the OCC control flops; clock-report-2 core insertion 331.7 ps; skew 81.2 ps (flow extraction)
 route-3,1f75540,detailed route,capture,all,41.9,0.0,9.1,0,0,62658,11184.6,clock-report-2 core insertion 367.6 ps; scan_en at control flops +423.1 ps SS and +192.4 ps FF (core)
 route-3,1f75540,detailed route,shift,all,3460.5,0.0,9.1,0,0,62658,11184.6,clock-report-2 core insertion 363.0 ps; hold buffers 5049
+views-2,f96f09f,views,all,all,,,,,,62658,,"views and read-back of the final layout: 13 checks passed; models within 1.0 ps of the block (views-1 5.2); flow extraction 113.1 pF"
