@@ -42,3 +42,6 @@ route-3,1f75540,detailed route,func,all,43.0,0.0,9.1,0,0,62658,11184.6,own scan_
 route-3,1f75540,detailed route,capture,all,41.9,0.0,9.1,0,0,62658,11184.6,clock-report-2 core insertion 367.6 ps; scan_en at control flops +423.1 ps SS and +192.4 ps FF (core)
 route-3,1f75540,detailed route,shift,all,3460.5,0.0,9.1,0,0,62658,11184.6,clock-report-2 core insertion 363.0 ps; hold buffers 5049
 views-2,f96f09f,views,all,all,,,,,,62658,,"views and read-back of the final layout: 13 checks passed; models within 1.0 ps of the block (views-1 5.2); flow extraction 113.1 pF"
+signoff-2,f96f09f,sign-off,func,all,50.3,0.0,7.5,0,0,62658,11184.6,SIGNOFF FAIL: clocks (port skew capture FF 49.8 > 47.1 ps) and stale electrical row; 26 passed; own clock report core insertion 330.1 ps
+signoff-2,f96f09f,sign-off,capture,all,29.9,0.0,7.5,0,0,62658,11184.6,own clock report core_clk insertion 368.5 ps against 350
+signoff-2,f96f09f,sign-off,shift,all,3465.7,0.0,7.5,0,0,62658,11184.6,own clock report core_clk insertion 364.9 ps against 350
