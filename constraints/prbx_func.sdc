@@ -1,7 +1,10 @@
 # MODE
-# The OCC muxes pass the functional clocks.
-set_case_analysis 0 [get_ports test_mode]
-# Scan enable rests low outside shift.
+# Scan enable rests low outside shift, so each OCC's output mux passes the
+# functional clock through the pulse gate.
 set_case_analysis 0 [get_ports scan_en]
+# test_mode is 0 and static in functional operation, and holds each pulse gate
+# open. It stays live here, because the timer passes no clock through a clock
+# gate whose enable is a constant 1. It takes the input budget of the test
+# controls.
 
 source [file join [file dirname [info script]] prbx_functional.sdc]

@@ -4,8 +4,8 @@
 # because an ICG whose test enable is a constant 1 passes no clock in the
 # timer. scan_en stays live and is timed to the scan enable pins.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_pins {u_core_occ.u_test_mux.u_select_inverter/A u_core_occ.u_test_mux.u_pass1/A}]
-set_case_analysis 1 [get_pins {u_bf_occ.u_test_mux.u_select_inverter/A u_bf_occ.u_test_mux.u_pass1/A}]
+set_case_analysis 1 [get_pins {u_core_occ.u_output_mux.u_select_inverter/A u_core_occ.u_output_mux.u_pass1/A}]
+set_case_analysis 1 [get_pins {u_bf_occ.u_output_mux.u_select_inverter/A u_bf_occ.u_output_mux.u_pass1/A}]
 set_case_analysis 1 [get_pins {u_core_occ.u_control_mux.u_select_inverter/A u_core_occ.u_control_mux.u_pass1/A}]
 set_case_analysis 1 [get_pins {u_bf_occ.u_control_mux.u_select_inverter/A u_bf_occ.u_control_mux.u_pass1/A}]
 
@@ -35,12 +35,11 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n bf_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n bf_rst_n}]
 
 # OCC MUXES
-# The output mux's select is test_mode, which changes only with every clock
-# stopped.
+# The output mux selects scan_clk while test_mode and scan_en are both high.
+# test_mode changes only with every clock stopped, and scan_en only while
+# scan_clk is held low and the pulse gate is closed, so neither of its clocks
+# is high when it switches.
 set_disable_inferred_clock_gating [get_cells {u_core_occ.u_output_mux.u_* u_bf_occ.u_output_mux.u_*}]
-# The test mux changes with scan_en while scan_clk is held low and the pulse
-# gate is closed, so neither of its clocks is high.
-set_disable_inferred_clock_gating [get_cells {u_core_occ.u_test_mux.u_* u_bf_occ.u_test_mux.u_*}]
 # The control mux switches to the free-running source clock after scan_en
 # falls, so it can pass a runt pulse. The runt is harmless while the control
 # flops' scan enables are low by then, which the clock report checks, because

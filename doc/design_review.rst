@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was put through two reviews. Each was made by reviewers who had no part in the plan and who worked from the
+The plan was put through three reviews. Each was made by reviewers who had no part in the plan and who worked from the
 requirements and the plan only. They worked concrete cases through it and reported the faults that they could show. Each row gives the failing case,
 its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
 the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
@@ -158,3 +158,93 @@ Second review
      - After a core reset the parser discards everything up to and including the first tlast, so a sender starts
        with a short dummy packet.
      - bench run reset_core (release inside a packet and at a packet's first beat)
+
+Third review: one controller form for every mode
+------------------------------------------------
+
+The clock controller was changed so that the functional clock passes the pulse gate in every mode, with the gate
+held open outside test mode, and one output mux selects scan_clk in shift (select = test_mode and scan_en). A
+reviewer who had no part in the change worked from the requirements and the changed plan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan still showed route-1, where scan_en reached the control flops' scan enables after their mux
+       switched to the source clock. A runt then shifts them at speed, and since the chains invert, a flop whose
+       neighbour holds the idle 0 loads a 1. The pulse enable can then be set by the runt and a third pulse
+       follows.
+     - high
+     - Since route-3 the five control flops of each controller take scan_en from a buffer of their own at the
+       scan_en port buffer, kept from repair. The idle-state argument alone is not enough, so the plan now makes
+       the order of scan_en's fall and the switch a hard condition, timed on every layout.
+     - clock report's scan_en check at SS and FF (fails on a negative slack), occ-timed at SS and FF with routed
+       delays (exactly two pulses at every phase of scan_en's fall)
+   * - T2
+     - Both pulses of a bf capture can end as late as the switch plus 6.5 bf periods, 13.7 ns at SS. A tester
+       that holds scan_en low for one 10 ns scan_clk period switches the output mux to scan_clk during the
+       second bf pulse.
+     - medium
+     - The integration notes require scan_en to stay low for at least 15 ns (seven bf_clk periods and the
+       switch), that is two scan_clk periods at 100 MHz.
+     - derived in the integration notes; the unit test's phase sweep holds scan_en low for eight bf periods
+       (16.3 ns), and no shorter window is simulated
+   * - T3
+     - The plan's tree target left 50 ps for the pin buffer, gate and mux without giving their delays, and took
+       the farthest core sink as 340 um from the pin where the floorplan gives at least 357 um.
+     - medium
+     - The plan now budgets the insertion from the clock breakdown's stages at SS with the 5% derate.
+     - clock report (insertion per mode at SS on the sign-off parasitics) and ``make clock-breakdown``
+   * - T4
+     - The gate adds its delay to the functional clock path, which the west response outputs' 424 ps budget
+       must absorb together with clock-to-output and wire.
+     - medium
+     - No change. The west budgets count from the domain's mean clock arrival, so the gate's delay moves the
+       reference and the launch alike. Only the skew of the response registers against the mean remains.
+     - sign-off slack check (port budgets in func and capture at SS)
+   * - T5
+     - If the gate's enable in test mode were the pulse enable alone, shift data in the control flops would open
+       the gate during shift and leave an extra edge at scan_en's fall.
+     - low
+     - Not a fault of the design. The enable is ~test_mode | ((pulse_enable[0] | pulse_enable[1]) & ~scan_en),
+       so the gate is closed whenever scan_en is high in test mode. The plan now gives the equation.
+     - unit test (no source edge in shift), occ-pulses (none during shift)
+   * - T6
+     - If scan insertion tied the pulse gate's test enable to scan_en, the gate would be open in shift and pass
+       free-running pulses at capture entry.
+     - medium
+     - Not a fault of the design. The pulse gate's test enable is tied low in the RTL and the flow adds no scan
+       logic to clock gates. The plan now says so.
+     - occ-pulses on the synthesized and routed netlists (no pulse during shift), unit test
+   * - T7
+     - The control flops are clocked by the ungated source in capture, so their unloaded values depend on the
+       tester's timing.
+     - low
+     - The integration notes ask test generation to load the control flops with 0 and mask them on unload.
+     - none; test generation is outside the block
+   * - T8
+     - test_mode changing while a source clock runs can leave a runt at the gate's latch.
+     - low
+     - The integration notes require test_mode to change only with both functional clocks stopped or their
+       domains in reset.
+     - none; the constraints' exception reasons state the same condition
+   * - T9
+     - scan_en is not qualified by test_mode at the scan enable pins, so scan_en = 1 in functional operation
+       shifts every flop.
+     - low
+     - No change. The interface already requires scan_en = 0 whenever test_mode = 0. The output mux's select is
+       qualified, so the functional clock stays on its path.
+     - unit test (func mode with scan_en toggling passes every source edge)
+   * - T10
+     - In shift the pulse gate's enable has no capture clock, which could leave an unconstrained endpoint.
+     - low
+     - The gate's enable and its clock gating check lie behind the output mux's deselected input in shift, and
+       the flow's constraint check counts no unconstrained endpoint there.
+     - ``make check-constraints`` in CI (fails on an unconstrained endpoint)
+

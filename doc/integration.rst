@@ -94,7 +94,8 @@ Clocks
 ------
 
 Every SDC defines its clocks on the block's pins and the block creates no generated clock. Each functional clock
-enters its own clock controller beside its pin, and the controller's output mux is the root of that domain's tree.
+enters its own clock controller beside its pin. In every mode it passes the controller's pulse gate and then its
+output mux, which is the root of that domain's tree. The same mux passes scan_clk in shift.
 
 .. list-table::
    :header-rows: 1
@@ -179,10 +180,12 @@ through the controller. clock-report-2 read them on the flow's parasitics:
      - 322.2
      - 17.4
 
-core_clk misses the insertion delay in capture and shift, where its path passes the controller's pulse gate and
-test mux as well as the output mux. Its func skew is 1.2 ps over 80 ps on these parasitics, which carry about 7.6%
-more capacitance than the sign-off extraction (route-1). Both are open until the sign-off parasitics of the final
-layout are read. bf_clk is inside both limits in every mode.
+core_clk misses the insertion delay in capture and shift, where its path on route-3 passes the controller's pulse
+gate and a test mux as well as the output mux. The test mux has since been removed from the controller and the
+pulse gate is now in the func path as well, so these figures predate the current controller. The func skew of
+core_clk is 1.2 ps over 80 ps on these parasitics, which carry about 7.6% more capacitance than the sign-off
+extraction (route-1). Both are open until the sign-off parasitics of the final layout are read. bf_clk is inside
+both limits in every mode.
 
 Test mode and the clock controllers
 -----------------------------------
@@ -349,7 +352,8 @@ worst of the ports that the check samples and with the clock uncertainty include
      - 40.2, 101.7
      - 28.2, 86.0
 
-Capture adds the pulse gate to the functional tree, which moves these figures by 18 to 42 ps.
+On route-3 capture adds the pulse gate and the test mux to the functional tree, which moves these figures by 18 to
+42 ps. The current controller passes the same gate and mux in func and capture.
 
 Views
 -----

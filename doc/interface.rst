@@ -475,7 +475,11 @@ later than 24 bf_clk cycles after bf_rst_n rises, and 24 bf_clk plus 24 core_clk
 Test modes
 ----------
 
-With test_mode = 1 every flop is clocked by scan_clk while scan_en = 1 and shifts on 16 chains from scan_in[i] to
-scan_out[i]. ASAP7 scan flops have only an inverted output, so a chain inverts its data at each flop. With scan_en = 0
-each clock controller passes exactly two full pulses of its functional clock per capture. test_mode must be 0 in
-functional operation, and scan_en is 0 then.
+test_mode is 0 in functional operation. Each functional clock then reaches its domain through its clock controller
+with every edge, whatever scan_en and scan_clk do. scan_en must still be 0, because it selects the scan input of
+every flop.
+
+With test_mode = 1 every flop is clocked by scan_clk alone while scan_en = 1 and shifts on 16 chains from scan_in[i]
+to scan_out[i]. ASAP7 scan flops have only an inverted output, so a chain inverts its data at each flop. With
+scan_en = 0 each clock controller passes exactly two full pulses of its functional clock per capture and no scan_clk
+edge. test_mode is static and changes only while every clock is stopped.

@@ -242,19 +242,29 @@ Clocks, resets and modes
      - shift only, into both clock controllers
 
 core_clk and bf_clk are asynchronous. Each enters through its own clock controller (prbx_occ) placed next to its
-pin. The controller's output mux passes the source clock in functional mode and scan_clk in shift. In capture it
-passes exactly two full source-clock pulses: a synchronized fall of scan_en opens a clock gate for two source
-cycles. The functional path passes only the output mux, never the gate, because a gate whose enable is held at 1
-by case analysis passes no edge in the timer.
+pin. The source clock passes the controller's pulse gate and then its output mux in every mode, so functional and
+capture mode share one path of two stages. Outside test mode the gate is held open. In capture it passes exactly
+two full source-clock pulses: a synchronized fall of scan_en opens it for two source cycles. In shift the gate is
+closed and the output mux selects scan_clk, whose select is test_mode and scan_en together.
+
+The timer passes no edge through a clock gate whose enable is a constant 1. The functional constraints therefore
+hold scan_en at 0, which holds the mux select at 0, and leave test_mode live as a static input, so the gate's
+enable is not a constant there. test_mode takes half a period of each gate's own clock, and its path from one
+domain's budget to the other domain's gate is a false path, because it changes only with every clock stopped.
+
+The gate's enable is ~test_mode | ((pulse_enable[0] | pulse_enable[1]) & ~scan_en), so it is closed whenever
+scan_en is high in test mode. Its own test enable is tied low, and the flow adds no scan logic to it.
 
 The controller's five control flops shift on scan_clk and count on the source clock, selected by a mux of their
 own. Its select rises with scan_en and falls only after a delay line (three hold buffers and the OR gate). The
-source clock runs while the select falls, so the switch can leave a runt pulse on the control clock. The runt is
-harmless under two conditions:
+source clock runs while the select falls, so the switch can leave a runt pulse on the control clock. Two
+conditions make the runt harmless, and both must hold on every layout:
 
-- The control flops' scan enables are low before the first source edge reaches their clock pins. scan_en's latest
-  arrival at those SE pins, plus setup, must come before the earliest switch plus the control clock's path from the
-  mux.
+- The control flops' scan enables are low before the first source edge reaches their clock pins. Otherwise the
+  runt shifts them at speed, and because the chains invert, a flop whose neighbour holds 0 loads a 1. scan_en's
+  latest arrival at those SE pins, plus setup, must come before the earliest switch plus the control clock's path
+  from the mux. The five flops therefore take scan_en from a buffer of their own at the scan_en port buffer,
+  which repair may not touch.
 - Every pattern loads the control flops with 0, the idle state. With scan_en low, every control flop except the
   synchronizer's first stage then samples the 0 that it already holds, so a runt can change only the first stage,
   and the second stage resolves its metastability.
@@ -262,41 +272,14 @@ harmless under two conditions:
 The first capture pulse leaves the source pin no sooner than s - f + 3T after scan_en falls at its pin, with s the
 earliest switch at the mux, f the latest fall of the source's first high phase at the mux and T the source period.
 The runt is the earliest edge that can load stage 1, the next two source edges load stage 2 and pulse_enable[0],
-and the gate passes the edge after that. scan_en's fall must reach every SE pin of the domain's scan flops and
-clock gates, plus setup, before that pulse reaches the pin's clock. The clock report (``make clock-report``) times
-both conditions at SS and FF on the routed layout, with 5% OCV and the setup uncertainty. On route-1 with the
-sign-off parasitics (signoff-1) the switch comes 340.0 ps (SS) and 159.3 ps (FF) after scan_en falls in the core
-controller, and 430.4 ps and 214.5 ps in the bf controller. The slack in ps is:
-
-.. list-table:: scan_en's fall on route-1
-   :header-rows: 1
-
-   * - Condition
-     - Domain
-     - SS
-     - FF
-   * - Scan enables low before the first capture pulse
-     - core_clk
-     - 1,953.6
-     - 2,138.6
-   * -
-     - bf_clk
-     - 4,750.3
-     - 4,903.4
-   * - Control flops' scan enables low before the switch
-     - core_clk
-     - -215.3
-     - -96.2
-   * -
-     - bf_clk
-     - -38.2
-     - -57.1
-
-The second condition fails on route-1. The scan_en branch to the core synchronizer's SE pins passes eleven buffer
-and inverter stages and falls 724.5 ps after the pin at SS. In the gate-level simulation with routed delays
-(``make occ-timed``) the second stage's scan enable falls 6.0 ps (SS) and 26.0 ps (FF) before the runt, within its
-setup time, so the synchronizer shifts at speed and the core controller gives three pulses at 10 of 16 phases of
-scan_en's fall at SS and 9 of 16 at FF.
+and the gate passes the edge after that. The second pulse ends no later than s + 6.5T, 13.7 ns for bf_clk at SS,
+so scan_en must stay low for at least 15 ns. scan_en's fall must reach every SE pin of the domain's scan flops and
+clock gates, plus setup, before the first pulse reaches the pin's clock. The clock report (``make clock-report``)
+times both conditions at SS and FF on the routed layout, with 5% OCV and the setup uncertainty, and the pulse
+check with routed delays (``make occ-timed``) counts the pulses at eight phases of scan_en's fall in each source
+period. On route-1, where the control flops took scan_en from the scan enable tree, the first condition failed by
+215.3 ps (core_clk, SS) and the core controller gave three pulses at 10 of 16 phases. Their own buffer closed it
+on route-3 (slack +419.0 ps core_clk and +320.2 ps bf_clk at SS, signoff-2).
 
 .. list-table:: Modes
    :header-rows: 1
@@ -305,7 +288,7 @@ scan_en's fall at SS and 9 of 16 at FF.
      - Case analysis
      - Clocks
    * - func
-     - test_mode = 0, scan_en = 0
+     - scan_en = 0, test_mode static (0 in operation) and timed as an input
      - core_clk, bf_clk
    * - shift
      - test_mode = 1, scan_en timed as an input on scan_clk
@@ -411,8 +394,8 @@ Clock trees
 
 The targets are 350 ps insertion and 80 ps skew per domain, measured from the clock pin through the controller to
 every sink, macros included, in every mode. The core domain's farthest sink lies about 340 um of wire from its pin,
-and the controller adds its output mux in every mode and its gate in capture. We therefore build the functional
-core tree to 300 ps, with SLVT controller cells and trunk buffers on M5 to M7 (R6).
+and the controller adds its pulse gate and output mux in every mode. We therefore build the core tree to 300 ps,
+with SLVT controller cells and trunk buffers on M5 to M7 (R6).
 
 - The controller's output mux is the root of each tree, behind a buffer at the clock pin. Trunks, gated trees,
   leaves and the 899 clock gates use SLVT cells.

@@ -20,7 +20,7 @@ module prbx_occ (
   logic [1:0] pulse_enable;
   logic gate_enable;
   logic pulse_clk;
-  logic test_clk;
+  logic shift_select;
 
   // CONTROL CLOCK
   // The control flops shift on scan_clk and count on the source clock. Their
@@ -74,9 +74,12 @@ module prbx_occ (
     pulse_enable[1] <= pulse_enable[0];
   end
 
-  // The gate closes at once when scan_en rises, whatever the control flops
-  // hold, so the end of a capture cannot leak a pulse.
-  assign gate_enable = (pulse_enable[0] | pulse_enable[1]) & ~scan_en;
+  // PULSE GATE
+  // The functional clock passes this gate in every mode. Outside test mode it
+  // stays open. In test mode it opens for the two pulses, and closes at once
+  // when scan_en rises, whatever the control flops hold, so the end of a
+  // capture cannot leak a pulse.
+  assign gate_enable = ~test_mode | ((pulse_enable[0] | pulse_enable[1]) & ~scan_en);
 
   // The gate's own test enable is tied low, because scan_en must never open it.
   prbx_icg u_pulse_gate (
@@ -86,19 +89,15 @@ module prbx_occ (
     .gated_clk (pulse_clk)
   );
 
-  // OUTPUT MUXES
-  // The functional path passes only the output mux, never the gate.
-  prbx_clock_mux u_test_mux (
-    .clk0   (pulse_clk),
-    .clk1   (scan_clk),
-    .select (scan_en),
-    .clk    (test_clk)
-  );
+  // OUTPUT MUX
+  // scan_clk reaches the domain only in shift. Outside test mode the select
+  // stays low whatever scan_en does.
+  assign shift_select = test_mode & scan_en;
 
   prbx_clock_mux u_output_mux (
-    .clk0   (source_clk),
-    .clk1   (test_clk),
-    .select (test_mode),
+    .clk0   (pulse_clk),
+    .clk1   (scan_clk),
+    .select (shift_select),
     .clk    (domain_clk)
   );
 

@@ -15,6 +15,7 @@ from check_scan_shift import read_chains  # noqa: E402
 SCAN_HALF_PS = 5000
 CONTROL_FLOPS = 5
 SELECT_DELAY_CELLS = 3
+FUNCTIONAL_TOGGLES = 264
 LEAVES = 3
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 CELL_MODULE = re.compile(r"\bmodule\s+(\w+)\b.*?\bendmodule\b", re.S)
@@ -32,13 +33,19 @@ class Controller:
         self.prefix = prefix
         cells = {name[len(prefix) + 1:]: (master, pins) for master, name, pins in netlist.instances
                  if name.startswith(prefix + ".")}
-        for part in ("u_output_mux.u_output", "u_output_mux.u_pass0", "u_control_select"):
+        for part in ("u_output_mux.u_output", "u_output_mux.u_pass0", "u_pulse_gate.u_cell", "u_control_select"):
             if part not in cells:
                 raise NetlistError(f"{prefix} has no cell {part}")
         self.output = f"{prefix}.u_output_mux.u_output"
-        self.source = trace_to_port(cells["u_output_mux.u_pass0"][1].get("B"), drivers)
+
+        # The source clock passes the pulse gate in every mode, and the gate
+        # feeds the output mux.
+        self.source = trace_to_port(cells["u_pulse_gate.u_cell"][1].get("CLK"), drivers)
         if self.source is None:
-            raise NetlistError(f"{prefix}: the source clock does not come from a port")
+            raise NetlistError(f"{prefix}: the pulse gate's clock does not come from a port")
+        gate = trace_to_driver(cells["u_output_mux.u_pass0"][1].get("B"), drivers)
+        if gate != f"{prefix}.u_pulse_gate.u_cell":
+            raise NetlistError(f"{prefix}: the output mux takes {gate or 'a port'}, not the pulse gate")
         self.flops = sorted(f"{prefix}.{name}" for name, (master, _) in cells.items()
                             if master.startswith(("DFF", "SDF")))
         self.scan_flops = {f"{prefix}.{name}" for name, (master, _) in cells.items() if master.startswith("SDF")}
@@ -133,6 +140,16 @@ def trace_to_port(net, drivers):
         master, _, pins = drivers[net]
         if not PASS_THROUGH.match(master):
             return None
+        net = pins.get("A")
+    return None
+
+
+def trace_to_driver(net, drivers):
+    """Name of the first cell ahead of a net that is not a buffer, or None at a port."""
+    while net in drivers:
+        master, name, pins = drivers[net]
+        if not PASS_THROUGH.match(master):
+            return name
         net = pins.get("A")
     return None
 
@@ -342,20 +359,33 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
             lines.append(f"    {port} = {value};")
     lines += ["", "    // functional mode: every source edge passes"]
     lines.append("    #(200000);")
-    for index, controller in enumerate(controllers):
-        lines.append(f"    domain{index}_edges = 0;")
-    lines.append("    #(400000);")
-    for index, controller in enumerate(controllers):
-        count = int(400000 // periods[controller.source])
-        lines += [
-            f"    if (domain{index}_edges < {count} || domain{index}_edges > {count + 1}) begin",
-            "      errors++;",
-            f"      $display(\"OCC ERROR {controller.prefix} passed %0d edges in 400 ns of functional mode\", domain{index}_edges);",
-            "    end",
-        ]
+    for window in ("", " with scan_en toggling"):
+        for index, controller in enumerate(controllers):
+            lines.append(f"    domain{index}_edges = 0;")
+        if window:
+            # scan_en toggles at spacings that walk across both source
+            # periods while scan_clk runs, and test_mode low must keep every
+            # scan_clk edge out of the domains.
+            lines += [
+                "    fork",
+                f"      repeat (40) begin #({SCAN_HALF_PS}) scan_clk = 1'b1; #({SCAN_HALF_PS}) scan_clk = 1'b0; end",
+                f"      for (int toggle = 0; toggle < {FUNCTIONAL_TOGGLES}; toggle++) #(1 + (toggle * 613) % 2999) scan_en = ~scan_en;",
+                "    join",
+                "    scan_en = 1'b0;",
+            ]
+        else:
+            lines.append("    #(400000);")
+        for index, controller in enumerate(controllers):
+            count = int(400000 // periods[controller.source])
+            lines += [
+                f"    if (domain{index}_edges < {count} || domain{index}_edges > {count + 1}) begin",
+                "      errors++;",
+                f"      $display(\"OCC ERROR {controller.prefix} passed %0d edges in 400 ns of functional mode{window}\", domain{index}_edges);",
+                "    end",
+            ]
+        lines.append(f"    $display(\"OCC FUNCTIONAL{window} {' '.join(f'{c.prefix} %0d' for c in controllers)}\", "
+                     f"{', '.join(f'domain{index}_edges' for index in range(len(controllers)))});")
     lines += [
-        f"    $display(\"OCC FUNCTIONAL {' '.join(f'{c.prefix} %0d' for c in controllers)}\", "
-        f"{', '.join(f'domain{index}_edges' for index in range(len(controllers)))});",
         "",
         "    // test mode, entered in shift; the mode select is static",
         "    phase = 3;",

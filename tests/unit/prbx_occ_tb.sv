@@ -9,18 +9,25 @@ module prbx_occ_tb;
   localparam int SCAN_HALF = 5000;
   localparam int PATTERNS = 40;
   localparam int SWEEP_STEP = 1;
+  localparam int FUNCTIONAL_TOGGLES = 400;
+  localparam int FUNCTIONAL_SHIFTS = 60;
 
   // With the routed cell delays, edges move by the difference of rise and
   // fall delays along each path, and the select reaches the control mux
-  // after the delay line.
+  // after the delay line. A source edge reaches the domain through the pulse
+  // gate and the output mux, a scan_clk edge through the output mux alone.
 `ifdef TIMED_CELLS
   localparam int TOLERANCE = 12;
   localparam int SELECT_LAG = 3 * `HOLD_FALL;
   localparam int RELEASE_LAG = `OR_RISE + `INVERTER_FALL + 2 * `NAND_RISE;
+  localparam int SOURCE_LAG = `GATE_RISE + `NAND_FALL + `NAND_RISE;
+  localparam int SCAN_LAG = `NAND_FALL + `NAND_RISE;
 `else
   localparam int TOLERANCE = 0;
   localparam int SELECT_LAG = 130;
   localparam int RELEASE_LAG = 0;
+  localparam int SOURCE_LAG = 0;
+  localparam int SCAN_LAG = 0;
 `endif
 
   logic core_clk = 1'b0;
@@ -72,7 +79,7 @@ module prbx_occ_tb;
   int core_period = 2 * CORE_HALF;
   int bf_period = 2 * BF_HALF;
 
-  // Checks rest while test_mode changes, because that select is static.
+  // Checks rest while test_mode changes, because it is static in use.
   logic checking = 1'b1;
 
   task automatic check_pulse(string name, realtime high, int half);
@@ -88,9 +95,36 @@ module prbx_occ_tb;
     end
   endtask
 
+  // EDGE SOURCES
+  // Every rising edge of a domain clock must follow a scan_clk edge in shift
+  // and a source edge otherwise, each by its path delay. The source edges
+  // are taken from the clock generators' own timing, not from a monitor,
+  // to avoid a race with zero-delay cells.
+  realtime scan_rise = -1;
+
+  task automatic check_edge(string name, int half);
+    realtime lag;
+    if (!checking) begin
+      return;
+    end
+    if (test_mode && scan_en) begin
+      lag = $realtime - scan_rise;
+      if (scan_rise < 0 || lag < SCAN_LAG - TOLERANCE || lag > SCAN_LAG + TOLERANCE) begin
+        fail($sformatf("%s: shift edge %0t ps after scan_clk rose, not %0d ps", name, lag, SCAN_LAG));
+      end
+    end else begin
+      lag = (longint'($realtime) - half) % (2 * half);
+      if (lag < SOURCE_LAG - TOLERANCE || lag > SOURCE_LAG + TOLERANCE) begin
+        fail($sformatf("%s: edge %0t ps after a source edge, not %0d ps, test_mode %b scan_en %b", name, lag,
+                       SOURCE_LAG, test_mode, scan_en));
+      end
+    end
+  endtask
+
   always @(posedge core_domain_clk) begin
     core_pulses++;
     core_rise = $realtime;
+    check_edge("core", CORE_HALF);
   end
 
   always @(negedge core_domain_clk) begin
@@ -102,11 +136,20 @@ module prbx_occ_tb;
   always @(posedge bf_domain_clk) begin
     bf_pulses++;
     bf_rise = $realtime;
+    check_edge("bf", BF_HALF);
   end
 
   always @(negedge bf_domain_clk) begin
     if (bf_rise > 0) begin
       check_pulse("bf", $realtime - bf_rise, BF_HALF);
+    end
+  end
+
+  // The output mux passes scan_clk only in test mode.
+  always @(u_core_occ.u_output_mux.select or u_bf_occ.u_output_mux.select or test_mode) begin
+    if (!test_mode && (u_core_occ.u_output_mux.select !== 1'b0 || u_bf_occ.u_output_mux.select !== 1'b0)) begin
+      fail($sformatf("output mux select %b %b with test_mode low, scan_en %b", u_core_occ.u_output_mux.select,
+                     u_bf_occ.u_output_mux.select, scan_en));
     end
   end
 
@@ -154,7 +197,9 @@ module prbx_occ_tb;
   // SCAN CLOCK
   task automatic shift(int cycles);
     repeat (cycles) begin
-      #(SCAN_HALF) scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_rise = $realtime;
+      scan_clk = 1'b1;
       #(SCAN_HALF) scan_clk = 1'b0;
     end
   endtask
@@ -302,6 +347,37 @@ module prbx_occ_tb;
     end
     if (bf_pulses - bf_start < 46 || bf_pulses - bf_start > 47) begin
       fail($sformatf("functional mode: %0d bf pulses in 94 ns", bf_pulses - bf_start));
+    end
+
+    // Functional mode with scan_en and scan_clk running: scan_en toggles at
+    // spacings that walk across both source periods, and each domain must
+    // still pass every source edge and no scan_clk edge.
+    begin
+      realtime core_begin;
+      realtime bf_begin;
+      int core_expected;
+      int bf_expected;
+      @(negedge core_clk);
+      core_start = core_pulses;
+      core_begin = $realtime;
+      @(negedge bf_clk);
+      bf_start = bf_pulses;
+      bf_begin = $realtime;
+      fork
+        shift(FUNCTIONAL_SHIFTS);
+        for (int toggle = 0; toggle < FUNCTIONAL_TOGGLES; toggle++) begin
+          #(1 + (toggle * 613) % 2999) scan_en = ~scan_en;
+        end
+      join
+      scan_en = 1'b0;
+      @(negedge core_clk);
+      core_expected = int'(($realtime - core_begin) / (2 * CORE_HALF));
+      expect_count("functional mode with scan_en toggling", core_pulses - core_start, 0, core_expected, 0);
+      @(negedge bf_clk);
+      bf_expected = int'(($realtime - bf_begin) / (2 * BF_HALF));
+      expect_count("functional mode with scan_en toggling", 0, bf_pulses - bf_start, 0, bf_expected);
+      $display("prbx_occ_tb: functional mode with %0d scan_en toggles and %0d scan_clk cycles, %0d core and %0d bf edges passed",
+               FUNCTIONAL_TOGGLES, FUNCTIONAL_SHIFTS, core_pulses - core_start, bf_pulses - bf_start);
     end
 
     // Enter test mode in shift with the clocks quiet.

@@ -7,8 +7,8 @@ module prbx (core_clk, scan_clk, test_mode, scan_en, domain_clk);
 
   wire delay0, delay1, delay2, control_select, control_select_n, control_pass0, control_pass1, control_clk;
   wire scan_en_n, stage1_qn, stage1, stage2_qn, capture_synced, seen_qn, enable0_d, enable0_qn, enable0;
-  wire enable1_qn, gate_enable, tie_low, pulse_clk, test_select_n, test_pass0, test_pass1, test_clk;
-  wire output_select_n, output_pass0, output_pass1;
+  wire enable1_qn, test_mode_n, capture_enable, gate_enable, tie_low, pulse_clk;
+  wire shift_select, output_select_n, output_pass0, output_pass1;
 
   // CONTROL CLOCK
   HB4xp67_ASAP7_75t_R \u_core_occ.u_select_delay0  (.A(scan_en), .Y(delay0));
@@ -33,17 +33,16 @@ module prbx (core_clk, scan_clk, test_mode, scan_en, domain_clk);
   DFFHQNx1_ASAP7_75t_R \u_core_occ.pulse_enable[1]$_DFF_P_  (.CLK(control_clk), .D(enable0), .QN(enable1_qn));
 
   // The gate takes only the first enable, so a capture gets one pulse.
-  AND2x2_ASAP7_75t_R u_gate_enable (.A(enable0), .B(scan_en_n), .Y(gate_enable));
+  AND2x2_ASAP7_75t_R u_capture_enable (.A(enable0), .B(scan_en_n), .Y(capture_enable));
+  INVx1_ASAP7_75t_R u_test_mode_inverter (.A(test_mode), .Y(test_mode_n));
+  OR2x2_ASAP7_75t_R u_gate_enable (.A(test_mode_n), .B(capture_enable), .Y(gate_enable));
   TIELOx1_ASAP7_75t_R u_tie (.L(tie_low));
   ICGx2_ASAP7_75t_SL \u_core_occ.u_pulse_gate.u_cell  (.CLK(core_clk), .ENA(gate_enable), .SE(tie_low), .GCLK(pulse_clk));
 
-  // OUTPUT MUXES
-  INVx1_ASAP7_75t_SL \u_core_occ.u_test_mux.u_select_inverter  (.A(scan_en), .Y(test_select_n));
-  NAND2x2_ASAP7_75t_SL \u_core_occ.u_test_mux.u_pass0  (.A(test_select_n), .B(pulse_clk), .Y(test_pass0));
-  NAND2x2_ASAP7_75t_SL \u_core_occ.u_test_mux.u_pass1  (.A(scan_en), .B(scan_clk), .Y(test_pass1));
-  NAND2x2_ASAP7_75t_SL \u_core_occ.u_test_mux.u_output  (.A(test_pass1), .B(test_pass0), .Y(test_clk));
-  INVx1_ASAP7_75t_SL \u_core_occ.u_output_mux.u_select_inverter  (.A(test_mode), .Y(output_select_n));
-  NAND2x2_ASAP7_75t_SL \u_core_occ.u_output_mux.u_pass0  (.A(output_select_n), .B(core_clk), .Y(output_pass0));
-  NAND2x2_ASAP7_75t_SL \u_core_occ.u_output_mux.u_pass1  (.A(test_mode), .B(test_clk), .Y(output_pass1));
+  // OUTPUT MUX
+  AND2x2_ASAP7_75t_R u_shift_select (.A(test_mode), .B(scan_en), .Y(shift_select));
+  INVx1_ASAP7_75t_SL \u_core_occ.u_output_mux.u_select_inverter  (.A(shift_select), .Y(output_select_n));
+  NAND2x2_ASAP7_75t_SL \u_core_occ.u_output_mux.u_pass0  (.A(output_select_n), .B(pulse_clk), .Y(output_pass0));
+  NAND2x2_ASAP7_75t_SL \u_core_occ.u_output_mux.u_pass1  (.A(shift_select), .B(scan_clk), .Y(output_pass1));
   NAND2x2_ASAP7_75t_SL \u_core_occ.u_output_mux.u_output  (.A(output_pass1), .B(output_pass0), .Y(domain_clk));
 endmodule
