@@ -170,7 +170,7 @@ estimate_parasitics -placement
 # gated net would get a tree that is not balanced against the others, and left
 # out it gets none. The gated trees are therefore built first, so that the
 # root trees see their delay behind each gate and balance it. The controllers'
-# own pulse gates feed only their test muxes.
+# pulse gates drive their output muxes, which are the roots.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
@@ -408,15 +408,16 @@ proc clock_pins {domains clock {step 1}} {
 
 # OCC CONTROL FLOPS
 # The five control flops of each OCC sit on the control mux, a short net of
-# their own that bypasses the capture gate. A delay chain behind the mux
-# brings them a quarter of the way from their domain's functional to its
-# capture arrival, so that the domain's skew holds them in both modes. Aimed
-# midway, on route-1 they were the latest core sink in functional mode.
+# their own. A delay chain behind the mux brings them 15 ps ahead of their
+# domain's mean arrival, which is the same in func and capture. A chain
+# buffer moves them by about 20 ps, so they end between 5 and 25 ps ahead of
+# the mean and never become the domain's latest sinks.
+set control_lead 15.0
 set delay_cells {}
 set dbu [$block getDbUnitsPerMicron]
 dict for {clock occ} $occs {
     set sample [clock_pins $domains $clock 10]
-    set target [expr {(3 * [early_arrival func_slow $sample] + [early_arrival capture_slow $sample]) / 4}]
+    set target [expr {[early_arrival func_slow $sample] - $control_lead}]
     set mux [$block findInst $occ.u_control_mux.u_output]
     set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
         if {![$term isInputSignal]} continue
@@ -427,7 +428,7 @@ dict for {clock occ} $occs {
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
     # The mux is under dont_touch, so each delay buffer goes in ahead of the
     # net's loads rather than behind its driver.
-    while {[early_arrival func_slow $sinks] < $target - 8.0} {
+    while {[early_arrival func_slow $sinks] < $target - 10.0} {
         set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
             if {![$term isInputSignal]} continue
             term_pin $term
@@ -442,28 +443,66 @@ dict for {clock occ} $occs {
 
 # SHIFT BALANCE
 # In shift mode scan_clk runs through both OCCs. Its branch to the earlier
-# tree's OCC is delayed until the two domains' mean arrivals lie within 12 ps.
+# tree's OCC is delayed until that tree's mean arrival is no more than 12 ps
+# ahead of the other's.
 set core_pins [clock_pins $domains core_clk 10]
 set bf_pins [clock_pins $domains bf_clk]
 set core_shift [early_arrival shift_slow $core_pins]
 set bf_shift [early_arrival shift_slow $bf_pins]
 set early_occ [expr {$core_shift < $bf_shift ? "u_core_occ" : "u_bf_occ"}]
-set loads [list $early_occ.u_test_mux.u_pass1/B $early_occ.u_control_mux.u_pass1/B]
+puts [format "shift arrival before the delay: core %.1f ps, bf %.1f ps" $core_shift $bf_shift]
+proc shift_lead {early_occ core_shift bf_shift} {
+    expr {$early_occ eq "u_core_occ" ? $bf_shift - $core_shift : $core_shift - $bf_shift}
+}
+set loads {}
+foreach term [[$block findNet scan_clk_port] getITerms] {
+    if {[$term isInputSignal] && [string match $early_occ.* [[$term getInst] getName]]} {
+        lappend loads [get_full_name [term_pin $term]]
+    }
+}
+if {[llength $loads] != 2} {
+    error "scan_clk reaches [llength $loads] gates of $early_occ, not its two mux gates"
+}
+# The delay stands beside scan_clk's port buffer, so that the long branch to
+# the far controller hangs on the delay rather than on the other tree's path.
+lassign [[[$block findInst scan_clk_port_buffer] findITerm Y] getAvgXY] found x y
+set scan_location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
 # The two scan gates are under dont_touch, which also bars a buffer ahead of
 # their pins. It is lifted while the delay goes in and the gates stay as they
 # are.
-set scan_gates [get_cells [list $early_occ.u_test_mux.u_pass1 $early_occ.u_control_mux.u_pass1]]
+set scan_gates [get_cells [lmap pin $loads { get_full_name [get_property [get_pins $pin] instance] }]]
 unset_dont_touch $scan_gates
 set scan_delay 0
-while {abs($core_shift - $bf_shift) > 12.0} {
+while {[shift_lead $early_occ $core_shift $bf_shift] > 12.0} {
+    if {$scan_delay >= 16} {
+        error [format "shift arrivals core %.1f ps and bf %.1f ps still apart after %d delay buffers" \
+            $core_shift $bf_shift $scan_delay]
+    }
     set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name ${early_occ}_scan_delay -net_name ${early_occ}_scan_clk]
+        -location $scan_location -buffer_name ${early_occ}_scan_delay -net_name ${early_occ}_scan_clk]
     lappend delay_cells $buffer
     set loads [list [get_full_name $buffer]/A]
     incr scan_delay
+
+    # The buffer drives the long branch, so its size sets most of the delay.
+    # It takes the size that leaves the two trees closest.
+    set instance [$block findInst [get_full_name $buffer]]
+    set best ""
+    set best_gap 1e9
+    foreach master {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+        $instance swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set gap [expr {abs([early_arrival shift_slow $core_pins] - [early_arrival shift_slow $bf_pins])}]
+        if {$gap < $best_gap} {
+            set best $master
+            set best_gap $gap
+        }
+    }
+    $instance swapMaster [$db findMaster $best]
     estimate_parasitics -placement
     set core_shift [early_arrival shift_slow $core_pins]
     set bf_shift [early_arrival shift_slow $bf_pins]
+    puts [format "scan delay %d (%s): core %.1f ps, bf %.1f ps" $scan_delay $best $core_shift $bf_shift]
 }
 puts [format "shift arrival core %.1f ps, bf %.1f ps" $core_shift $bf_shift]
 puts "scan delay buffers: $scan_delay"
