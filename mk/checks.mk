@@ -121,6 +121,9 @@ checks-fail:
 	@python3 tests/cases/clock_tree/flat_clock_def.py > $(FAIL_DIR)/flat_clock.def
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/flat_clock.def \
 	    --mode func=tests/cases/clock_tree/core_clk.sdc --work $(FAIL_DIR)/clock_report,clock_report,no clock tree)
+	@python3 tests/cases/clock_tree/unannotated.py $(FAIL_DIR)/unannotated.def $(FAIL_DIR)/unannotated.spef
+	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/unannotated.def --mode func=tests/cases/clock_tree/core_clk.sdc \
+	    --spef $(FAIL_DIR)/unannotated.spef --work $(FAIL_DIR)/unannotated,clock_unannotated,took no parasitics)
 	@python3 tests/cases/scan_enable/late_scan_enable.py > $(FAIL_DIR)/late_scan_enable.v
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/late_scan_enable.v --scan-enable SS=none \
 	    --scan-enable-sdc tests/cases/scan_enable/capture.sdc --work $(FAIL_DIR)/scan_enable,scan_enable,control core_clk: slack)

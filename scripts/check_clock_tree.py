@@ -47,8 +47,22 @@ def finish(process, log, timeout):
     return [line.split() for line in open(log, errors="replace") if line.startswith(("CLOCK ", "SCANEN "))]
 
 
-def scan_enable_rows(corner, lines, log, problems):
+def annotation_problems(name, lines, log, parasitics, problems):
+    """A net on which the parasitics did not attach is a part of the check that did not run."""
+    if not parasitics or parasitics == "none":
+        return
+    counts = [line for line in lines if line[1] == "ANNOTATION"]
+    if len(counts) != 1:
+        fail(f"{name}: no count of nets without parasitics ({log})")
+    missing = [line for line in lines if line[1] == "UNANNOTATED"]
+    if missing or int(counts[0][2]) != 0:
+        problems.append(f"{name}: {counts[0][2]} loaded nets took no parasitics from {parasitics}, "
+                        f"such as {' '.join(missing[0][2:]) if missing else 'an unlisted one'}")
+
+
+def scan_enable_rows(corner, lines, log, problems, parasitics):
     """Slack of scan_en's fall at the scan enable pins against the first capture edge and the control mux switch."""
+    annotation_problems(f"scan_en {corner}", lines, log, parasitics, problems)
     if ["SCANEN", "END"] not in lines:
         fail(f"scan_en {corner}: the timer's report is incomplete ({log})")
     pins = [line for line in lines if line[1] == "PINS"]
@@ -121,10 +135,12 @@ def main():
     scan_rows = []
     for name, log, lines in results:
         if name.startswith("scan_en "):
-            scan_rows += scan_enable_rows(name.split()[1], lines, log, problems)
+            corner = name.split()[1]
+            scan_rows += scan_enable_rows(corner, lines, log, problems, dict(scan_enable)[corner])
             continue
         if ["CLOCK", "END"] not in lines and not any(line[1] == "NOTREE" for line in lines):
             fail(f"{name}: the timer's report is incomplete ({log})")
+        annotation_problems(name, lines, log, options.spef, problems)
         for line in lines:
             if line[1] == "NOTREE":
                 fail(f"{name}: no clock tree in {options.layout}: net {line[2]} drives {line[4]} clock pins")

@@ -91,6 +91,8 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
+    source [file join [file dirname [info script]] annotation.tcl]
+    missing_parasitics CLOCK
 } else {
     estimate_parasitics -placement
 }

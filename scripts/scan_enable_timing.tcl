@@ -35,6 +35,8 @@ read_sdc $::env(SCAN_ENABLE_SDC)
 unset_case_analysis [get_ports scan_en]
 if {$::env(SCAN_ENABLE_SPEF) ne "none"} {
     read_spef $::env(SCAN_ENABLE_SPEF)
+    source [file join [file dirname [info script]] annotation.tcl]
+    missing_parasitics SCANEN
 }
 
 # The select of a control mux falls only when both inputs of its OR gate are
@@ -104,7 +106,13 @@ foreach pin [get_pins -hierarchical */SE] {
     if {$net eq ""} {
         continue
     }
+    # Repair may buffer a tie cell's net, so the driver is followed back
+    # through buffers.
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    while {$driver ne "" && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+    }
     if {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
         continue
     }
