@@ -1282,6 +1282,20 @@ def holes(lead, first, period):
     return [lead] + [entry for entry in range(first, SECTIONS) if (entry - first) % period < 2]
 
 
+# Free entries for the merges of spans 16 and 32 that the patterns above miss. Such a merge is reached only when the
+# two lowest free entries lie one in each of its blocks and the next free entry sits just above it, so each takes a
+# drain of its own, and two merges of span 16 share one when they lie at least 17 entries apart. The last set
+# repeats the merge at entry 44 of span 32 with the pair on either side of its block boundary.
+FAR_HOLES = ([[entry - 32, entry, entry + 1] for entry in range(32, 47)]
+             + [[entry - 25, entry, entry + 1, entry + 18, entry + 19] for entry in range(25, 29)]
+             + [[entry - 16, entry, entry + 1] for entry in range(29, 34)]
+             + [[8, 16, 17, 34, 35], [12, 13, 45]])
+HOLE_ROUNDS = [holes(*pattern) for pattern in HOLE_PATTERNS] + FAR_HOLES
+
+# Entries freed two at a time from a full table.
+FREED_PAIRS = [(0, 1), (0, 47), (15, 16), (5, 40), (23, 24), (31, 32), (46, 47), (7, 39)]
+
+
 def table():
     """Whole-carrier counts in every record slot, records over two symbols in every entry, and a table with
     every second entry free that is filled again at two records a beat."""
@@ -1379,7 +1393,7 @@ def table():
         pos = pos + 3
 
     # a full table with two entries freed takes two records in one beat
-    for pair in ((0, 1), (0, 47), (15, 16), (5, 40), (23, 24), (31, 32), (46, 47), (7, 39)):
+    for pair in FREED_PAIRS:
         plans = [Plan(case, pos), Plan(case, pos + 1), Plan(case, pos + 2)]
         for number in range(SECTIONS):
             half = 0 if number in pair else 1
@@ -1412,8 +1426,8 @@ def table():
         return {"section_id": next(section_ids), "start_prb": entry, "prb_count": 1, "symbol_count": last_symbol + 1,
                 "beam": entry}
 
-    for slot_patterns in (HOLE_PATTERNS[:13], HOLE_PATTERNS[13:]):
-        rounds = [holes(*pattern) for pattern in slot_patterns]
+    for first_round in range(0, len(HOLE_ROUNDS), 13):
+        rounds = HOLE_ROUNDS[first_round:first_round + 13]
 
         def next_round(entry, after):
             return next((later for later in range(after + 1, len(rounds)) if entry in rounds[later]), 13)

@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import HOLE_PATTERNS, SECTIONS, holes  # noqa: E402
+from gen_cases import FREED_PAIRS, HOLE_ROUNDS, SECTIONS  # noqa: E402
 
 SPANS = [span for span in (1, 2, 4, 8, 16, 32, 64) if span < SECTIONS]
 MERGES = [(index, span) for span in SPANS for index in range(span, SECTIONS)]
@@ -56,11 +56,13 @@ def reached(free):
 
 def main():
     total = reached(ALL)
-    for pattern in HOLE_PATTERNS:
-        total |= reached(sum(1 << entry for entry in holes(*pattern)))
-    print(f"{len(total)} of {len(MERGES)} merges reached by {len(HOLE_PATTERNS)} hole patterns and a fill from empty")
+    for free in HOLE_ROUNDS + FREED_PAIRS:
+        total |= reached(sum(1 << entry for entry in free))
+    print(f"{len(total)} of {len(MERGES)} merges reached by {len(HOLE_ROUNDS)} hole patterns, {len(FREED_PAIRS)} freed "
+          "pairs and a fill from empty")
     missed = sorted(set(MERGES) - total, key=lambda merge: (merge[1], merge[0]))
-    print("not reached: " + ", ".join(f"{index}/{span}" for index, span in missed))
+    if missed:
+        print("not reached: " + ", ".join(f"{index}/{span}" for index, span in missed))
 
 
 if __name__ == "__main__":
