@@ -4,10 +4,13 @@
 # slow-corner parasitics, the checks' failing inputs, and the hand-off views
 # with their read-back check. Each runs even when an earlier one fails.
 SIGNOFF_DIR ?= build/signoff/prbx
+# --record writes the run's figures to runs/signoff.csv; --release applies the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
 signoff: $(FLOW_DIR)/9_final.gds
-	$(PIN) signoff run signoff/prbx.toml -j 8 --out $(SIGNOFF_DIR); status=$$?; \
+	$(PIN) signoff run signoff/prbx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	$(MAKE) -k checks CLOCK_DEF=$(FLOW_DIR)/8_route.def CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
 	    VT_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	$(MAKE) checks-fail || status=1; \

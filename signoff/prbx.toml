@@ -1,10 +1,13 @@
 include = "signoff/prbx.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/prbx.v"
-def = "build/flow/9_final.def"
-gds = "build/flow/9_final.gds"
+synth = "$flow/synth/prbx.v"
+def = "$flow/9_final.def"
+gds = "$flow/9_final.gds"
 
 # MODES
 [[mode]]
