@@ -21,6 +21,7 @@ CORE, BF, HELD = 1, 2, 4
 HIGH, LOW, RANDOM, SPARSE, ALTERNATE = range(5)
 IGNORE, COMPARE, CLOSE = range(3)
 HELD_RESPONSE, HELD_TRANSFER = 1, 2
+UNCHAINED = 0x80                             # step skipped where the netlist has scan chains
 DRAIN_MODES = {"strict": 0, "cut": 1, "truncated": 2}
 
 # C-plane inserts become visible within SECTIONS / 2 + 8 cycles, plus one for each U-plane header in between.
@@ -1483,6 +1484,11 @@ def capture():
     case.idle(64)
     case.op(EXPECT, held)
 
+    # each shift edge clocks both domains
+    # Without chains the flops take it as a functional edge, so one response and one transfer leave.
+    case.op(SCAN_CLOCK, UNCHAINED, a=1)
+    case.op(EXPECT, held | UNCHAINED, 1, 1)
+
     # each capture moves exactly two transfers on each side
     for number in range(2):
         if number:
@@ -1498,10 +1504,13 @@ def capture():
         case.op(EXPECT, held)
 
     # the rest leaves in functional mode
+    # Outside test mode scan_en must not change either clock. It stays high here only where it selects no scan input.
     case.op(TEST_MODE, a=0)
+    case.op(SCAN_ENABLE, UNCHAINED, a=1)
     case.ready()
     case.wait_drain()
     case.wait_rsp()
+    case.op(SCAN_ENABLE, UNCHAINED, a=0)
 
     # a reset of both domains, then ordinary traffic
     # In the routed netlist the shifts clock the macros with whatever the chains hold, so the weights are

@@ -34,6 +34,7 @@ module prbx_tb;
   localparam logic [7:0] OP_EXPECT = 19;
   localparam logic [7:0] OP_SCAN_PROBE = 20;
   localparam logic [7:0] OP_SCAN_PREPARE = 21;
+  localparam int UNCHAINED = 7;               // flag bit of an operation that runs only where there are no chains
 
   localparam int MODE_IGNORE = 0;
   localparam int MODE_COMPARE = 1;
@@ -833,6 +834,11 @@ module prbx_tb;
       a = int'(word[47:24]);
       b = int'(word[23:0]);
       step = $sformatf("step %0d", pc - 1);
+
+      // Without chains a shift edge is a functional edge and scan_en selects nothing, which some steps rely on.
+      if (flags[UNCHAINED] && chains_found)
+        continue;
+
       case (code)
         OP_INFO: begin
           case (a)
