@@ -146,6 +146,9 @@ def main():
                 fail(f"{name}: no clock tree in {options.layout}: net {line[2]} drives {line[4]} clock pins")
             if line[1] in ("UNCONNECTED", "NOARRIVAL"):
                 problems.append(f"{name}: {' '.join(line[2:])} has no clock")
+        for line in lines:
+            if line[1] == "PIN":
+                print(f"{name}: {line[3]} ps of the insertion come from the {line[2]} pin's modelled driver and wire")
         domains = [line for line in lines if line[1] == "DOMAIN"]
         if not domains:
             fail(f"{name}: no clock domain in the report ({log})")

@@ -119,4 +119,20 @@ dict for {domain pins} $domains {
     puts [format "CLOCK DOMAIN %s %d %.1f %.1f %s %s" $domain [llength $pins] \
         [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 }
+# The part of each insertion that comes from the driving cell that the SDC
+# models outside the block, read at the pin's first load with the pin's short
+# wire included.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [get_nets -quiet [get_full_name $source]]
+        if {$net eq ""} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set arrival [get_property $load arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+                puts [format "CLOCK PIN %s %.1f" [get_full_name $source] $arrival]
+                break
+            }
+        }
+    }
+}
 puts "CLOCK END"
