@@ -49,8 +49,9 @@ set_input_delay {*}$bf_side -max 1017.253 -add_delay [get_ports test_mode]
 set_input_delay {*}$bf_side -min 0 -add_delay [get_ports test_mode]
 # test_mode is static and changes only with every clock stopped, so the
 # budget of one domain's clock does not apply at the other domain's gate.
-set_false_path -from [get_clocks core_clk] -through [get_ports test_mode] -to [get_clocks bf_clk]
-set_false_path -from [get_clocks bf_clk] -through [get_ports test_mode] -to [get_clocks core_clk]
+# Those two paths are bounded by one bf_clk period from the pin instead.
+set_max_delay 2034.505 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports test_mode] -to [get_clocks bf_clk]
+set_max_delay 2034.505 -ignore_clock_latency -from [get_clocks bf_clk] -through [get_ports test_mode] -to [get_clocks core_clk]
 
 # SCAN PORTS
 # Chains 0 to 13 hold core_clk flops and chains 14 and 15 bf_clk flops, so
