@@ -249,8 +249,9 @@ closed and the output mux selects scan_clk, whose select is test_mode and scan_e
 
 The timer passes no edge through a clock gate whose enable is a constant 1. The functional constraints therefore
 hold scan_en at 0, which holds the mux select at 0, and leave test_mode live as a static input, so the gate's
-enable is not a constant there. test_mode takes half a period of each gate's own clock, and its path from one
-domain's budget to the other domain's gate is a false path, because it changes only with every clock stopped.
+enable is not a constant there. test_mode takes half a period of each gate's own clock. Its path from one
+domain's budget to the other domain's gate is bounded by one bf_clk period from the pin instead, because it changes
+only with every clock stopped.
 
 The gate's enable is ~test_mode | ((pulse_enable[0] | pulse_enable[1]) & ~scan_en), so it is closed whenever
 scan_en is high in test mode. Its own test enable is tied low, and the flow adds no scan logic to it.
