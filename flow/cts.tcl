@@ -219,6 +219,22 @@ proc term_pin {term} {
 # lead of 40 ps the earliest macro set the domain's skew at 83 ps; hold repair
 # covers the rest of the 50 ps.
 set macro_lead 30.0
+
+# A macro hung too early sets the domain's skew, so none is hung more than
+# 60 ps ahead of the latest register of a sample of every tenth one, unless
+# its writers' own leaf is already earlier. The rest of the 80 ps is left to
+# the sample, routing and the sign-off extraction.
+set skew_reach 60.0
+set core_latest 0.0
+set index 0
+foreach pin [all_registers -clock_pins] {
+    if {[incr index] % 10} continue
+    if {[catch {expr {max($core_latest, [mid_arrival $pin])}} latest] == 0 && $latest < 1e9} {
+        set core_latest $latest
+    }
+}
+puts [format "latest register of the sample %.1f ps, macros hung no earlier than %.1f ps" $core_latest \
+    [expr {$core_latest - $skew_reach}]]
 set macro_terms {}
 foreach {term root} $macro_pins {
     dict lappend macro_terms [$term getInst] $term
@@ -234,6 +250,7 @@ dict for {inst terms} $macro_terms {
         get_full_name $pin
     }]
     set target [expr {[mean_arrival $writers] - $macro_lead}]
+    set floor [expr {$core_latest - $skew_reach}]
 
     set leaves {}
     foreach name $writers {
@@ -255,7 +272,7 @@ dict for {inst terms} $macro_terms {
         $input connect $net
         estimate_parasitics -placement
         set arrival [mid_arrival [lindex $clock_pins 0]]
-        if {abs($arrival - $target) < $best_gap} {
+        if {($best eq "" || $arrival >= $floor) && abs($arrival - $target) < $best_gap} {
             set best $net
             set best_gap [expr {abs($arrival - $target)}]
         }

@@ -45,3 +45,6 @@ views-2,f96f09f,views,all,all,,,,,,62658,,"views and read-back of the final layo
 signoff-2,f96f09f,sign-off,func,all,50.3,0.0,7.5,0,0,62658,11184.6,SIGNOFF FAIL: clocks (port skew capture FF 49.8 > 47.1 ps) and stale electrical row; 26 passed; own clock report core insertion 330.1 ps
 signoff-2,f96f09f,sign-off,capture,all,29.9,0.0,7.5,0,0,62658,11184.6,own clock report core_clk insertion 368.5 ps against 350
 signoff-2,f96f09f,sign-off,shift,all,3465.7,0.0,7.5,0,0,62658,11184.6,own clock report core_clk insertion 364.9 ps against 350
+cts-3 T1,903a4c9,detailed route,func,all,39.8,0.0,5.3,0,0,,,"trial tree: trunk on M6-M7 under a wide rule priced at half its resistance, BUFx24 stages, 851 gates driving their registers; flow extraction core capture 382.3 ps late (route-3 368.5)"
+cts-3 T2,903a4c9,detailed route,func,all,47.3,0.0,2.2,0,0,,,"trial tree: trunk on M6-M7 under a wide rule, BUFx16f stages; flow extraction core capture 377.0 ps late"
+occ-1,c630c69,detailed route,all,all,57.7,0.0,8.2,0,0,,,"controller form alone (flow_occ2), slack, clocks and electrical signed off: core 326.5 ps func and capture, 343.7 ps shift; shift skew across domains 83.1 ps; port skew passes"
