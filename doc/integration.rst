@@ -7,18 +7,17 @@ fronthaul on its west edge, drives the beamformer on its east edge, and has its 
 test pins on its south edge. The SoC routes over it on M8 and M9 and brings its supply down to the block's M7
 straps.
 
-Figures below come from the runs named with them, recorded in runs/. The final layout is route-3 (commit 1f75540),
-built again at commit f96f09f, which only renames the clock controllers' two scan enable buffers. views-2 is
-``make views views-check`` on that layout, and clock-report-2 is ``make clock-report`` on route-3 with the SS and FF
-parasitics that ``make views`` extracts from it. The whole sign-off run of the final layout had not finished when
-this note was written, so the sign-off figures (IR drop, the extraction comparison) are still those of signoff-1 on
-route-1.
+Figures below come from the runs named with them, recorded in runs/. The final layout is route-4, built by the
+flow at commit ebafab6. views-3 is ``make views views-check`` on that layout. The clock trees of route-4 were
+timed by the flow's clock report on the flow's own extraction, which is also the extraction in the views' SPEF.
+The whole sign-off run of route-4 (signoff-3) had not finished when this note was written, so the sign-off figures
+(IR drop, the extraction comparison) are still those of signoff-1 on route-1.
 
 Outline and pins
 ----------------
 
 The die is 330.804 x 208.440 um. The core lies 2.16 um inside every edge, so no cell stands in that margin.
-Pins are 24 nm wide and reach 84 nm into the die from its edge (views-2, prbx.lef against the final DEF).
+Pins are 24 nm wide and reach 84 nm into the die from its edge (views-3, prbx.lef against the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +29,14 @@ Pins are 24 nm wide and reach 84 nm into the die from its edge (views-2, prbx.le
    * - west (x = 0)
      - M4
      - fh_tdata, fh_tkeep, fh_tlast, fh_tvalid, rsp_t* (221 pins)
-     - y 110.2 to 142.5
+     - y 110.6 to 144.5
    * - east (x = 330.804)
      - M4
      - iq_t*, bw_t* (652 pins)
-     - y 83.2 to 202.6
+     - y 84.3 to 201.7
    * - south (y = 0)
      - M5
-     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (153.0), bf_rst_n (210.1), sym_strobe
+     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (152.7), bf_rst_n (210.1), sym_strobe
        (300.7), test_mode, scan_en, scan_in[15:0], scan_out[15:0]
      - x 152.7 to 324.8
    * - north
@@ -55,7 +54,7 @@ M2 are blocked over nearly the whole die, while M3 to M7 keep free tracks betwee
 route over the block on M8 and M9 only, because the free tracks on M3 to M7 follow this layout and change with
 every new routing of the block.
 
-.. list-table:: Blocked share of the die in prbx.lef (views-2)
+.. list-table:: Blocked share of the die in prbx.lef (views-3)
    :header-rows: 1
 
    * - M1
@@ -66,12 +65,12 @@ every new routing of the block.
      - M6
      - M7
    * - 90.9%
-     - 92.5%
-     - 68.3%
-     - 74.5%
-     - 35.0%
-     - 56.8%
-     - 30.6%
+     - 92.7%
+     - 67.4%
+     - 74.3%
+     - 33.4%
+     - 57.0%
+     - 29.4%
 
 No keep-out around the die is needed by the block itself. The SoC's wires reach the west and east pins on M4 and the
 south pins on M5, so the channels beside those edges must leave room for them.
@@ -125,7 +124,7 @@ core_clk and bf_clk are asynchronous to each other, and the block bounds every p
 period. The port budgets count from the mean clock arrival at the block's registers, so the SoC's own registers
 that talk to the block should be clocked at that arrival.
 
-.. list-table:: Mean clock arrival from the pin, ps (views-2, prbx_MODE_clocks.txt)
+.. list-table:: Mean clock arrival from the pin, ps (views-3, prbx_MODE_clocks.txt)
    :header-rows: 1
 
    * - Mode
@@ -134,29 +133,33 @@ that talk to the block should be clocked at that arrival.
      - FF
    * - func
      - core_clk
-     - 277.6
-     - 185.4
+     - 265.9
+     - 177.4
    * - func
      - bf_clk
-     - 180.4
-     - 119.6
+     - 195.6
+     - 128.9
    * - capture
      - core_clk
-     - 314.1
-     - 207.1
+     - 265.9
+     - 177.4
    * - capture
      - bf_clk
-     - 216.3
-     - 141.1
+     - 195.6
+     - 128.9
    * - shift
      - scan_clk
-     - 310.7
-     - 202.0
+     - 252.1
+     - 169.1
+
+Capture takes the same clock path as func, so its arrivals are those of func.
 
 The specification allows each domain 350 ps of insertion delay and 80 ps of skew, measured at SS from the clock pin
-through the controller. clock-report-2 read them on the flow's parasitics:
+through the controller. The flow's clock report read them on route-4 with the flow's extraction. That run timed
+func and shift only. The capture row comes from the per-stage breakdown on the same extraction, which gives the
+report's figures in func and shift.
 
-.. list-table:: Insertion delay and skew at SS, ps (clock-report-2)
+.. list-table:: Insertion delay and skew at SS, ps (route-4, flow extraction)
    :header-rows: 1
 
    * - Mode
@@ -165,27 +168,25 @@ through the controller. clock-report-2 read them on the flow's parasitics:
      - bf_clk insertion
      - bf_clk skew
    * - func
-     - 331.7
-     - 81.2
-     - 207.3
-     - 15.3
+     - 318.6
+     - 63.4
+     - 221.1
+     - 26.8
    * - capture
-     - 367.6
-     - 75.4
-     - 242.9
-     - 35.8
+     - 318.6
+     - 63.4
+     - 221.1
+     - 26.8
    * - shift
-     - 363.0
-     - 75.4
-     - 322.2
-     - 17.4
+     - 304.0
+     - 63.4
+     - 256.7
+     - 10.6
 
-core_clk misses the insertion delay in capture and shift, where its path on route-3 passes the controller's pulse
-gate and a test mux as well as the output mux. The test mux has since been removed from the controller and the
-pulse gate is now in the func path as well, so these figures predate the current controller. The func skew of
-core_clk is 1.2 ps over 80 ps on these parasitics, which carry about 7.6% more capacitance than the sign-off
-extraction (route-1). Both are open until the sign-off parasitics of the final layout are read. bf_clk is inside
-both limits in every mode.
+Both domains are inside both limits in every mode, and in shift the two trees together have 63.4 ps of skew. About
+3 ps of each insertion is the pin's modelled driver and its wire (3.1 ps at core_clk and scan_clk, 2.9 ps at
+bf_clk), which the SoC's own driver replaces. signoff-3 runs the same report on the sign-off parasitics, and its
+figures are in the block's README, section Targets and results.
 
 Test mode and the clock controllers
 -----------------------------------
@@ -199,43 +200,39 @@ at 1. A capture goes as follows:
    clock. The two domains' pulses are not aligned with each other.
 #. scan_en rises again only after both domains' pulses, and shift resumes.
 
-The block sets the least spacing between scan_en's fall and the first capture pulse itself. In clock-report-2 the
-first capture edge left the core_clk pin no sooner than 2,715.1 ps (SS) and 2,517.4 ps (FF) after scan_en fell at
-its pin, and the bf_clk pin no sooner than 5,472.8 ps and 5,280.2 ps. We derive from the controller's sequence
-(PRBX plan, Clocks, resets and modes) that both pulses are over within six source periods of the fall, so scan_en
-must stay low for at least six bf_clk periods (12.2 ns). That bound is derived and was not timed.
+The SoC's test controller and the test patterns must keep these rules:
+
+- test_mode changes only while both functional clocks are stopped or both domains are in reset. It reaches the
+  pulse gates' enables, and the block times it only as a static input.
+- scan_en is 0 whenever test_mode is 0, because it drives the scan enable of every flop and the functional
+  constraints hold it at 0.
+- scan_en stays low for at least 15 ns after its fall.
+- Test generation loads the controllers' ten control flops with 0 in every pattern and masks them on unload.
+
+The 15 ns comes from the controller's sequence (PRBX plan, Clocks, resets and modes). The second pulse of a bf_clk
+capture ends no later than the control mux switch plus 6.5 bf_clk periods, which is 13.7 ns after scan_en's fall
+at SS. A test controller that moves scan_en on scan_clk meets it with two scan_clk periods at 100 MHz. The bound is
+derived and is not timed as a path.
+
+The control flops are loaded with their idle state, 0. When scan_en falls, their control mux switches to the
+free-running source clock and can pass a runt pulse. With every control flop at 0, only the synchronizer's first
+stage can take the runt, and it may go metastable. The controller's state at unload therefore depends on the runt,
+and it is masked.
+
+In func the constraints time test_mode as an input with half a period of each pulse gate's own clock (470.588 ps on
+core_clk, 1,017.253 ps on bf_clk). Its paths from one domain's budget to the other domain's gate are bounded by one
+bf_clk period from the pin instead, because test_mode changes only under the first rule above.
 
 Inside the block, scan_en's fall is timed from its pin to every scan enable pin. The scan flops must see it before
 the first capture edge. Each controller's five control flops must see it before their control mux switches to the
-source clock, which happens 391.5 ps (core_clk) and 416.5 ps (bf_clk) after the fall at SS, and 181.3 ps and
-211.2 ps at FF. These ten flops take scan_en from a buffer of their own beside the scan_en port buffer.
+source clock. These ten flops take scan_en from a buffer of their own beside the scan_en port buffer. On route-1 the
+control flops took scan_en from the scan enable tree and missed by 215.3 ps (core_clk) and 38.2 ps (bf_clk) at SS,
+and their own buffer closed that.
 
-.. list-table:: Slack of scan_en's fall, ps (clock-report-2)
-   :header-rows: 1
-
-   * - Scan enable pins
-     - core_clk, SS
-     - bf_clk, SS
-     - core_clk, FF
-     - bf_clk, FF
-   * - scan flops, against the first capture edge
-     - +1,821.9
-     - +4,593.0
-     - +2,077.6
-     - +4,830.7
-   * - control flops, against the control mux switch
-     - +423.1
-     - +320.9
-     - +192.4
-     - +124.6
-
-At SS the fall reaches the last core_clk scan flop 1,053.1 ps after the pin and the core_clk control flops after
-140.1 ps. On route-1 the control flops took scan_en from the scan enable tree and missed by 215.3 ps (core_clk) and
-38.2 ps (bf_clk) at SS. Their own buffer closed that.
-
-clock-report-2 ran before the two buffers were renamed. The buffer then had its net's name, so the timer could not
-attach those two nets' wire. Timed again on the renamed layout with the views-2 parasitics, the control flops' slack
-is +420.1 and +318.3 ps at SS and +189.5 and +122.6 ps at FF, 2 to 3 ps below the table.
+The flow's clock report on route-4 timed the clock trees only. This note therefore gives no route-4 figure for the
+slack of scan_en's fall, the time of the control mux switch or the earliest first capture edge. signoff-3's clock
+report times all three with the sign-off parasitics at SS and FF, and its figures are in the block's README,
+section Targets and results.
 
 Resets
 ------
@@ -327,41 +324,40 @@ output takes 5,000 ps (max) and 0 (min) on scan_clk from its mean arrival, with 
 tree is part of their budget. Every output port carries a load of 10 fF, the east outputs 20 fF, and every input is
 driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
 
-For timing against the pins, the block's own timing with zero delay at the pin in views-2 is given below, as the
+For timing against the pins, the block's own timing with zero delay at the pin in views-3 is given below, as the
 worst of the ports that the check samples and with the clock uncertainty included.
 
-.. list-table:: func, from the clock pin, ps (views-2, block with parasitics)
+.. list-table:: func, from the clock pin, ps (views-3, block with parasitics)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - west inputs: setup before the edge, hold after it
-     - 113.0, 166.7
-     - 36.1, 140.7
+     - 120.4, 148.2
+     - 34.2, 136.2
    * - rsp outputs: clock-to-output, max and min
-     - 566.7, 393.5
-     - 339.5, 237.9
+     - 557.2, 373.2
+     - 340.0, 229.5
    * - east outputs: clock-to-output, max and min
-     - 561.5, 337.8
-     - 327.4, 190.8
+     - 517.6, 310.8
+     - 310.1, 178.4
    * - ready inputs: setup, hold
-     - 315.3, 103.1
-     - 177.4, 89.9
+     - 344.1, 88.6
+     - 183.0, 83.4
    * - sym_strobe: setup, hold
-     - 40.2, 101.7
-     - 28.2, 86.0
+     - 36.8, 118.3
+     - 18.3, 99.4
 
-On route-3 capture adds the pulse gate and the test mux to the functional tree, which moves these figures by 18 to
-42 ps. The current controller passes the same gate and mux in func and capture.
+On route-4 capture takes the same clock path as func, and the block gives the same figures in capture (views-3).
 
 Views
 -----
 
-``make views`` writes every view from the final routed database into build/views, in 2 min 1 s with two threads in
-views-2, and no session needed more than 1.07 GB. ``make views-check`` reads them back in 71 s: the abstract against the
-DEF, each SDC on the netlist and against the project's SDC as the timer reads both, and each model against the
-block.
+``make views`` writes every view from the final routed database into build/views, and ``make views-check`` reads
+them back: the abstract against the DEF, each SDC on the netlist and against the project's SDC as the timer reads
+both, and each model against the block. The log of views-3 gives no run times. The largest peak that the timer
+reported in any of its sessions was 1,060 MB.
 
 .. list-table::
    :header-rows: 1
@@ -397,18 +393,19 @@ block.
      - balancing the SoC's clock tree to the block's mean arrival
      - SS and FF, one a mode
 
-The SPEF comes from the flow's extraction of the routed database with the platform's RC rules
-(rcx_patterns.rules) and via resistances (setRC.tcl). It covers 65,091 nets with 113.1 pF in views-2. The rules hold
-one model, so the SS and FF files are the same extraction. Each model was written in a session of its own with one corner's libraries, the SPEF, and the mode's SDC
-without its driving cells, because the model would count a driving cell into every arc.
+The SPEF comes from the flow's extraction of the routed database with the platform's RC rules (rcx_patterns.rules)
+and via resistances (setRC.tcl). It covers 62,680 nets with 112.3 pF in views-3. The rules hold one model, so the SS
+and FF files are the same extraction. Each model was written in a session of its own with one corner's libraries,
+the SPEF, and the mode's SDC without its driving cells, because the model would count a driving cell into every arc.
 
-The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold checks. Their clock-to-output
-arcs are nominal and take the derate that the SoC sets on the instance, as the block's own timing does. With the
-SoC's 5% derate on the instance, each model was within 1.0 ps of the block's own slack on every sampled port
-(fronthaul, responses, IQ and weight outputs, ready inputs, strobe) in every mode and corner, against a tolerance of
-10 ps (views-2). The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing
-bounds are such exceptions. They lie between the two clocks' registers, and the sampled ports matched without
-them. The ten outputs that are always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
+The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold checks. Their clock-to-output arcs
+are nominal and take the derate that the SoC sets on the instance, as the block's own timing does. With the SoC's 5%
+derate on the instance, each model was within 1.4 ps of the block's own slack on every sampled port (fronthaul,
+responses, IQ and weight outputs, ready inputs, strobe) in every mode and corner, against a tolerance of 10 ps
+(views-3). The largest deviation was rsp_tready's setup at SS, and every FF model was within 0.3 ps. The timer
+leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are such exceptions.
+They lie between the two clocks' registers, and the sampled ports matched without them. The ten outputs that are
+always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
 
 Caveats
 -------
@@ -418,7 +415,7 @@ Caveats
 - The flow's extraction gave 7.6% more total capacitance than the sign-off extraction on route-1 (113.7 against
   105.6 pF). The views' delays are therefore somewhat longer than the sign-off's, which is pessimistic for setup
   and optimistic for hold. Hold at the SoC's ports should keep a margin for it.
-- The whole sign-off run of the final layout was still running when this note was written. Its extraction, timing
-  and IR drop were not read here, so the figures above that name signoff-1 are route-1's.
-- Still open in the block: core_clk insertion delay in capture (367.6 ps) and shift (363.0 ps) against 350 ps, and
-  core_clk skew in func (81.2 ps against 80 ps) on the flow's parasitics (clock-report-2).
+- The whole sign-off run of route-4 (signoff-3) was still running when this note was written. Its extraction,
+  timing, clock report and IR drop were not read here, so the figures above that name signoff-1 are route-1's, and
+  the insertion delays and skews are the flow extraction's.
+- scan_en's fall was not timed on route-4 for this note. Its slack comes from signoff-3's clock report.

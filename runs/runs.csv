@@ -48,3 +48,8 @@ signoff-2,f96f09f,sign-off,shift,all,3465.7,0.0,7.5,0,0,62658,11184.6,own clock 
 cts-3 T1,903a4c9,detailed route,func,all,39.8,0.0,5.3,0,0,,,"trial tree: trunk on M6-M7 under a wide rule priced at half its resistance, BUFx24 stages, 851 gates driving their registers; flow extraction core capture 382.3 ps late (route-3 368.5)"
 cts-3 T2,903a4c9,detailed route,func,all,47.3,0.0,2.2,0,0,,,"trial tree: trunk on M6-M7 under a wide rule, BUFx16f stages; flow extraction core capture 377.0 ps late"
 occ-1,c630c69,detailed route,all,all,57.7,0.0,8.2,0,0,,,"controller form alone (flow_occ2), slack, clocks and electrical signed off: core 326.5 ps func and capture, 343.7 ps shift; shift skew across domains 83.1 ps; port skew passes"
+route-4,ebafab6,detailed route,all,all,56.3,0.0,6.9,0,0,60255,10983.4,"flow extraction; core insertion 318.6 ps func and capture, 304.0 ps shift; skew 63.4 ps; hold buffers 2514"
+signoff-3,ebafab6,sign-off,func,all,53.4,0.0,6.2,0,0,60255,10983.4,"SIGNOFF PASS: 28 passed, record written; clock-report-3 core 322.8 ps, skew 64.6 ps; all own checks pass"
+signoff-3,ebafab6,sign-off,capture,all,53.4,0.0,6.2,0,0,60255,10983.4,clock-report-3 core 322.8 ps
+signoff-3,ebafab6,sign-off,shift,all,3222.7,0.0,6.2,0,0,60255,10983.4,clock-report-3 core 308.5 ps
+release-1,0fb2341,sign-off --release,all,all,53.4,0.0,6.2,0,0,60255,10983.4,"SIGNOFF PASS: 29 passed, record 18 of 18"
