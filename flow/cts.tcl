@@ -143,21 +143,40 @@ set root_nets [lmap net [concat {*}[dict values [dict map {clock muxes} $roots {
 # DOMAINS
 set domains [domain_registers]
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of their flops. They are taken off before the tree and hung on it
-# afterwards.
-set macro_pins {}
+# MACRO CLOCK GATES
+# Each macro clock pin hangs on a clock gate of its own. The tree builder
+# would give the gates a tree of their own, clocked well ahead of the flops,
+# so they are taken off before the tree and hung on it afterwards.
+proc driver_term {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net ne "NULL" && [$net getName] in $root_nets} {
-            lappend macro_pins $term [$net getName]
-            $term disconnect
+        if {[[$term getMTerm] getName] ni {clk rclk wclk}} continue
+        set driver [expr {$net eq "NULL" ? "" : [driver_term $net]}]
+        if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "clock pin [$inst getName]/[[$term getMTerm] getName] has no clock gate of its own"
         }
+        set gate_clock [[$driver getInst] findITerm CLK]
+        if {[[$gate_clock getNet] getName] ni $root_nets} {
+            error "clock gate [[$driver getInst] getName] does not hang on a tree root"
+        }
+        dict lappend macro_gates $inst $gate_clock
+        $gate_clock disconnect
     }
 }
+if {[dict size $macro_gates] != 10} {
+    error "[dict size $macro_gates] macros have clock gates, not 10"
+}
+set macro_gate_nets [lmap gate [concat {*}[dict values $macro_gates]] {
+    [[[$gate getInst] findITerm GCLK] getNet] getName
+}]
 
 # CLOCK TREES
 # The trunks run on M5 to M7 with strong SLVT buffers. The gated trees and
@@ -175,7 +194,7 @@ set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+    if {$net ne "NULL" && [$net getName] ni $macro_gate_nets} { lappend gated_nets [$net getName] }
 }
 clock_tree_synthesis -clk_nets $gated_nets -max_skew 25 \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
@@ -202,21 +221,15 @@ proc mean_arrival {names} {
     expr {$total / [llength $names]}
 }
 
-proc driver_term {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { return $term }
-    }
-}
-
 proc term_pin {term} {
     get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 
 # MACRO CLOCKS
-# The fakeram macros need 50 ps of hold, and each clock pin loads like fifty
-# flops. Every macro gets a buffer of its own, hung on the ancestor of its
-# writers' leaf net whose arrival lies closest to 30 ps before theirs. With a
-# lead of 40 ps the earliest macro set the domain's skew at 83 ps; hold repair
+# The fakeram macros need 50 ps of hold. Every macro's clock gates get a
+# buffer of their own, hung on the ancestor of its writers' leaf net where the
+# macro clock pin's arrival lies closest to 30 ps before theirs. With a lead
+# of 40 ps the earliest macro set the domain's skew at 83 ps; hold repair
 # covers the rest of the 50 ps.
 set macro_lead 30.0
 
@@ -235,12 +248,10 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "latest register of the sample %.1f ps, macros hung no earlier than %.1f ps" $core_latest \
     [expr {$core_latest - $skew_reach}]]
-set macro_terms {}
-foreach {term root} $macro_pins {
-    dict lappend macro_terms [$term getInst] $term
-}
-dict for {inst terms} $macro_terms {
-    set clock_pins [lmap term $terms { term_pin $term }]
+dict for {inst terms} $macro_gates {
+    set gate_pins [lmap term $terms { term_pin $term }]
+    set clock_pins [lmap term $terms { term_pin [[$term getInst] findITerm GCLK] }]
+    set clock_pins [get_pins -of_objects [get_nets -of_objects $clock_pins] -filter "direction == input"]
     set inputs [lmap pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
         if {[get_property $pin is_register_clock] || $pin in $clock_pins} continue
         set pin
@@ -261,7 +272,7 @@ dict for {inst terms} $macro_terms {
         $term connect $leaf
     }
     set name [string map {\\ {} . _ \[ _ \] _} [$inst getName]]
-    set buffer [insert_buffer -load_pins $clock_pins -buffer_cell BUFx8_ASAP7_75t_L \
+    set buffer [insert_buffer -load_pins $gate_pins -buffer_cell BUFx8_ASAP7_75t_L \
         -buffer_name ${name}_clock -net_name ${name}_clock]
     set input [[$block findInst [get_name $buffer]] findITerm A]
 

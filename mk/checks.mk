@@ -5,9 +5,9 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-unit occ-pulses occ-timed x-check bounds clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-unit macro-gates occ-pulses occ-timed x-check bounds clock-report vt-util checks-fail
 
-checks: scan-shift occ-unit occ-pulses occ-timed x-check bounds clock-report vt-util
+checks: scan-shift occ-unit macro-gates occ-pulses occ-timed x-check bounds clock-report vt-util
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -46,6 +46,18 @@ occ-unit:
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/occ_unit/$$run.log \
 	        || { grep -m5 ERROR $(CHECKS_DIR)/occ_unit/$$run.log; echo "FAIL: $$run"; exit 1; }; \
 	done
+
+# MACRO CLOCK GATES
+# The two memory wrappers: one macro clock edge exactly in the cycles with an
+# access or with scan_en high, and read data held through idle cycles.
+MACRO_GATE_RUN = $(subst {top},prbx_macro_gate_tb,$(RTL_SIMULATE))
+
+macro-gates:
+	@mkdir -p $(CHECKS_DIR)/macro_gates
+	@$(PIN) $(subst {files},tests/unit/prbx_macro_gate_tb.f,$(MACRO_GATE_RUN)) > $(CHECKS_DIR)/macro_gates/run.log 2>&1; status=$$?; \
+	    grep '^prbx_macro_gate_tb:' $(CHECKS_DIR)/macro_gates/run.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/macro_gates/run.log \
+	        || { grep -m5 ERROR $(CHECKS_DIR)/macro_gates/run.log; echo "FAIL: macro-gates"; exit 1; }
 
 # CLOCK CONTROLLERS WITH ROUTED DELAYS
 # Delays of each corner written from the routed layout and its parasitics,
@@ -127,6 +139,11 @@ checks-fail:
 	@python3 tests/cases/scan_enable/late_scan_enable.py > $(FAIL_DIR)/late_scan_enable.v
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/late_scan_enable.v --scan-enable SS=none \
 	    --scan-enable-sdc tests/cases/scan_enable/capture.sdc --work $(FAIL_DIR)/scan_enable,scan_enable,control core_clk: slack)
+	@if $(PIN) $(subst {files},tests/cases/macro_gate/ungated.f,$(MACRO_GATE_RUN)) > $(FAIL_DIR)/macro_gate.txt 2>&1 \
+	    && grep -q '^BENCH PASS' $(FAIL_DIR)/macro_gate.txt; then cat $(FAIL_DIR)/macro_gate.txt; echo "macro_gate: not detected"; exit 1; fi; \
+	grep -q 'SRAM clock gave 1 edges with ce 0' $(FAIL_DIR)/macro_gate.txt \
+	    || { cat $(FAIL_DIR)/macro_gate.txt; echo "macro_gate: failed for another reason"; exit 1; }; \
+	echo "macro_gate: detected"; grep -m2 '^ERROR' $(FAIL_DIR)/macro_gate.txt
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
 	@$(call expect_failure,$(VIEWS_CHECK) --def tests/cases/views/block.def --lef tests/cases/views/moved_pin.lef --sdc func=tests/cases/views/wrong_name.sdc \
 	    --sdc changed=tests/cases/views/changed_budget.sdc --project-sdc changed=tests/cases/views/block.sdc \

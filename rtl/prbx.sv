@@ -211,6 +211,7 @@ module prbx
   ) u_section_table (
     .clk                   (core_clock),
     .rst                   (core_rst),
+    .scan_en               (scan_en),
     .record_valid          (record_valid),
     .record                (record),
     .position_valid        (position_valid),
@@ -248,6 +249,7 @@ module prbx
   prbx_gather u_gather (
     .clk                   (core_clock),
     .rst                   (core_rst),
+    .scan_en               (scan_en),
     .header_valid          (header_valid),
     .header                (header),
     .prb_valid             (prb_valid),
@@ -341,6 +343,7 @@ module prbx
   prbx_weight_loader u_weight_loader (
     .clk                 (core_clock),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .crossing_rst        (core_crossing_rst),
     .weight_write_valid  (weight_write_valid),
     .weight_write_beam   (weight_write_beam),

@@ -4,6 +4,7 @@ module prbx_gather
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en, // opens the macro clock gates in scan shift
 
   // Parser
   input  logic                  header_valid,
@@ -272,12 +273,13 @@ module prbx_gather
       assign buffer_address = read_select ? read_prb : write_prb_q;
 
       prbx_ram_256x256 u_buffer (
-        .clk   (clk),
-        .ce    (buffer_enable),
-        .we    (write_select),
-        .addr  (buffer_address),
-        .wdata ({{(256 - WORD_BITS){1'b0}}, write_word_q}),
-        .rdata (read_data[half])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (buffer_enable),
+        .we      (write_select),
+        .addr    (buffer_address),
+        .wdata   ({{(256 - WORD_BITS){1'b0}}, write_word_q}),
+        .rdata   (read_data[half])
       );
 
       // Presence bits

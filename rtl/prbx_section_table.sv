@@ -6,6 +6,7 @@ module prbx_section_table
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en, // opens the macro clock gates in scan shift
 
   // C-plane records
   input  logic [1:0]            record_valid,
@@ -350,6 +351,7 @@ module prbx_section_table
 
   prbx_regfile_64x64 u_payload (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),

@@ -6,6 +6,7 @@ module prbx_weight_loader
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en, // opens the macro clock gates in scan shift
   input  logic         crossing_rst,
 
   input  logic         weight_write_valid,
@@ -100,12 +101,13 @@ module prbx_weight_loader
   end
 
   prbx_ram_256x256 u_weights (
-    .clk   (clk),
-    .ce    (ram_enable),
-    .we    (ram_write),
-    .addr  (ram_address),
-    .wdata (ram_write_data),
-    .rdata (ram_read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_enable),
+    .we      (ram_write),
+    .addr    (ram_address),
+    .wdata   (ram_write_data),
+    .rdata   (ram_read_data)
   );
 
   always_ff @(posedge clk) begin

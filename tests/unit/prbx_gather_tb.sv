@@ -64,6 +64,7 @@ module prbx_gather_tb;
   prbx_section_table #(.SECTIONS(SECTIONS)) u_section_table (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (1'b0),
     .record_valid          (record_valid),
     .record                (record),
     .position_valid        (position_valid),
@@ -93,6 +94,7 @@ module prbx_gather_tb;
   prbx_gather u_gather (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (1'b0),
     .header_valid          (header_valid),
     .header                (header),
     .prb_valid             (prb_valid),

@@ -128,6 +128,7 @@ module prbx_readside_tb;
   prbx_weight_loader u_weight_loader (
     .clk                 (core_clk),
     .rst                 (core_rst),
+    .scan_en             (1'b0),
     .crossing_rst        (core_crossing_rst),
     .weight_write_valid  (weight_write_valid),
     .weight_write_beam   (weight_write_beam),
