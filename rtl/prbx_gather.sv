@@ -243,15 +243,23 @@ module prbx_gather
     logic [PRBS-1:0]      present [2];
 
     // Write register
+    // The word and its PRB load only for a write to this layer, so that the
+    // other layers' registers are not clocked.
+    logic write_layer;
+
+    assign write_layer = write_go && (desc_layer_q == 2'(layer));
+
     always_ff @(posedge clk) begin
       if (rst || buffer_clear) begin
         write_enable_q <= 2'b00;
       end else begin
-        write_enable_q[0] <= write_go && (desc_layer_q == 2'(layer)) && !desc_half_q;
-        write_enable_q[1] <= write_go && (desc_layer_q == 2'(layer)) && desc_half_q;
+        write_enable_q[0] <= write_layer && !desc_half_q;
+        write_enable_q[1] <= write_layer && desc_half_q;
       end
-      write_prb_q <= next_prb_q;
-      write_word_q <= {desc_beam_q, desc_entry_q, prb_data_q[1]};
+      if (write_layer) begin
+        write_prb_q <= next_prb_q;
+        write_word_q <= {desc_beam_q, desc_entry_q, prb_data_q[1]};
+      end
     end
 
     for (genvar g = 0; g < 16; g++) begin : g_write_low
@@ -302,7 +310,9 @@ module prbx_gather
 
     // Read register
     always_ff @(posedge clk) begin
-      read_word_q <= read_half_q ? read_data[1][WORD_BITS-1:0] : read_data[0][WORD_BITS-1:0];
+      if (read_request_q) begin
+        read_word_q <= read_half_q ? read_data[1][WORD_BITS-1:0] : read_data[0][WORD_BITS-1:0];
+      end
     end
 
     assign read_word[layer] = {{(256 - WORD_BITS){1'b0}}, read_word_q};

@@ -96,8 +96,12 @@ module prbx_weight_loader
   end
 
   always_ff @(posedge clk) begin
-    ram_address <= weight_write_valid ? weight_write_beam : read_beam;
-    ram_write_data <= weight_write_vector;
+    if (weight_write_valid || read_start) begin
+      ram_address <= weight_write_valid ? weight_write_beam : read_beam;
+    end
+    if (weight_write_valid) begin
+      ram_write_data <= weight_write_vector;
+    end
   end
 
   prbx_ram_256x256 u_weights (
