@@ -5,9 +5,9 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-unit macro-gates occ-pulses occ-timed x-check bounds clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-unit macro-gates section-forward occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util checks-fail
 
-checks: scan-shift occ-unit macro-gates occ-pulses occ-timed x-check bounds clock-report vt-util
+checks: scan-shift occ-unit macro-gates section-forward occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -59,6 +59,19 @@ macro-gates:
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/macro_gates/run.log \
 	        || { grep -m5 ERROR $(CHECKS_DIR)/macro_gates/run.log; echo "FAIL: macro-gates"; exit 1; }
 
+# SECTION PAYLOAD FORWARDING
+# The section table alone: records inserted while their keys are looked up,
+# and headers of one record whose regfile read meets the write-back of the
+# one before on the same edge.
+SECTION_FORWARD_RUN = $(subst {top},prbx_section_forward_tb,$(RTL_SIMULATE))
+
+section-forward:
+	@mkdir -p $(CHECKS_DIR)/section_forward
+	@$(PIN) $(subst {files},tests/unit/prbx_section_forward_tb.f,$(SECTION_FORWARD_RUN)) > $(CHECKS_DIR)/section_forward/run.log 2>&1; status=$$?; \
+	    grep '^prbx_section_forward_tb:' $(CHECKS_DIR)/section_forward/run.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/section_forward/run.log \
+	        || { grep -m5 ERROR $(CHECKS_DIR)/section_forward/run.log; echo "FAIL: section-forward"; exit 1; }
+
 # CLOCK CONTROLLERS WITH ROUTED DELAYS
 # Delays of each corner written from the routed layout and its parasitics,
 # and scan_en dropped at OCC_PHASES phases of each source period. A pulse
@@ -93,6 +106,16 @@ BOUNDS = $(PIN) python3 scripts/check_bounds.py --simulate '$(RTL_SIMULATE)' --m
 
 bounds:
 	$(BOUNDS) --work $(CHECKS_DIR)/bounds
+
+# IDLE MACRO OUTPUTS
+# Every bench run on the RTL with each memory wrapper's read data X outside
+# the cycle after its own read, where the gated macro holds its last word.
+# The monitor counts regfile reads of the word written on the same edge.
+IDLE_READ_X = $(PIN) python3 scripts/check_idle_read_x.py --simulate '$(call rtl_simulate_defining,PRBX_IDLE_READ_X)' \
+	--models models/asap7_cells.sv $(MACRO_MODELS)
+
+idle-read-x:
+	$(IDLE_READ_X) --monitors tests/monitors/prbx_payload_collisions.sv --work $(CHECKS_DIR)/idle_read_x
 
 # CLOCK TREES AND SCAN ENABLE
 # Insertion and skew at SS in every mode, and scan_en's fall against the
@@ -144,6 +167,18 @@ checks-fail:
 	grep -q 'SRAM clock gave 1 edges with ce 0' $(FAIL_DIR)/macro_gate.txt \
 	    || { cat $(FAIL_DIR)/macro_gate.txt; echo "macro_gate: failed for another reason"; exit 1; }; \
 	echo "macro_gate: detected"; grep -m2 '^ERROR' $(FAIL_DIR)/macro_gate.txt
+	@if $(PIN) $(subst {files},tests/cases/macro_gate/late_clock.f,$(MACRO_GATE_RUN)) > $(FAIL_DIR)/macro_gate_late.txt 2>&1 \
+	    && grep -q '^BENCH PASS' $(FAIL_DIR)/macro_gate_late.txt; then cat $(FAIL_DIR)/macro_gate_late.txt; echo "macro_gate_late: not detected"; exit 1; fi; \
+	grep -m1 '^ERROR' $(FAIL_DIR)/macro_gate_late.txt | grep -q 'full rate: .* read data' \
+	    || { cat $(FAIL_DIR)/macro_gate_late.txt; echo "macro_gate_late: failed for another reason"; exit 1; }; \
+	echo "macro_gate_late: detected"; grep -m2 '^ERROR' $(FAIL_DIR)/macro_gate_late.txt
+	@if $(PIN) $(subst {files},tests/cases/section_forward/no_forwarding.f,$(SECTION_FORWARD_RUN)) > $(FAIL_DIR)/section_forward.txt 2>&1 \
+	    && grep -q '^BENCH PASS' $(FAIL_DIR)/section_forward.txt; then cat $(FAIL_DIR)/section_forward.txt; echo "section_forward: not detected"; exit 1; fi; \
+	grep -q 'looked up as .*, written' $(FAIL_DIR)/section_forward.txt \
+	    || { cat $(FAIL_DIR)/section_forward.txt; echo "section_forward: failed for another reason"; exit 1; }; \
+	echo "section_forward: detected"; grep -m2 'looked up as' $(FAIL_DIR)/section_forward.txt
+	@$(call expect_failure,$(IDLE_READ_X) --replace tests/cases/idle_read_x/prbx_weight_loader.sv --tests workload \
+	    --work $(FAIL_DIR)/idle_read_x,idle_read_x,FAIL workload: .*vector ...xxxxxxxx)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
 	@$(call expect_failure,$(VIEWS_CHECK) --def tests/cases/views/block.def --lef tests/cases/views/moved_pin.lef --sdc func=tests/cases/views/wrong_name.sdc \
 	    --sdc changed=tests/cases/views/changed_budget.sdc --project-sdc changed=tests/cases/views/block.sdc \

@@ -21,10 +21,13 @@ module fakeregfile_64x64 (
   end
 
   // READ
-  // A read of the word written on the same edge returns the old data. Without
-  // a read the output is undefined.
+  // The two port clocks may come from separate clock gates, whose order at one
+  // edge is not defined, so a read of the word written on the same edge gives
+  // X in the written bits. Without a read the output is undefined.
   always @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && (raddr_in == waddr_in)) begin
+      rdata_out <= (memory[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in);
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end else begin
       rdata_out <= {64{1'bx}};

@@ -10,6 +10,7 @@ module prbx_ram_256x256 (
 );
 
   logic macro_clk;
+  logic [255:0] macro_rdata;
 
   // CLOCK GATE
   // The macro takes an edge only in a cycle with an access or in scan shift.
@@ -28,7 +29,21 @@ module prbx_ram_256x256 (
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
-    .rd_out  (rdata)
+    .rd_out  (macro_rdata)
   );
+
+`ifdef PRBX_IDLE_READ_X
+  // Simulation only: rdata is X in every cycle that does not follow a read,
+  // so that a unit taking the held word fails its test.
+  logic read_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= ce && !we;
+  end
+
+  assign rdata = read_q ? macro_rdata : {256{1'bx}};
+`else
+  assign rdata = macro_rdata;
+`endif
 
 endmodule

@@ -12,6 +12,7 @@ module prbx_regfile_64x64 (
 
   logic read_clk;
   logic write_clk;
+  logic [63:0] macro_read_data;
 
   // CLOCK GATES
   // Each port clock takes an edge only in a cycle with its own access or in
@@ -31,18 +32,33 @@ module prbx_regfile_64x64 (
     .gated_clk (write_clk)
   );
 
-  // Both ports run on one clock and every write covers the whole word. A read
-  // of the word being written returns the old data.
+  // Every write covers the whole word. The two gated clocks have no defined
+  // order at one edge, so a read of the word being written is undefined, and
+  // the section table forwards the written word instead.
   fakeregfile_64x64 u_macro (
     .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
-    .rdata_out (read_data),
+    .rdata_out (macro_read_data),
     .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}})
   );
+
+`ifdef PRBX_IDLE_READ_X
+  // Simulation only: read_data is X in every cycle that does not follow a
+  // read, so that a unit taking the held word fails its test.
+  logic read_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= read_enable;
+  end
+
+  assign read_data = read_q ? macro_read_data : {64{1'bx}};
+`else
+  assign read_data = macro_read_data;
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module prbx_macro_gate_tb;
 
   localparam int HALF = 470;
   localparam int CYCLES = 4000;
+  localparam int FULL_RATE_CYCLES = 2000;
 
   logic clk = 1'b0;
   logic scan_en = 1'b0;
@@ -72,6 +73,9 @@ module prbx_macro_gate_tb;
   int regfile_holds = 0;
   int gated_cycles = 0;
   int scan_cycles = 0;
+  int regfile_collisions = 0;
+  int full_rate_ram_reads = 0;
+  int full_rate_regfile_reads = 0;
 
   task automatic fail(string text);
     errors++;
@@ -80,6 +84,13 @@ module prbx_macro_gate_tb;
 
   function automatic logic [255:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // An address other than the one of the last cycle.
+  function automatic logic [7:0] other_address(input logic [7:0] last, input int highest);
+    logic [7:0] address;
+    do address = 8'($urandom_range(0, highest)); while (address == last);
+    return address;
   endfunction
 
   initial begin
@@ -158,7 +169,13 @@ module prbx_macro_gate_tb;
       end else if (regfile_expected_valid) begin
         regfile_holds++;
       end
-      // A read of the word written on the same edge returns the old word.
+      // A read of the word written on the same edge is undefined, because the
+      // two port clocks pass separate gates.
+      if (regfile_read && regfile_write && read_address == write_address) begin
+        regfile_expected = 'x;
+        regfile_expected_valid = 1'b1;
+        regfile_collisions++;
+      end
       if (regfile_write) begin
         regfile_words[write_address] = write_data;
         regfile_written[write_address] = 1'b1;
@@ -166,9 +183,108 @@ module prbx_macro_gate_tb;
       if (regfile_expected_valid && read_data !== regfile_expected) fail($sformatf("register file read data %h, expected %h", read_data, regfile_expected));
     end
 
+    // FULL RATE
+    // An access in every cycle, each at another address than the last, driven
+    // from the rising edge as the units' registers drive it. A gate that let
+    // the macro clock rise after those registers had changed would show the
+    // next cycle's access to the macro.
+    begin
+      logic [7:0]   ram_address;
+      logic [7:0]   read_index;
+      logic [7:0]   write_index;
+      logic         ram_read_issued;
+      logic         ram_write_issued;
+      logic [7:0]   ram_address_issued;
+      logic [255:0] ram_data_issued;
+      logic         regfile_issued;
+      logic [5:0]   read_address_issued;
+      logic [5:0]   write_address_issued;
+      logic [63:0]  write_data_issued;
+
+      {scan_en, ce, read_enable, write_enable} = '0;
+      ram_address = 8'd0;
+      read_index = 8'd0;
+      write_index = 8'd0;
+      ram_read_issued = 1'b0;
+      ram_write_issued = 1'b0;
+      ram_expected_valid = 1'b0;
+      regfile_issued = 1'b0;
+      regfile_expected_valid = 1'b0;
+      ram_edges = 0;
+      read_edges = 0;
+      write_edges = 0;
+
+      repeat (FULL_RATE_CYCLES) begin
+        @(posedge clk);
+
+        // Reference at the edge that took the last access
+        if (ram_write_issued) begin
+          ram_words[ram_address_issued] = ram_data_issued;
+          ram_written[ram_address_issued] = 1'b1;
+        end
+        if (ram_read_issued) begin
+          ram_expected = ram_words[ram_address_issued];
+        end
+        if (regfile_issued) begin
+          regfile_expected = (read_address_issued == write_address_issued) ? 'x : regfile_words[read_address_issued];
+          regfile_expected_valid = regfile_written[read_address_issued] || (read_address_issued == write_address_issued);
+          regfile_collisions += int'(read_address_issued == write_address_issued);
+          regfile_words[write_address_issued] = write_data_issued;
+          regfile_written[write_address_issued] = 1'b1;
+        end
+
+        // Next access, reads only of written words
+        ram_address = other_address(ram_address, 31);
+        ram_read_issued = ram_written[ram_address] && ($urandom_range(0, 1) == 1);
+        ram_write_issued = !ram_read_issued;
+        ram_address_issued = ram_address;
+        ram_data_issued = random_word();
+        read_index = other_address(read_index, 15);
+        write_index = ($urandom_range(0, 7) == 0) ? read_index : other_address(write_index, 15);
+        read_address_issued = 6'(read_index);
+        write_address_issued = 6'(write_index);
+        write_data_issued = {$urandom, $urandom};
+        regfile_issued = 1'b1;
+
+        scan_en <= 1'b0;
+        ce <= 1'b1;
+        we <= ram_write_issued;
+        addr <= ram_address_issued;
+        wdata <= ram_data_issued;
+        read_enable <= 1'b1;
+        read_address <= read_address_issued;
+        write_enable <= 1'b1;
+        write_address <= write_address_issued;
+        write_data <= write_data_issued;
+
+        // Outputs of the access taken at this edge
+        @(negedge clk);
+        if (ram_expected_valid && rdata !== ram_expected) begin
+          fail($sformatf("full rate: SRAM read data %h, expected %h", rdata, ram_expected));
+        end
+        if (regfile_expected_valid && read_data !== regfile_expected) begin
+          fail($sformatf("full rate: register file read data %h, expected %h", read_data, regfile_expected));
+        end
+        full_rate_ram_reads += int'(ram_expected_valid);
+        full_rate_regfile_reads += int'(regfile_expected_valid);
+        ram_expected_valid = ram_read_issued;
+      end
+
+      @(posedge clk);
+      {ce, read_enable, write_enable} <= '0;
+      @(negedge clk);
+      if (ram_edges != FULL_RATE_CYCLES || read_edges != FULL_RATE_CYCLES || write_edges != FULL_RATE_CYCLES) begin
+        fail($sformatf("full rate: %0d SRAM, %0d read and %0d write clock edges for %0d accesses",
+          ram_edges, read_edges, write_edges, FULL_RATE_CYCLES));
+      end
+    end
+
     $display("prbx_macro_gate_tb: %0d cycles, %0d with the SRAM gate closed, %0d in shift, SRAM reads %0d and held words %0d, register file reads %0d and held words %0d",
       CYCLES, gated_cycles, scan_cycles, ram_reads, ram_holds, regfile_reads, regfile_holds);
-    if (errors == 0 && ram_reads > 100 && ram_holds > 100 && regfile_reads > 100 && regfile_holds > 100 && gated_cycles > 1000) begin
+    $display("prbx_macro_gate_tb: %0d cycles at full rate, SRAM reads %0d, register file reads %0d, %0d register file reads of the word written on the same edge in all",
+      FULL_RATE_CYCLES, full_rate_ram_reads, full_rate_regfile_reads, regfile_collisions);
+    if (errors == 0 && ram_reads > 100 && ram_holds > 100 && regfile_reads > 100 && regfile_holds > 100 && gated_cycles > 1000
+        && regfile_collisions > 50 && full_rate_ram_reads > 300 && full_rate_regfile_reads > 1000) begin
       $display("BENCH PASS");
     end else begin
       $error("prbx_macro_gate_tb: %0d errors", errors);
