@@ -77,3 +77,15 @@ reason = "four-phase request and acknowledge of the crossing reset; each level i
 scheme = "qualified"
 from = ["u_iq_fifo.storage", "u_bw_fifo.storage"]
 reason = "a FIFO word is written one push before the write pointer's Gray code moves, and the reading side takes it only while the synchronized write pointer shows it as valid, so the word is stable whenever it is read (PRBX plan, Crossing FIFOs)"
+
+# POWER
+# Release 1.1 lowers the sign-off workload's power to 70% of release 1.0's
+# 76.9 mW, and its registers and clock tree together to 90% of their 21.4 mW.
+[[goal]]
+figure = "power_mw"
+max = 53.8
+
+[[goal]]
+figure = "register_and_clock_power_mw"
+value = "sequential_power_mw + clock_power_mw"
+max = 19.3
