@@ -169,6 +169,8 @@ foreach inst [$block getInsts] {
         }
         dict lappend macro_gates $inst $gate_clock
         $gate_clock disconnect
+        # ICGx2 gave the macro pin's 25 fF a slew of 137 ps at SS on power-2.
+        [$driver getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
     }
 }
 if {[dict size $macro_gates] != 10} {
@@ -196,15 +198,55 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL" && [$net getName] ni $macro_gate_nets} { lappend gated_nets [$net getName] }
 }
+# A gated net holds eleven registers on average and is clocked only while
+# its gate is open, so its tree takes small buffers. On power-1 each of 916
+# gated nets had a BUFx12f, which drew 0.9 mW with the gates mostly closed.
 clock_tree_synthesis -clk_nets $gated_nets -max_skew 25 \
-    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
-    -sink_clustering_buffer BUFx8_ASAP7_75t_SL
+    -buf_list {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+    -sink_clustering_buffer BUFx4f_ASAP7_75t_SL
 report_cts -out_file $flow_dir/reports/cts_gated.txt
+
+# GATED BRANCHES
+# Behind a register gate the tree builder puts one buffer even where the gate
+# could drive the registers itself, and on power-8 the gate, that buffer and
+# the extra leaf level made the gated registers the latest sinks (348 ps late
+# at SS against 314 ps for the ungated leaves). Where the buffer drives 24
+# registers or fewer, it is taken out and the gate, upsized to ICGx4 or ICGx5
+# by its load, drives them directly. This comes before the root trees, so
+# that they balance the shorter branches.
+set direct 0
+set gates [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
+    set inst
+}]
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL" || [$net getName] in $macro_gate_nets} continue
+    set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} continue
+    set output [[$buffer findITerm Y] getNet]
+    set registers [lmap term [$output getITerms] { if {![$term isInputSignal]} continue; set term }]
+    if {[llength $registers] > 24} continue
+    foreach term $registers {
+        $term disconnect
+        $term connect $net
+    }
+    [lindex $loads 0] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $gate swapMaster [$db findMaster [expr {[llength $registers] > 16 ? "ICGx5_ASAP7_75t_SL" : "ICGx4_ASAP7_75t_SL"}]]
+    incr direct
+}
+estimate_parasitics -placement
+puts "register gates driving their registers directly: $direct"
 
 clock_tree_synthesis -clk_nets $root_nets -max_skew 25 \
     -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
-    -sink_clustering_buffer BUFx8_ASAP7_75t_SL
+    -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_SL
 report_cts -out_file $flow_dir/reports/cts.txt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -219,6 +261,21 @@ proc mean_arrival {names} {
         set total [expr {$total + [mid_arrival [get_pins $name]]}]
     }
     expr {$total / [llength $names]}
+}
+
+# The nearest net at or above the given one that no clock gate stands ahead
+# of. A macro must never hang behind a register bank's gate.
+proc ungated_net {net} {
+    set walk $net
+    while {1} {
+        set driver [driver_term $walk]
+        if {$driver eq ""} { return $net }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [ungated_net [[$inst findITerm CLK] getNet]] }
+        if {![string match BUF* $master]} { return $net }
+        set walk [[$inst findITerm A] getNet]
+    }
 }
 
 proc term_pin {term} {
@@ -265,7 +322,7 @@ dict for {inst terms} $macro_gates {
 
     set leaves {}
     foreach name $writers {
-        dict incr leaves [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        dict incr leaves [ungated_net [[sta::sta_to_db_pin [get_pins $name]] getNet]]
     }
     set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
     foreach term $terms {
@@ -300,6 +357,24 @@ dict for {inst terms} $macro_gates {
     estimate_parasitics -placement
     puts [format "%-50s %6.1f ps, writers %6.1f ps, on %s" [$inst getName] \
         [mid_arrival [lindex $clock_pins 0]] [expr {$target + $macro_lead}] [$best getName]]
+}
+
+# Each macro gate hangs on an ungated tree net and drives its own macro's
+# clock pin alone.
+dict for {inst terms} $macro_gates {
+    foreach term $terms {
+        set gate [$term getInst]
+        if {[ungated_net [$term getNet]] ne [$term getNet]} {
+            error "[$gate getName] hangs behind a clock gate"
+        }
+        set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set load
+        }]
+        if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $inst} {
+            error "[$gate getName] does not drive [$inst getName] alone"
+        }
+    }
 }
 
 # INPUT REGISTERS
@@ -401,6 +476,25 @@ estimate_parasitics -placement
 puts [format "input registers moved: %d on %d leaves, core mean %.1f ps" $moved \
     [dict size $input_leaves] [dict get $domain_mean core_clk]]
 
+# A leaf whose every register was moved is left driving nothing. Such tree
+# buffers, and any that only fed them, are removed.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK" && ![string match clk* [$output getName]]} continue
+        if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+    }
+}
+puts "clock buffers without a load removed: $removed"
+
 # MODES AND CORNERS
 set ::clock_tree_built 1
 load_modes
@@ -436,43 +530,97 @@ proc clock_pins {domains clock {step 1}} {
 
 # OCC CONTROL FLOPS
 # The five control flops of each OCC sit on the control mux, a short net of
-# their own. A delay chain behind the mux brings them 15 ps ahead of their
-# domain's mean arrival, which is the same in func and capture. A chain
-# buffer moves them by about 20 ps, so they end between 5 and 25 ps ahead of
-# the mean and never become the domain's latest sinks.
-set control_lead 15.0
+# their own, behind a chain of SLVT delay buffers. They lie on port paths, so
+# the clocks check holds them within 5% of the period of the port registers'
+# mean at every corner, and the chain scales unlike the tree: on route-4, aimed
+# 15 ps ahead of the mean at SS, they were 45 ps ahead at FF. The chain grows
+# until they are at most 25 ps ahead of the domain's mean at FF, but stops
+# before their late arrival at SS comes within 10 ps of the domain's latest
+# register, because the chain's derate makes them the latest sinks (power-8:
+# 300.6 ps early, 349.0 ps late at SS).
+proc arrivals {scene pins} {
+    set early 0.0
+    set late 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $scene $pin }
+        if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> min max]} continue
+        set early [expr {$early + $min}]
+        set late [expr {max($late, $max)}]
+        incr count
+    }
+    list [expr {$early / $count}] $late
+}
+
+# A delay buffer that did not help is taken out again: its loads go back to
+# its input net.
+proc undo_buffer {buffer} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_name $buffer]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+            $term disconnect
+            $term connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 set delay_cells {}
 set dbu [$block getDbUnitsPerMicron]
 dict for {clock occ} $occs {
     set sample [clock_pins $domains $clock 10]
-    set target [expr {[early_arrival func_slow $sample] - $control_lead}]
+    lassign [arrivals func_slow $sample] slow_mean slow_latest
+    lassign [arrivals func_fast $sample] fast_mean fast_latest
     set mux [$block findInst $occ.u_control_mux.u_output]
     set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
         if {![$term isInputSignal]} continue
         term_pin $term
     }]
-    set sinks [get_fanout -from $loads -endpoints_only]
+    set flops [get_fanout -from $loads -endpoints_only]
+    if {[llength $flops] != 5} {
+        error "$occ control mux reaches [llength $flops] pins, not its 5 control flops"
+    }
     lassign [[$mux findITerm Y] getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
-    # The mux is under dont_touch, so each delay buffer goes in ahead of the
-    # net's loads rather than behind its driver.
-    while {[early_arrival func_slow $sinks] < $target - 10.0} {
+    set chain 0
+    while {$chain < 30} {
+        lassign [arrivals func_fast $flops] fast_early
+        if {$fast_mean - $fast_early <= 25.0} break
+        # The mux is under dont_touch, so each delay buffer goes in ahead of the
+        # net's loads rather than behind its driver.
         set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
             if {![$term isInputSignal]} continue
             term_pin $term
         }]
-        lappend delay_cells [insert_buffer -load_pins $loads \
-            -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+        set buffer [insert_buffer -load_pins $loads \
+            -buffer_cell BUFx2_ASAP7_75t_SL -location $location \
             -buffer_name ${occ}_control_delay -net_name ${occ}_control_clk]
         estimate_parasitics -placement
+        lassign [arrivals func_slow $flops] slow_early slow_late
+        if {$slow_late > $slow_latest - 10.0} {
+            undo_buffer $buffer
+            estimate_parasitics -placement
+            break
+        }
+        lappend delay_cells $buffer
+        incr chain
     }
-    puts [format "%s control flops %.1f ps, aim %.1f ps" $occ [early_arrival func_slow $sinks] $target]
+    lassign [arrivals func_slow $flops] slow_early slow_late
+    lassign [arrivals func_fast $flops] fast_early
+    puts [format "%s control flops behind %d delay buffers: %.1f ps ahead of the mean at SS and %.1f ps at FF, late %.1f ps against the latest register's %.1f ps at SS" \
+        $occ $chain [expr {$slow_mean - $slow_early}] [expr {$fast_mean - $fast_early}] $slow_late $slow_latest]
 }
 
 # SHIFT BALANCE
 # In shift mode scan_clk runs through both OCCs. Its branch to the earlier
-# tree's OCC is delayed until that tree's mean arrival is no more than 12 ps
-# ahead of the other's.
+# tree's OCC is delayed until that tree's mean arrival lies 15 ps after the
+# other's. Routing moved the bf tree about 22 ps earlier and the core tree
+# 14 ps later than this estimate on power-16, where trees level here ended
+# 33 ps apart and 87 ps across the domains in shift.
 set core_pins [clock_pins $domains core_clk 10]
 set bf_pins [clock_pins $domains bf_clk]
 set core_shift [early_arrival shift_slow $core_pins]
@@ -501,7 +649,7 @@ set scan_location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.
 set scan_gates [get_cells [lmap pin $loads { get_full_name [get_property [get_pins $pin] instance] }]]
 unset_dont_touch $scan_gates
 set scan_delay 0
-while {[shift_lead $early_occ $core_shift $bf_shift] > 12.0} {
+while {[shift_lead $early_occ $core_shift $bf_shift] > -15.0} {
     if {$scan_delay >= 16} {
         error [format "shift arrivals core %.1f ps and bf %.1f ps still apart after %d delay buffers" \
             $core_shift $bf_shift $scan_delay]
@@ -513,14 +661,14 @@ while {[shift_lead $early_occ $core_shift $bf_shift] > 12.0} {
     incr scan_delay
 
     # The buffer drives the long branch, so its size sets most of the delay.
-    # It takes the size that leaves the two trees closest.
+    # It takes the size that leaves the two trees closest to the aim.
     set instance [$block findInst [get_full_name $buffer]]
     set best ""
     set best_gap 1e9
     foreach master {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
         $instance swapMaster [$db findMaster $master]
         estimate_parasitics -placement
-        set gap [expr {abs([early_arrival shift_slow $core_pins] - [early_arrival shift_slow $bf_pins])}]
+        set gap [expr {abs([shift_lead $early_occ [early_arrival shift_slow $core_pins] [early_arrival shift_slow $bf_pins]] + 15.0)}]
         if {$gap < $best_gap} {
             set best $master
             set best_gap $gap

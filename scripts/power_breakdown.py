@@ -22,6 +22,7 @@ def read_netlist(path):
     cells = {}
     loads = collections.defaultdict(list)
     drivers = {}
+    connections = []
     statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
     connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
     for match in statement.finditer(text):
@@ -36,9 +37,50 @@ def read_netlist(path):
                 drivers[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
+                connections.append((name, pin, net))
     if not cells:
         fail(f"no cell read from {path}")
-    return cells, loads, drivers
+    return cells, loads, drivers, connections
+
+
+def read_pin_caps(paths):
+    """Input pin capacitance of every cell in the given Liberty files, in pF."""
+    import gzip
+    caps = {}
+    for path in paths:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", text)
+        if not unit:
+            fail(f"no capacitive_load_unit in {path}")
+        scale = float(unit.group(1)) * {"ff": 1e-3, "pf": 1.0}[unit.group(2).lower()]
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\bcell\s*\(|\Z)", text, re.S):
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bcapacitance\s*:\s*([0-9.eE+-]+)", cell.group(2), re.S):
+                caps[(cell.group(1), pin.group(1))] = float(pin.group(2)) * scale
+    return caps
+
+
+def read_wire_caps(path):
+    """Wire capacitance of every net in a SPEF file, in its C_UNIT."""
+    names = {}
+    caps = {}
+    in_map = False
+    for line in open(path):
+        if line.startswith("*NAME_MAP"):
+            in_map = True
+            continue
+        if in_map:
+            if line.startswith("*") and " " in line and not line.startswith("*D_NET") and not line.startswith("*PORTS"):
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+                continue
+            if line.strip():
+                in_map = False
+        if line.startswith("*D_NET"):
+            _, key, cap = line.split()
+            caps[names.get(key, key)] = float(cap)
+    if not caps:
+        fail(f"no net read from {path}")
+    return caps
 
 
 def clock_network(cells, loads, roots):
@@ -82,9 +124,11 @@ def main():
     parser.add_argument("--activity", help="activity/activity.tcl of the same run")
     parser.add_argument("--macro-mw", type=float, default=0.0, help="assumed power added to each macro")
     parser.add_argument("--groups", type=int, default=15)
+    parser.add_argument("--spef", help="parasitics of the same run, for the clock nets' capacitance")
+    parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files for the clock nets' pin capacitance")
     args = parser.parse_args()
 
-    cells, loads, drivers = read_netlist(args.netlist)
+    cells, loads, drivers, connections = read_netlist(args.netlist)
     # Output nets are named by their driver pin, so that the walk can follow them.
     renamed = collections.defaultdict(list)
     for net, pins in loads.items():
@@ -145,6 +189,31 @@ def main():
     buffers = [name for name in tree if not cells[name].startswith("ICG")]
     gates = [name for name in tree if cells[name].startswith("ICG")]
     print(f"clock tree: {len(buffers)} buffers and controller cells, {len(gates)} clock gates")
+
+    if args.spef:
+        wires = read_wire_caps(args.spef)
+        pin_caps = read_pin_caps(args.liberty)
+        clock_nets = set(roots) | {net for net, driver in drivers.items() if driver[0] in tree}
+        dangling = sorted(net for net in clock_nets if not loads.get(net))
+        if dangling:
+            print(f"clock nets without a load: {len(dangling)}, such as {dangling[0]}")
+        clock_nets -= set(dangling)
+        missing = [net for net in clock_nets if net not in wires]
+        if missing:
+            fail(f"{len(missing)} clock nets have no parasitics, such as {missing[0]}")
+        wire = sum(wires[net] for net in clock_nets)
+        pins = 0.0
+        unknown = set()
+        for name, pin, net in connections:
+            if net in clock_nets:
+                cap = pin_caps.get((cells[name], pin))
+                if cap is None:
+                    unknown.add(cells[name])
+                else:
+                    pins += cap
+        if unknown:
+            fail(f"no pin capacitance for {sorted(unknown)[:3]}")
+        print(f"clock nets: {len(clock_nets)}, wire {wire:.2f} pF, pins {pins:.2f} pF, total {wire + pins:.2f} pF")
 
     print(f"\nfree-running register groups by power (top {args.groups}):")
     print(f"{'bits':>6} {'mW':>7} {'uW/bit':>7}  group")
