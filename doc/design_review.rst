@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was put through three reviews. Each was made by reviewers who had no part in the plan and who worked from the
+The plan was put through four reviews. Each was made by reviewers who had no part in the plan and who worked from the
 requirements and the plan only. They worked concrete cases through it and reported the faults that they could show. Each row gives the failing case,
 its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
 the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
@@ -248,3 +248,103 @@ reviewer who had no part in the change worked from the requirements and the chan
        the flow's constraint check counts no unconstrained endpoint there.
      - ``make check-constraints`` in CI (fails on an unconstrained endpoint)
 
+
+Fourth review: macro clock gates
+--------------------------------
+
+For release 1.1 every macro clock pin was put behind a clock gate of its own, enabled by the macro's access signal
+and opened by scan_en in shift, and the tree stage hangs the gates where the macro pin leads its writers by about
+30 ps. A reviewer who had no part in the change worked from the requirements and the changed plan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The regfile's read and write clocks come from two gates, so the order of their edges at one clock edge is
+       set by the layout and the corner, and in RTL by the simulator. A lookup that reads the entry whose fill
+       offset is written back on the same edge would get old data, new data or X, and a wrong fill offset puts
+       PRBs at the wrong frequency index with no error at the ports.
+     - high
+     - The plan now states that such a read is undefined. The section table already forwards the word written
+       on the same edge, the regfile model now returns X for that read, and both regfile gates hang on one tree
+       buffer.
+     - bench and idle-read-x with the X-returning model (842 such reads in the twelve runs, all forwarded),
+       ``make section-forward`` (fails on a table without forwarding), gatesim in sign-off
+   * - M2
+     - A gated macro holds its last read word, so a unit that takes read data in a cycle without its own read
+       would pass every test where the ungated model gave X.
+     - medium
+     - Simulation-only option PRBX_IDLE_READ_X in the wrappers drives read data to X outside the cycle after a
+       read. No unit reads data it did not ask for.
+     - ``make idle-read-x`` (twelve bench runs pass; fails on a weight loader that takes the word a cycle late)
+   * - M3
+     - The gate's enable duplicates the macro's own access pin, so a gate enable stuck at 1 passes every
+       functional test and the equivalence proof. The plan did not say that the access pins stay connected.
+     - medium
+     - The plan states that each enable is the same net as the access pin, which stays connected. The unit test
+       counts macro clock edges against the access signal, and the power run's activity shows each macro clock
+       toggling at its access rate.
+     - ``make macro-gates`` (fails on a gate held open), macro clock-pin rates in each power run record
+   * - M4
+     - If the RTL gate model delayed its output by a nonblocking assignment, the macro would sample the next
+       cycle's inputs in RTL only.
+     - medium
+     - The gate model is a transparent-low latch with a continuous AND. The unit test has a full-rate phase of
+       back-to-back reads and writes driven from the rising edge.
+     - ``make macro-gates`` (fails on a gate model with a nonblocking output)
+   * - M5
+     - The 30 ps lead covers less than the macros' derated 55 ps hold plus uncertainty, and the plan gave no
+       corner for the 30 ps and 60 ps figures.
+     - low
+     - The plan says that the lead is estimated at SS in the tree stage and that hold repair covers the rest,
+       signed off at FF. Insertion and skew with the macro pins included are reported at SS in every mode.
+     - sign-off slack at FF in every mode, clock report
+   * - M6
+     - If an enable were taken ahead of the wrapper's access pin, the gate would open a cycle early and its
+       setup would lose the lead.
+     - low
+     - The plan states that each enable is the macro's access net, timed by the clock gating checks.
+     - sign-off slack (gating checks at SS and FF)
+   * - M7
+     - The Scan section said that scan_en drives every clock gate, which taken literally would open the
+       controllers' pulse gates in shift.
+     - medium
+     - The plan now says every register and macro gate, with the pulse gates' test enables tied low.
+     - occ-pulses on the synthesized and routed netlists (no pulse in shift)
+   * - M8
+     - The scan_en fall check predates the macro gates, which are now among the earliest core clock pins.
+     - low
+     - The clock report times scan_en at every SE pin of a scan flop or clock gate, the macro gates included,
+       on the release 1.1 layout.
+     - clock report at SS and FF, occ-timed, scan-shift on the routed netlist
+   * - M9
+     - The macro gates are hung on the tree after the last equivalence point of CI, so a wrong reconnection
+       would pass CI.
+     - medium
+     - The tree stage stops if a macro gate hangs behind another clock gate or drives anything but its own
+       macro. A first trial (power-2) hung macros behind register gates, which this query now stops.
+     - the tree stage's query, sign-off equiv and rtl on the routed netlist (clocks and macro pins)
+   * - M10
+     - The plan gave no reason or figures for the change, and the figures rest on typical-only macro views.
+     - low
+     - The plan gives the release 1.0 power and access rates, marked as estimates. The run records give the
+       power before and after by group.
+     - power check of each run record
+   * - M11
+     - The edit broke the Memories paragraph, so "them" read as the gates, and the gates were not placed among
+       the modes.
+     - low
+     - Memories restored. The macro gates have a subsection that gives their enable in every mode.
+     - none (text)
+   * - M12
+     - An integrator needs to know that memory test access must drive the wrappers' access signals, that
+       scan_en must be 0 in operation, and that ATPG must treat the macro outputs as unknown.
+     - low
+     - Added to the integration notes.
+     - none (text)

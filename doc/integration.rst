@@ -155,7 +155,9 @@ that talk to the block should be clocked at that arrival.
 Capture takes the same clock path as func, so its arrivals are those of func.
 
 The specification allows each domain 350 ps of insertion delay and 80 ps of skew, measured at SS from the clock pin
-through the controller. The flow's clock report read them on route-4 with the flow's extraction. That run timed
+through the controller. On the release 1.1 layout (route-5) the project's clock report on the sign-off parasitics
+(signoff-4) reads core_clk 344.3 ps in func and capture and 330.3 ps in shift with 68.7 ps of skew, and bf_clk
+228.2 and 289.1 ps. The table below is release 1.0's (route-4), on the flow's extraction as labelled. The flow's clock report read them on route-4 with the flow's extraction. That run timed
 func and shift only. The capture row comes from the per-stage breakdown on the same extraction, which gives the
 report's figures in func and shift.
 
@@ -208,6 +210,12 @@ The SoC's test controller and the test patterns must keep these rules:
   constraints hold it at 0.
 - scan_en stays low for at least 15 ns after its fall.
 - Test generation loads the controllers' ten control flops with 0 in every pattern and masks them on unload.
+- Test generation treats the ten macros as black boxes and their read data as unknown in capture. Each macro clock
+  passes a clock gate of its own that scan_en opens in shift, so the macros are read and written at random while
+  shifting and hold the last word read afterwards.
+- Memory test or debug access added at the SoC must drive the wrappers' access signals (ce and the regfile's read
+  and write enables). A macro is clocked only in a cycle with an access or with scan_en high, so forcing its pins
+  alone gets no clock edge.
 
 The 15 ns comes from the controller's sequence (PRBX plan, Clocks, resets and modes). The second pulse of a bf_clk
 capture ends no later than the control mux switch plus 6.5 bf_clk periods, which is 13.7 ns after scan_en's fall

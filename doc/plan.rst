@@ -7,8 +7,28 @@ frequency-domain PRBs per layer in ping-pong SRAM buffers, and hands each symbol
 ten SRAM macros. The ports, packet formats, registers and reset behaviour seen from outside are given in the PRBX
 interface note. This note gives the structure behind them.
 
-We keep one level. At about 50,000 instances the block places, routes and signs off in one run, and a partition
-boundary would only add views, budgets and a flat-timing step without shortening any path.
+We keep one level. At about 50,000 instances from synthesis the block places, routes and signs off in one run, and
+a partition boundary would only add views, budgets and a flat-timing step without shortening any path.
+
+The estimate of 50,000 counts synthesis alone (50,229 cells at the first synthesis, SECTIONS 48). The layout adds
+cells of its own, so the routed count is corrected to about 60,000. In release 1.0 (route-4, counted by
+``scripts/instance_breakdown.py`` on the routed netlist) the 60,265 routed instances, taps and fill left out, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Instances
+   * - Synthesis, macros included (scan swaps flops in place and adds none)
+     - 50,163
+   * - Clock trees, macro clock buffers and delay chains
+     - 1,392
+   * - Hold buffers
+     - 2,514
+   * - Port buffers
+     - 176
+   * - Repair (rebuffering and splits)
+     - 6,020
 
 Units
 -----
@@ -348,10 +368,35 @@ Memories
      - start PRB, end PRB, beam ID, and for each symbol parity a fill offset with its symbol
 
 Each macro sits behind its wrapper, with a register stage at its inputs and outputs in its channel. The kit ships
-only typical timing for them (218 ps read, 50 ps setup and hold), so they take a 10% derate in every mode, and every
-figure that rests on them is an estimate. Their pins lie on one edge in M4 and they block M1 to M4. The single-port
-buffers have one user in any cycle because the half under drain is closed to writes. The regfile keeps the fill
-offset of both open symbols, since the two positions that the gather accepts always differ in parity.
+only typical timing for the macros (218 ps read, 50 ps setup and hold), so they take a 10% derate in every mode,
+and every figure that rests on them is an estimate. Their pins lie on one edge in M4 and they block M1 to M4. The
+single-port buffers have one user in any cycle because the half under drain is closed to writes. The regfile keeps
+the fill offset of both open symbols, since the two positions that the gather accepts always differ in parity.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+On the sign-off workload of release 1.0 the macros' clock pins drew 32.8 mW of the block's 76.9 mW (signoff-3,
+from the macros' Liberty, so an estimate), while ce was high in 13.4% of the cycles for a layer buffer and 1.4% for
+the weight table, and the regfile read and wrote in 3.0% and 3.7%. Each macro clock pin therefore has a clock gate
+of its own in the wrapper (the kit's latch-based ICG, sized ICGx4 in SLVT by the tree stage).
+
+- The SRAM's gate is enabled by ce, the regfile's read gate by read_enable and its write gate by write_enable.
+  Each enable is the same net as the macro's own access pin, which stays connected, so the macro still decides
+  the access and the gate only withholds idle edges. In scan shift scan_en opens every macro gate, as it does
+  every register gate.
+- A macro takes no edge in an idle cycle, so its read data holds the last word read where the ungated model
+  gives X. No unit may read a macro's data except in the cycle after its own read. The check ``make idle-read-x``
+  runs every bench run with the wrappers' read data forced to X outside those cycles.
+- The regfile's two gated clocks have no defined order at one edge, so a read of the word written on the same
+  edge is undefined (the model gives X). The section table forwards the written word in exactly that case, and
+  both regfile gates hang on one tree buffer.
+- The gate's enable setup and hold are clock gating checks at the gate's clock pin, timed at SS and FF in every
+  mode with the register checks. No macro gate has a constant enable in any mode (func and capture: the access
+  signal, shift: scan_en).
+- The gates take the macros' place in the tree (see Clock trees). In capture a macro gate opens only for an
+  access that the loaded state asks for, so a macro is read or written at most on the two capture pulses, as
+  before.
 
 Floorplan
 ---------
@@ -399,13 +444,26 @@ and the controller adds its pulse gate and output mux in every mode. We therefor
 with SLVT controller cells and trunk buffers on M5 to M7 (R6).
 
 - The controller's output mux is the root of each tree, behind a buffer at the clock pin. Trunks, gated trees,
-  leaves and the 899 clock gates use SLVT cells.
-- The macros' clock pins are taken off the tree before it is built and hung back on the level that clocks them
-  about 30 ps ahead of the flops that write them, which gives most of their 50 ps hold.
-- The controllers' five control flops are clocked by their own mux outside the tree. Each group gets a short
-  delay chain that brings it to its domain's arrival.
-- scan_clk's branch to the bf controller carries a buffer that brings the two domains' shift arrivals within
-  30 ps (R11).
+  leaves and the clock gates use SLVT cells. The root trees group their sinks in clusters of up to 24 within
+  60 um under BUFx12f.
+- Synthesis gates 68% of the registers (12,163 of 17,781 behind 1,085 gates, against 56% in release 1.0). A gate
+  whose tree would be one buffer over 24 registers or fewer drives them itself, upsized to ICGx4 or ICGx5, and
+  this is done before the root trees are built so that they balance the shorter branches. Only the larger gated
+  nets keep a tree, of BUFx6f and BUFx4f. Release 1.1's trees stood 25 to 40 ps later than release 1.0's at the
+  tree stage, and these rules gave most of that back (runs/power-attempts.rst).
+- The macros' clock gates are taken off the tree before it is built and hung back, by a buffer of their own, on
+  the ungated tree net that clocks the macro pin, through its gate, about 30 ps ahead of the flops that write it
+  (estimated at SS in the tree stage). No macro is hung more than 60 ps ahead of the latest register of a sample,
+  and the lead covers part of the macros' 50 ps hold, the rest coming from clock-to-output and hold repair, which
+  is signed off at FF. The tree stage stops if a macro gate hangs behind another clock gate or drives anything
+  but its own macro.
+- The controllers' five control flops are clocked by their own mux outside the tree, behind a chain of SLVT
+  delay buffers. They lie on port paths, so they must be within 5% of the period of the port registers' mean at
+  every corner. The chain grows until they are at most 25 ps ahead of the domain's mean at FF, and stops before
+  their late arrival at SS nears the latest register, since the chain's derate would make them the latest sinks.
+- scan_clk's branch to the earlier tree's controller carries delay buffers that bring that tree's shift arrival
+  15 ps behind the other's at the tree stage, because routing moves the bf tree about 20 ps earlier. This keeps
+  the two domains' shift arrivals within 30 ps (R11).
 
 Scan
 ----
@@ -413,7 +471,10 @@ Scan
 Every flop is a scan flop (SDFH of the same drive and threshold, swapped in after the floorplan) on one of 16 chains,
 14 in the core domain and 2 in the bf domain, each balanced within its domain and stitched in placement order. No
 chain ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so the chains invert. scan_en drives every
-SE pin and the test enable of every clock gate through its own buffer tree. The branch to the controllers' control
+SE pin and the test enable of every register and macro clock gate through its own buffer tree. The controllers'
+pulse gates keep their test enable tied low. In shift the macros are clocked on every scan_clk edge, with access
+pins taken from shifting flops, as in release 1.0. The macros are black boxes to ATPG, so their outputs are
+unknown in capture and their gates' enables get no scan coverage. The branch to the controllers' control
 flops must reach them before the select delay line ends (see Clocks, resets and modes), so that branch is kept
 short and no repair may lengthen it. In shift the controllers pass scan_clk, and the reset synchronizers and the controllers' control flops
 shift like every other flop (R10).

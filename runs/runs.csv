@@ -53,3 +53,16 @@ signoff-3,ebafab6,sign-off,func,all,53.4,0.0,6.2,0,0,60255,10983.4,"SIGNOFF PASS
 signoff-3,ebafab6,sign-off,capture,all,53.4,0.0,6.2,0,0,60255,10983.4,clock-report-3 core 322.8 ps
 signoff-3,ebafab6,sign-off,shift,all,3222.7,0.0,6.2,0,0,60255,10983.4,clock-report-3 core 308.5 ps
 release-1,0fb2341,sign-off --release,all,all,53.4,0.0,6.2,0,0,60255,10983.4,"SIGNOFF PASS: 29 passed, record 18 of 18"
+base-1,f82c928,sign-off --only power clocks,func,all,,,,,,60265,,"release 1.0 rebuilt; power 76.93 mW (macros 49.41, sequential 12.23, clock 9.16); clocks pass, port skew 45.3 ps"
+power-1,df6f000,sign-off --only power clocks,func,all,20.1,0.0,10.3,0,0,61785,,"macro clock gates; power 48.08 mW, sequential 11.86, clock 9.28; flow core latest 333.1 ps, skew 79.8 ps; 4351 hold buffers"
+power-2,3958eac,detailed route,all,all,24.3,0.0,7.7,0,0,70106,,"register enables; macros hung behind a register gate, macro pins 405-469 ps; 12380 hold buffers; rejected"
+power-4,3958eac,detailed route,all,all,24.2,0.0,10.1,0,0,62824,,"macro gates on ungated nets, ICGx4; clock report (sign-off parasitics) core 365.8 ps; rejected"
+power-8,3958eac,sign-off --only power,func,all,37.5,0.0,4.4,0,0,61227,,"root clusters of 24; power 45.47 mW, sequential 9.28, clock 10.14; clock report (flow extraction) 349.1 ps at the control flops"
+power-13,3958eac,detailed route,all,all,38.6,0.0,5.3,0,0,60977,,"control chain kept off the latest sink; clock report (flow extraction) 349.1 ps"
+power-14,3958eac,detailed route,all,all,43.2,0.0,8.1,0,0,61102,,"gates drive up to 16 registers after the root trees; 345.1 ps; shift across domains 99.2 ps"
+power-15,3958eac,detailed route,all,all,44.2,0.0,7.8,0,0,60688,,"gates drive up to 24 registers before the root trees; clock report (flow extraction) 341.7 ps, skew 69.1 ps; chosen"
+power-16,3958eac,detailed route,all,all,49.6,0.0,7.8,0,0,60365,,"power-14 with scan_clk delay aimed level; shift across domains 87.2 ps"
+route-5,b853e52,detailed route,all,all,46.6,0.0,9.5,0,0,60177,,"release 1.1 layout: flow core latest 313.0 ps, skew 61.0 ps; 3439 hold buffers; 647 tree buffers"
+signoff-4,b853e52,sign-off,func,all,49.1,0.0,8.6,0,0,60177,10980.0,"SIGNOFF FAIL on goals alone (two stale pending rows); power 44.96 mW, sequential plus clock 18.92 mW; clock report core 344.3 ps, skew 68.7 ps; occ-timed fails at SS (bf, 1 of 16 captures)"
+signoff-4,b853e52,sign-off,shift,all,3139.3,0.0,8.6,0,0,60177,10980.0,clock report core 330.3 ps
+release-2,0b122f4,sign-off --release,all,all,49.1,0.0,8.6,0,0,60177,10980.0,"SIGNOFF PASS: 29 passed, record 19 of 19"
