@@ -2,6 +2,7 @@
 """Clock controller pulses in a gate-level netlist: functional, shift and capture."""
 import argparse
 import json
+import math
 import os
 import random
 import re
@@ -13,12 +14,18 @@ from simulation import run_simulation, SimulationError  # noqa: E402
 from check_scan_shift import read_chains  # noqa: E402
 
 SCAN_HALF_PS = 5000
+CAPTURE_LOW_PS = 16000     # the protocol's minimum is 15 ns
+SETTLE_PS = 5000
+RELOAD_CYCLES = 2
 CONTROL_FLOPS = 5
 SELECT_DELAY_CELLS = 3
 FUNCTIONAL_TOGGLES = 264
 LEAVES = 3
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 CELL_MODULE = re.compile(r"\bmodule\s+(\w+)\b.*?\bendmodule\b", re.S)
+TIMING_CHECK = re.compile(r"timing check (\$\w+) failed in (\S+) at tick (\d+) \(events at (\d+) and (\d+), limit (-?\d+)\)")
+SDF_CHECKS = ("SETUP", "HOLD", "SETUPHOLD")
+TESTBENCH_SCOPE = "occ_pulses_tb.dut."
 
 
 def fail(message):
@@ -27,7 +34,14 @@ def fail(message):
 
 
 class Controller:
-    """One clock controller found in the flat netlist by its instance prefix."""
+    """One clock controller found in the flat netlist by its instance prefix.
+
+    Two structures are known. Release 1.0 and 1.1 clock the control flops
+    through the NAND mux u_control_mux, whose first synchronizer stage samples
+    scan_en's fall. The later one gates the source with u_source_gate behind
+    the latch u_source_sync, gates scan_clk with u_scan_gate and merges the two
+    legs in u_control_merge, so only the latch samples the select.
+    """
 
     def __init__(self, prefix, netlist, drivers):
         self.prefix = prefix
@@ -51,8 +65,43 @@ class Controller:
         self.scan_flops = {f"{prefix}.{name}" for name, (master, _) in cells.items() if master.startswith("SDF")}
         select = cells["u_control_select"][1]
         self.select_delay = [count_delay_cells(select.get(pin), drivers) for pin in ("A", "B")]
+        self.select = f"{prefix}.u_control_select"
         self.root = cells["u_output_mux.u_output"][1].get("Y")
         self.leaves = []
+
+        # CONTROL CLOCK STRUCTURE
+        old = "u_control_mux.u_output" in cells
+        new = "u_source_sync" in cells
+        if old == new:
+            raise NetlistError(f"{prefix} has {'both' if old else 'neither'} u_control_mux and u_source_sync")
+        if old:
+            self.structure = "control mux"
+            self.clock_cell = f"{prefix}.u_control_mux.u_output"
+            stages = [name for name in cells if name.startswith("u_capture_sync.stage1")
+                      and cells[name][0].startswith(("DFF", "SDF"))]
+            if len(stages) != 1:
+                raise NetlistError(f"{prefix}: {len(stages)} first synchronizer stages")
+            self.sampler = f"{prefix}.{stages[0]}"
+            self.sampler_master = cells[stages[0]][0]
+            switch = [(name, pin) for name in ("u_control_mux.u_pass0", "u_control_mux.u_pass1") if name in cells
+                      for pin, net in cells[name][1].items() if pin in ("A", "B")
+                      and trace_to_port(net, drivers) == self.source]
+            if len(switch) != 1:
+                raise NetlistError(f"{prefix}: the source reaches {len(switch)} inputs of the control mux, not one")
+            self.switch_pin = f"{prefix}.{switch[0][0]}", switch[0][1]
+        else:
+            self.structure = "source latch and gated legs"
+            for part in ("u_source_gate.u_cell", "u_scan_gate.u_cell", "u_control_merge"):
+                if part not in cells:
+                    raise NetlistError(f"{prefix} has u_source_sync but no cell {part}")
+            self.clock_cell = f"{prefix}.u_control_merge"
+            self.sampler = f"{prefix}.u_source_sync"
+            self.sampler_master = cells["u_source_sync"][0]
+            if trace_to_port(cells["u_source_sync"][1].get("CLK"), drivers) != self.source:
+                raise NetlistError(f"{prefix}: u_source_sync is not clocked by {self.source}")
+            self.switch_pin = self.sampler, "CLK"
+        self.unclocked = [flop for flop in self.flops
+                          if trace_to_driver(cells[flop[len(prefix) + 1:]][1].get("CLK"), drivers) != self.clock_cell]
 
 
 def find_leaves(controller, netlist, count):
@@ -82,55 +131,121 @@ def find_leaves(controller, netlist, count):
     return [found[index] for index in picks][:count]
 
 
-def write_timed_variants(masters, files, path):
+def model_texts(files):
+    texts = {}
+    for model in files:
+        for match in CELL_MODULE.finditer(open(model).read()):
+            texts[match.group(1)] = match.group(0)
+    return texts
+
+
+def base_model(master):
+    return re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
+
+
+def write_timed_variants(masters, texts, path):
     """Copies of the kit's RVT cell models under each L and SL name, with their timing blocks.
 
     SDF annotates a cell by its type, so every threshold needs a model of its
     own name with its own specify block. Returns the cells that have no model.
     """
-    texts = {}
-    for model in files:
-        for match in CELL_MODULE.finditer(open(model).read()):
-            texts[match.group(1)] = match.group(0)
     missing = []
     with open(path, "w") as out:
         for master in sorted(set(masters)):
             if master in texts:
                 continue
-            base = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
-            if base not in texts:
+            if base_model(master) not in texts:
                 missing.append(master)
                 continue
-            body = re.sub(r"^module\s+\w+", f"module {master}", texts[base])
+            body = re.sub(r"^module\s+\w+", f"module {master}", texts[base_model(master)])
             out.write(f"`timescale 1ns/10ps\n`celldefine\n{body}\n`endcelldefine\n\n")
     return missing
 
 
-def without_first_stage_checks(sdf, path):
-    """Copies an SDF without the timing checks of the controllers' first synchronizer stages.
+def data_checks(text):
+    """Number of setup and hold pairs on the D pin in a cell model's specify block."""
+    return len(re.findall(r"\$setuphold\s*\([^,]+,\s*(?:(?:posedge|negedge)\s+)?D\b", text))
 
-    That stage samples the asynchronous fall of scan_en and may see the runt
-    of the control mux, so it can go metastable by design. The simulator would
-    turn its violation into an unknown that the second stage never resolves,
-    so the copy leaves the stage to take the value at the edge, which stands
-    for either resolution. Returns the number of stages changed.
+
+def sdf_group(line):
+    """A one-line SDF timing check as nested lists."""
+    tokens = re.findall(r"\(|\)|[^\s()]+", line)
+    stack = [[]]
+    for token in tokens:
+        if token == "(":
+            stack.append([])
+        elif token == ")":
+            if len(stack) < 2:
+                raise NetlistError(f"unbalanced SDF line: {line}")
+            group = stack.pop()
+            stack[-1].append(group)
+        else:
+            stack[-1].append(token)
+    if len(stack) != 1 or len(stack[0]) != 1:
+        raise NetlistError(f"an SDF timing check spans more than one line: {line}")
+    return stack[0][0]
+
+
+def sdf_port(spec):
+    """Edge and port of an SDF port spec, as 'posedge D' or 'D'."""
+    while isinstance(spec, list) and spec[0] == "COND":
+        spec = spec[-1]
+    return " ".join(spec) if isinstance(spec, list) else spec
+
+
+def sdf_limit(value):
+    """The largest of an SDF value triple, in ps."""
+    fields = [field for field in value[0].split(":") if field] if value else []
+    return float(fields[-1]) if fields else None
+
+
+def without_sampling_checks(sdf, path, samplers, prefixes):
+    """Copies an SDF without the setup and hold checks on the D pin of each controller's sampling element.
+
+    That element takes the select, which is asynchronous to the source clock,
+    so its D pin may change inside the setup and hold window by design. The
+    simulator would turn such a violation into an unknown, so the copy leaves
+    the element to take the value at the edge, which stands for either
+    resolution. Every other check of the element stays, its widths included.
+    Returns the entries removed for each element, by kind, and the pins of
+    every check kept at the controllers by kind and limit, which name the pin
+    of a failed check.
     """
-    first_stage = re.compile(r"\(INSTANCE u_\w+_occ\\\.u_capture_sync\\\.stage1\b")
-    changed = 0
-    inside = False
-    depth = 0
+    removed = {name: {kind: 0 for kind in SDF_CHECKS} for name in samplers}
+    pins = {}
+    current = None
     with open(sdf) as source, open(path, "w") as out:
         for line in source:
-            if line.startswith(" (CELL"):
-                inside = False
-            elif first_stage.search(line):
-                inside = True
-                changed += 1
-            if depth or (inside and line.strip().startswith("(TIMINGCHECK")):
-                depth += line.count("(") - line.count(")")
-                continue
+            stripped = line.strip()
+            if stripped.startswith("(INSTANCE"):
+                name = stripped[len("(INSTANCE"):].rstrip(")").strip().replace("\\", "")
+                current = name if name.startswith(tuple(prefix + "." for prefix in prefixes)) else None
+            elif stripped.startswith("(CELL"):
+                current = None
+            elif current and re.match(r"\((SETUP|HOLD|SETUPHOLD|WIDTH|PERIOD|RECOVERY|REMOVAL|RECREM) ", stripped):
+                entry = sdf_group(stripped)
+                port = sdf_port(entry[1])
+                if current in removed and entry[0] in SDF_CHECKS and port.split()[-1] == "D":
+                    removed[current][entry[0]] += 1
+                    continue
+                kinds = {"SETUPHOLD": ("SETUP", "HOLD"), "RECREM": ("RECOVERY", "REMOVAL")}.get(entry[0], (entry[0],))
+                values = [group for group in entry[2:] if isinstance(group, list)
+                          and (not group or group[0] not in ("posedge", "negedge", "COND"))]
+                for kind, value in zip(kinds, values[-len(kinds):]):
+                    pins.setdefault((current, kind), []).append((sdf_limit(value), port))
             out.write(line)
-    return changed
+    return removed, pins
+
+
+def failed_pin(pins, instance, kind, limit_ps):
+    """The pins of a controller cell whose check of this kind has this limit, as 'posedge SE'."""
+    kind = kind.lstrip("$").upper()
+    found = set()
+    for kind in {"SETUPHOLD": ("SETUP", "HOLD"), "RECREM": ("RECOVERY", "REMOVAL")}.get(kind, (kind,)):
+        for limit, port in pins.get((instance, kind), []):
+            if limit is not None and (abs(limit - limit_ps) < 0.006 or (limit_ps == 0 and limit < 0)):
+                found.add(port)
+    return " or ".join(sorted(found))
 
 
 def trace_to_port(net, drivers):
@@ -168,8 +283,7 @@ def count_delay_cells(net, drivers):
 def output_drivers(netlist, models):
     drivers = {}
     for master, name, pins in netlist.instances:
-        base = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
-        outputs = {port for port, direction in models.get(base, []) if direction == "output"}
+        outputs = {port for port, direction in models.get(base_model(master), []) if direction == "output"}
         for pin, net in pins.items():
             if pin in outputs:
                 drivers[net] = (master, name, pins)
@@ -231,7 +345,13 @@ def end_state(flop):
     return "1'b1" if ".pulse_enable" in flop else "1'b0"
 
 
-def write_testbench(path, netlist, controllers, periods, shift_length, patterns, captures, tolerance, sdf):
+def fault(capture, prefix, kind, text, arguments=""):
+    """A $display of one finding, with the capture, phase and tick that it belongs to."""
+    return (f"begin errors++; $display(\"OCC FAULT %0d %0d %0t {prefix} {kind} {text}\", {capture}, phase, $realtime"
+            f"{', ' + arguments if arguments else ''}); end")
+
+
+def write_testbench(path, netlist, controllers, periods, shift_length, patterns, captures, tolerance, sdf, reload):
     lines = ["`timescale 1ps/1fs", "", "module occ_pulses_tb;", ""]
     for port, (direction, width) in sorted(netlist.ports.items()):
         vector = f"[{width - 1}:0] " if width > 1 else ""
@@ -241,7 +361,7 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
     lines += ["  );", ""]
     if sdf:
         lines += ["  // ROUTED DELAYS", f"  initial $sdf_annotate(\"{os.path.abspath(sdf)}\", dut);", ""]
-    lines += ["  int errors = 0;", "  int capture = 0;",
+    lines += ["  int errors = 0;", "  int capture = -1;",
               "  int phase = 0;            // 0 functional, 1 shift, 2 capture, 3 mode change", ""]
 
     # CLOCKS AND MONITORS
@@ -250,9 +370,14 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         half = periods[controller.source] / 2
         source = controller.source
         name = f"domain{index}"
+        prefix = controller.prefix
         lines += [
-            f"  // {controller.prefix} on {source}",
+            f"  // {prefix} on {source}",
             f"  always #({half:.4f}) {source} = ~{source};",
+            f"  realtime source{index}_rise = -1;",
+            f"  always @(posedge {source}) source{index}_rise = $realtime;",
+            f"  realtime phase{index}_fall = -1;     // after the source's rising edge at the pin",
+            f"  realtime phase{index}_rise = -1;",
             f"  wire {name} = dut.{escaped(controller.output)}.Y;",
             f"  int {name}_edges = 0;",
             f"  realtime {name}_rise = -1;",
@@ -267,18 +392,17 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
             f"  always @(negedge {name}) begin",
             f"    if ({name}_rise >= 0 && phase != 3) begin",
             f"      if (phase == 1 && (($realtime - {name}_rise) < {SCAN_HALF_PS - tolerance} || ($realtime - {name}_rise) > {SCAN_HALF_PS + tolerance})) begin",
-            "        errors++;",
-            f"        $display(\"OCC ERROR {controller.prefix} shift pulse of %0.3f ps\", $realtime - {name}_rise);",
+            "        " + fault("capture", prefix, "domain-width", f"{prefix} shift pulse of %0.3f ps", f"$realtime - {name}_rise"),
             "      end",
             f"      if (phase != 1 && (($realtime - {name}_rise) < {half - tolerance:.4f} || ($realtime - {name}_rise) > {half + tolerance:.4f})) begin",
-            "        errors++;",
-            f"        $display(\"OCC ERROR {controller.prefix} pulse of %0.3f ps in phase %0d\", $realtime - {name}_rise, phase);",
+            "        " + fault("capture", prefix, "domain-width", f"{prefix} pulse of %0.3f ps in phase %0d",
+                               f"$realtime - {name}_rise, phase"),
             "      end",
             "    end",
             "  end",
             "",
         ]
-        points.append((f"{name}_root", f"dut.{escaped(controller.output)}.Y", f"{controller.prefix} root"))
+        points.append((f"{name}_root", f"dut.{escaped(controller.output)}.Y", f"{prefix} root"))
         for number, leaf in enumerate(controller.leaves):
             points.append((f"{name}_leaf{number}", f"dut.{escaped(leaf)}.CLK", leaf))
 
@@ -287,10 +411,58 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         lines += width_monitor(name, signal)
     lines.append("")
 
+    # CONTROL CLOCK PULSES
+    # Every high phase at a control flop is a whole scan or source high phase.
+    # Anything else is a runt or two pulses merged. The whole phases are
+    # measured at each pin first, in steady functional running and in a few
+    # shift cycles, because the rise and fall delays of the control clock path
+    # alone can move them by more than the tolerance.
+    lines += ["  int calibration = 0;         // 1 source phases, 2 scan phases, 3 settling", ""]
+    for index, controller in enumerate(controllers):
+        for number, flop in enumerate(controller.flops):
+            name = f"control{index}_{number}_clock"
+            lines += [
+                f"  realtime {name}_rise = -1;",
+                f"  always @(posedge dut.{escaped(flop)}.CLK) {name}_rise = $realtime;",
+                f"  realtime {name}_high = 0;",
+                f"  realtime {name}_source_min = 1e9;",
+                f"  realtime {name}_source_max = -1;",
+                f"  realtime {name}_scan_min = 1e9;",
+                f"  realtime {name}_scan_max = -1;",
+                f"  realtime {name}_source_whole = {periods[controller.source] / 2:.4f};",
+                f"  realtime {name}_scan_whole = {SCAN_HALF_PS};",
+                f"  always @(negedge dut.{escaped(flop)}.CLK) if ({name}_rise >= 0) begin",
+                f"    {name}_high = $realtime - {name}_rise;",
+                "    if (calibration == 1) begin",
+                f"      if ({name}_high < {name}_source_min) {name}_source_min = {name}_high;",
+                f"      if ({name}_high > {name}_source_max) {name}_source_max = {name}_high;",
+                "    end",
+                "    else if (calibration == 2) begin",
+                f"      if ({name}_high < {name}_scan_min) {name}_scan_min = {name}_high;",
+                f"      if ({name}_high > {name}_scan_max) {name}_scan_max = {name}_high;",
+                "    end",
+                f"    else if (calibration == 0 && "
+                f"({name}_high < {name}_source_whole - {tolerance} || {name}_high > {name}_source_whole + {tolerance}) && "
+                f"({name}_high < {name}_scan_whole - {tolerance} || {name}_high > {name}_scan_whole + {tolerance}))",
+                "      " + fault("capture", controller.prefix, "clock-width", f"{flop} high for %0.3f ps",
+                                 f"{name}_high"),
+                "  end",
+            ]
+    lines.append("  task automatic report_references();")
+    for index, controller in enumerate(controllers):
+        for number, flop in enumerate(controller.flops):
+            name = f"control{index}_{number}_clock"
+            lines += [f"    $display(\"OCC REFERENCE {flop} source %0.3f %0.3f scan %0.3f %0.3f\", "
+                      f"{name}_source_min, {name}_source_max, {name}_scan_min, {name}_scan_max);",
+                      f"    if ({name}_source_max > 0) {name}_source_whole = {name}_source_max;",
+                      f"    if ({name}_scan_max > 0) {name}_scan_whole = {name}_scan_max;"]
+    lines += ["  endtask", ""]
+
     # SWITCH TO THE SOURCE CLOCK
     # The first edge at each control flop after scan_en falls, and the fall of
     # its scan enable, both counted from scan_en's fall.
-    lines += ["  realtime scan_en_fall = 0;", "  always @(negedge scan_en) scan_en_fall = $realtime;"]
+    lines += ["  realtime scan_en_fall = 0;", "  always @(negedge scan_en) scan_en_fall = $realtime;",
+              "  realtime scan_en_rise = 0;", "  always @(posedge scan_en) scan_en_rise = $realtime;"]
     for index, controller in enumerate(controllers):
         for number, flop in enumerate(controller.flops):
             name = f"control{index}_{number}"
@@ -313,14 +485,32 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
             ]
     lines += ["  endtask", ""]
 
+    # SELECT AGAINST THE SOURCE AT THE SWITCH
+    # Where the control select lands in the source clock at the element that
+    # switches on it (the control mux input or the source latch).
+    for index, controller in enumerate(controllers):
+        cell, pin = controller.switch_pin
+        name = f"switch{index}"
+        lines += [
+            f"  wire {name}_source = dut.{escaped(cell)}.{pin};",
+            f"  realtime {name}_edge = -1;",
+            f"  always @({name}_source) {name}_edge = $realtime;",
+            f"  always @(dut.{escaped(controller.select)}.Y) if (phase == 2)",
+            f"    $display(\"OCC SELECT %0d {controller.prefix} %s %0.1f after scan_en, source %b for %0.1f ps\","
+            f" capture, dut.{escaped(controller.select)}.Y ? \"rise\" : \"fall\","
+            f" $realtime - (dut.{escaped(controller.select)}.Y ? scan_en_rise : scan_en_fall),"
+            f" {name}_source, $realtime - {name}_edge);",
+        ]
+    lines.append("")
+
     # IDLE STATE
     lines.append("  task automatic check_idle();")
     for controller in controllers:
         for flop in controller.flops:
             lines += [
                 f"    if (dut.{escaped(flop)}.QN !== 1'b1) begin",
-                "      errors++;",
-                f"      $display(\"OCC ERROR {flop} holds %b after the load\", ~dut.{escaped(flop)}.QN);",
+                "      " + fault("capture", controller.prefix, "state", f"{flop} holds %b after the load",
+                                 f"~dut.{escaped(flop)}.QN"),
                 "    end",
             ]
     lines += ["  endtask", ""]
@@ -331,8 +521,8 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         for flop in controller.flops:
             lines += [
                 f"    if (dut.{escaped(flop)}.QN !== {end_state(flop)}) begin",
-                "      errors++;",
-                f"      $display(\"OCC ERROR {flop} holds %b after capture %0d\", ~dut.{escaped(flop)}.QN, capture);",
+                "      " + fault("capture", controller.prefix, "state", f"{flop} holds %b after the capture",
+                                 f"~dut.{escaped(flop)}.QN"),
                 "    end",
             ]
     lines += ["  endtask", ""]
@@ -351,14 +541,34 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
         "",
     ]
 
+    # QUICK RELOAD
+    # The control flops' scan inputs are forced to 0 inside each cell for two
+    # shift cycles, which loads the idle state without shifting the whole
+    # chains. The first capture of a run loads through the chains instead.
+    scan_flops = [flop for controller in controllers for flop in controller.flops]
+    lines.append("  task automatic reload();")
+    if reload:
+        lines += [f"    force dut.{escaped(flop)}.SI = 1'b0;" for flop in scan_flops]
+        lines += [
+            f"    repeat ({RELOAD_CYCLES}) begin",
+            f"      #({SCAN_HALF_PS}) scan_clk = 1'b1;",
+            f"      #({SCAN_HALF_PS}) scan_clk = 1'b0;",
+            "    end",
+        ]
+        lines += [f"    release dut.{escaped(flop)}.SI;" for flop in scan_flops]
+    else:
+        lines.append("    load();")
+    lines += ["  endtask", ""]
+
     # SEQUENCE
     lines.append("  initial begin")
     for port, (direction, width) in sorted(netlist.ports.items()):
         if direction == "input":
             value = "'1" if port in ("core_rst_n", "bf_rst_n") else "'0"
             lines.append(f"    {port} = {value};")
+    lines += ["    $display(\"OCC TICKS %0t\", 1.0);", "    $display(\"OCC MARK functional -1 %0t\", $realtime);"]
     lines += ["", "    // functional mode: every source edge passes"]
-    lines.append("    #(200000);")
+    lines += ["    #(100000);", "    calibration = 1;", "    #(100000);", "    calibration = 0;"]
     for window in ("", " with scan_en toggling"):
         for index, controller in enumerate(controllers):
             lines.append(f"    domain{index}_edges = 0;")
@@ -379,8 +589,9 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
             count = int(400000 // periods[controller.source])
             lines += [
                 f"    if (domain{index}_edges < {count} || domain{index}_edges > {count + 1}) begin",
-                "      errors++;",
-                f"      $display(\"OCC ERROR {controller.prefix} passed %0d edges in 400 ns of functional mode{window}\", domain{index}_edges);",
+                "      " + fault("capture", controller.prefix, "domain-edges",
+                                 f"{controller.prefix} passed %0d edges in 400 ns of functional mode{window}",
+                                 f"domain{index}_edges"),
                 "    end",
             ]
         lines.append(f"    $display(\"OCC FUNCTIONAL{window} {' '.join(f'{c.prefix} %0d' for c in controllers)}\", "
@@ -388,55 +599,192 @@ def write_testbench(path, netlist, controllers, periods, shift_length, patterns,
     lines += [
         "",
         "    // test mode, entered in shift; the mode select is static",
-        "    phase = 3;",
         "    scan_en = 1'b1;",
-        "    #(1000) test_mode = 1'b1;",
+        "    #(1000);",
+        "    phase = 3;",
+        "    test_mode = 1'b1;",
+        "    $display(\"OCC MARK mode -1 %0t\", $realtime);",
         "    #(20000);",
+        "    calibration = 3;",
+        "    repeat (2) begin",
+        f"      #({SCAN_HALF_PS}) scan_clk = 1'b1;",
+        f"      #({SCAN_HALF_PS}) scan_clk = 1'b0;",
+        "    end",
+        "    calibration = 2;",
+        "    repeat (4) begin",
+        f"      #({SCAN_HALF_PS}) scan_clk = 1'b1;",
+        f"      #({SCAN_HALF_PS}) scan_clk = 1'b0;",
+        "    end",
+        "    calibration = 0;",
+        "    report_references();",
         "    phase = 1;",
     ]
+    source_of = {controller.prefix: controller.source for controller in controllers}
     for number, (anchor, offset) in enumerate(captures):
-        lines += [f"    // capture {number}", f"    capture = {number};"]
+        shift = shift_length if number == 0 or not reload else RELOAD_CYCLES
+        lines += [f"    // capture {number}", f"    capture = {number};",
+                  "    $display(\"OCC MARK load %0d %0t\", capture, $realtime);"]
         for index in range(len(controllers)):
             lines.append(f"    domain{index}_edges = 0;")
-        lines += ["    load();", f"    #({SCAN_HALF_PS});"]
+        lines += ["    load();" if number == 0 else "    reload();", f"    #({SCAN_HALF_PS});"]
         for index, controller in enumerate(controllers):
             lines += [
-                f"    if (domain{index}_edges != {shift_length}) begin",
-                "      errors++;",
-                f"      $display(\"OCC ERROR {controller.prefix} gave %0d edges for {shift_length} shift cycles\", domain{index}_edges);",
+                f"    if (domain{index}_edges != {shift}) begin",
+                "      " + fault("capture", controller.prefix, "shift-edges",
+                                 f"{controller.prefix} gave %0d edges for {shift} shift cycles", f"domain{index}_edges"),
                 "    end",
                 f"    domain{index}_edges = 0;",
             ]
-        lines.append("    check_idle();")
+        lines += ["    check_idle();", "    $display(\"OCC MARK capture %0d %0t\", capture, $realtime);", "    phase = 2;"]
         if anchor is not None:
-            lines.append(f"    @(posedge {anchor});")
-        lines += [f"    #({offset});", "    phase = 2;", "    scan_en = 1'b0;", "    #(40000);", "    check_done();", "    report_switch();",
-                  "    scan_en = 1'b1;", "    phase = 1;", f"    #({SCAN_HALF_PS});"]
+            lines.append(f"    @(posedge {source_of[anchor]});")
+        lines += [f"    #({offset});", "    scan_en = 1'b0;"]
+        for index in range(len(controllers)):
+            lines.append(f"    phase{index}_fall = $realtime - source{index}_rise;")
+        lines.append(f"    #({CAPTURE_LOW_PS});")
+        if anchor is not None:
+            lines += [f"    @(posedge {source_of[anchor]});", f"    #({offset});"]
+        lines += ["    check_done();", "    report_switch();", "    scan_en = 1'b1;"]
+        for index in range(len(controllers)):
+            lines.append(f"    phase{index}_rise = $realtime - source{index}_rise;")
+        lines.append(f"    #({SETTLE_PS});")
         for index, controller in enumerate(controllers):
             period = periods[controller.source]
             lines += [
+                f"    $display(\"OCC PHASE %0d {controller.prefix} fall %0.3f rise %0.3f at %0t %0t\", capture,"
+                f" phase{index}_fall, phase{index}_rise, scan_en_fall, scan_en_rise);",
                 f"    if (domain{index}_edges != 2 || domain{index}_second - domain{index}_first < {period - tolerance:.4f}"
                 f" || domain{index}_second - domain{index}_first > {period + tolerance:.4f}) begin",
-                "      errors++;",
-                f"      $display(\"OCC ERROR {controller.prefix} capture {number}: %0d pulses, the first two %0.3f ps apart\","
-                f" domain{index}_edges, domain{index}_second < 0 ? 0.0 : domain{index}_second - domain{index}_first);",
+                "      " + fault("capture", controller.prefix, "pulses",
+                                 f"{controller.prefix} capture %0d: %0d pulses, the first two %0.3f ps apart",
+                                 f"capture, domain{index}_edges, domain{index}_second < 0 ? 0.0 : domain{index}_second - domain{index}_first"),
                 "    end",
                 f"    domain{index}_first = -1;",
                 f"    domain{index}_second = -1;",
             ]
         lines.append(f"    $display(\"OCC CAPTURE {number} {' '.join(f'{c.prefix} %0d' for c in controllers)}\", "
                      f"{', '.join(f'domain{index}_edges' for index in range(len(controllers)))});")
+        lines.append("    phase = 1;")
     for name, _, label in points:
         lines.append(f"    $display(\"OCC WIDTH {name} high %0.3f %0.3f low %0.3f {label}\", "
                      f"{name}_high_min, {name}_high_max, {name}_low_min);")
     lines += [
+        "    $display(\"OCC MARK end -1 %0t\", $realtime);",
         f"    $display(\"OCC RESULT captures {len(captures)} errors %0d\", errors);",
         "    $finish;",
         "  end",
         "",
-        "endmodule",
     ]
+    lines.append("endmodule")
     open(path, "w").write("\n".join(lines) + "\n")
+
+
+class Capture:
+    """One capture: where scan_en fell and rose, and what failed at each controller in it."""
+
+    def __init__(self, number, anchor, offset):
+        self.number = number
+        self.anchor = anchor
+        self.offset = offset
+        self.phases = {}
+        self.times = None
+        self.causes = {}
+
+    def add(self, prefix, cause, detail, tick, where):
+        """A finding: its class, its text without the flop, and the flop or other detail."""
+        if where == "capture" and self.times:
+            where = "after the fall" if tick < self.times[1] else "after the rise"
+        self.causes.setdefault(prefix, []).append((cause, detail, tick, where))
+
+    def groups(self, prefix):
+        grouped = {}
+        for cause, detail, _, where in self.causes.get(prefix, []):
+            grouped.setdefault((cause, where), []).append(detail)
+        return grouped
+
+
+def read_log(log, controllers, captures):
+    """Sorts every line of the simulation log, or raises NetlistError for one that it cannot place."""
+    prefixes = [controller.prefix for controller in controllers]
+    marks = []
+    faults = []
+    checks = []
+    unknown = []
+    for line in log.splitlines():
+        words = line.split()
+        if line.startswith("OCC MARK"):
+            marks.append((int(words[4]), words[2], int(words[3])))
+        elif line.startswith("OCC FAULT"):
+            faults.append((int(words[4]), int(words[2]), int(words[3]), words[5], words[6], " ".join(words[7:])))
+        elif line.startswith("OCC PHASE"):
+            captures[int(words[2])].phases[words[3]] = (float(words[5]), float(words[7]))
+            captures[int(words[2])].times = (int(words[9]), int(words[10]))
+        elif line.startswith("OCC "):
+            continue
+        elif "timing check" in line:
+            match = TIMING_CHECK.search(line)
+            if not match or not match.group(2).startswith(TESTBENCH_SCOPE):
+                unknown.append(line)
+                continue
+            checks.append((int(match.group(3)), match.group(1), match.group(2)[len(TESTBENCH_SCOPE):],
+                           int(match.group(6))))
+        elif line.strip():
+            unknown.append(line)
+    if unknown:
+        raise NetlistError(f"{len(unknown)} lines of the simulation log are not understood, the first: {unknown[0]}")
+
+    # SECTIONS
+    ticks = [line.split()[2] for line in log.splitlines() if line.startswith("OCC TICKS")]
+    if len(ticks) != 1:
+        raise NetlistError("the simulation printed no tick size")
+    ticks_per_ps = int(ticks[0])
+    expected = [("functional", -1), ("mode", -1)]
+    for capture in captures:
+        expected += [("load", capture.number), ("capture", capture.number)]
+    expected.append(("end", -1))
+    found = [(kind, number) for _, kind, number in sorted(marks, key=lambda mark: mark[0])]
+    if found != expected:
+        missing = [mark for mark in expected if mark not in found]
+        raise NetlistError(f"the simulation log lacks sections {missing[:4]}{' and more' if len(missing) > 4 else ''}")
+    for capture in captures:
+        if set(capture.phases) != set(prefixes):
+            raise NetlistError(f"the simulation log lacks the phases of capture {capture.number}")
+    marks.sort(key=lambda mark: mark[0])
+    end = marks[-1][0]
+
+    def section(tick):
+        if tick > end or tick < 0:
+            raise NetlistError(f"a timing check at tick {tick} lies outside the simulation (0 to {end})")
+        place = max(index for index, mark in enumerate(marks) if mark[0] <= tick)
+        return marks[place][1], marks[place][2]
+
+    placed = [(tick, kind, instance, limit, *section(tick)) for tick, kind, instance, limit in checks]
+    for tick, *_ in faults:
+        section(tick)
+    return ticks_per_ps, faults, placed
+
+
+def short(name, prefix):
+    """A controller cell's name without its prefix and synthesis suffix."""
+    return re.sub(r"\$_\w+$", "", name[len(prefix) + 1:] if name.startswith(prefix + ".") else name)
+
+
+def rank(group):
+    """Pulse counts first, then states, timing checks and clock widths."""
+    (cause, where), _ = group
+    order = ("pulses", "domain clock", "state", "$", "control clock")
+    return next((index for index, key in enumerate(order) if key in cause), len(order)), cause, where
+
+
+def phase_ranges(offsets, step):
+    """Sorted offsets as runs, such as 0-35, 120 (ps)."""
+    runs = []
+    for offset in sorted(offsets):
+        if runs and offset - runs[-1][1] <= step * 1.01:
+            runs[-1][1] = offset
+        else:
+            runs.append([offset, offset])
+    return ", ".join(f"{start:g}" if start == end else f"{start:g}-{end:g}" for start, end in runs)
 
 
 def main():
@@ -448,8 +796,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="command line; {files} {top} {work} are filled in")
     parser.add_argument("--captures", type=int, default=6)
-    parser.add_argument("--phases", type=int, default=0,
-                        help="captures at this many phases of each source period instead of --captures")
+    parser.add_argument("--step-ps", type=float, default=0,
+                        help="sweep scan_en's fall and rise over each source period in steps of this many ps "
+                             "instead of --captures")
     parser.add_argument("--sdf", help="routed delays; the cell models then keep their timing blocks")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps that a pulse phase may differ by")
     parser.add_argument("--timeout", type=int, default=900)
@@ -473,9 +822,12 @@ def main():
                 fail(f"{controller.prefix}: source {controller.source} has no period in {options.design}")
             if len(controller.flops) != CONTROL_FLOPS:
                 problems.append(f"{controller.prefix} has {len(controller.flops)} control flops, not {CONTROL_FLOPS}")
+            for flop in controller.unclocked:
+                problems.append(f"{flop} is not clocked by {controller.clock_cell}")
             delay = max(controller.select_delay)
-            print(f"{controller.prefix}: source {controller.source} ({periods[controller.source]:.3f} ps), "
-                  f"{len(controller.flops)} control flops, {delay} delay cells on the control select")
+            print(f"{controller.prefix}: {controller.structure}, source {controller.source} "
+                  f"({periods[controller.source]:.3f} ps), {len(controller.flops)} control flops, "
+                  f"{delay} delay cells on the control select")
             if delay < SELECT_DELAY_CELLS:
                 problems.append(f"{controller.prefix}: the control select falls through {delay} delay cells, "
                                 f"not {SELECT_DELAY_CELLS}, so the source clock can reach the control flops "
@@ -484,68 +836,179 @@ def main():
         # LOAD BY SHIFTING
         if options.chains:
             shift_length, patterns = shift_pattern(read_chains(options.chains), controllers)
+            unscanned = [flop for controller in controllers for flop in controller.flops
+                         if flop not in controller.scan_flops]
+            if unscanned:
+                fail(f"control flops without a scan input: {', '.join(unscanned)}")
         else:
             # Without chains the control flops load their idle state through
             # their own logic, which holds them at 0 while scan_en is 1.
             shift_length, patterns = 8, {}
 
-        # Falls of scan_en spread over both source periods, or set at even
-        # phases after a rising edge of each source in turn.
-        if options.phases:
-            captures = [(controller.source, round(periods[controller.source] * index / options.phases, 3))
-                        for controller in controllers for index in range(options.phases)]
+        # Falls of scan_en spread over both source periods, or swept in steps
+        # after a rising edge of each source in turn. With a sweep, the rise
+        # follows at least 16 ns later, at the same offset after an edge.
+        if options.step_ps:
+            captures = [Capture(0, controller.prefix, round(step * options.step_ps, 3))
+                        for controller in controllers
+                        for step in range(math.ceil(periods[controller.source] / options.step_ps))]
         else:
             span = max(periods[controller.source] for controller in controllers)
-            captures = [(None, round(span * index / options.captures + 37.5 * index, 3))
+            captures = [Capture(0, None, round(span * index / options.captures + 37.5 * index, 3))
                         for index in range(options.captures)]
+        for number, capture in enumerate(captures):
+            capture.number = number
         for controller in controllers:
             controller.leaves = find_leaves(controller, netlist, LEAVES)
 
         os.makedirs(options.work, exist_ok=True)
         variants = os.path.join(options.work, "cell_variants.v")
         masters = [master for master, _, _ in netlist.instances]
+        texts = model_texts(files)
         if options.sdf:
             if not os.path.isfile(options.sdf):
                 fail(f"{options.sdf} does not exist")
-            missing = write_timed_variants(masters, files, variants)
+            missing = write_timed_variants(masters, texts, variants)
         else:
             missing = write_variant_models(masters, models, variants)
         missing = [master for master in missing if not any(master in open(model).read() for model in options.models)]
         if missing:
             fail(f"no model for {', '.join(missing)}")
+
+        # ASYNCHRONOUS SAMPLING POINTS
         sdf = None
+        check_pins = {}
         if options.sdf:
             sdf = os.path.join(options.work, "routed.sdf")
-            stages = without_first_stage_checks(options.sdf, sdf)
-            if stages != len(controllers):
-                fail(f"{options.sdf} holds {stages} first synchronizer stages, not {len(controllers)}")
+            removed, check_pins = without_sampling_checks(options.sdf, sdf, [c.sampler for c in controllers],
+                                                          [c.prefix for c in controllers])
+            for controller in controllers:
+                pairs = data_checks(texts.get(base_model(controller.sampler_master), ""))
+                counts = removed[controller.sampler]
+                split = counts["SETUP"] == counts["HOLD"] == pairs and counts["SETUPHOLD"] == 0
+                joined = counts["SETUPHOLD"] == pairs and counts["SETUP"] == counts["HOLD"] == 0
+                if not pairs or not (split or joined):
+                    fail(f"{controller.sampler}: {counts['SETUP']} setup, {counts['HOLD']} hold and "
+                         f"{counts['SETUPHOLD']} setuphold entries on D removed from {options.sdf}, "
+                         f"where its model has {pairs} setup and hold pairs on D")
+                print(f"not checked: setup and hold on the D pin of {controller.sampler}, "
+                      f"{sum(counts.values())} SDF entries (asynchronous sampling point of the select); "
+                      f"its width and every other check stay")
+        else:
+            print("not checked: timing checks, since the run has no routed delays")
+        if options.chains and len(captures) > 1:
+            print(f"load: capture 0 shifts the idle state through the chains ({shift_length} cycles); captures 1 to "
+                  f"{len(captures) - 1} force each control flop's SI to 0 inside its cell for {RELOAD_CYCLES} "
+                  f"scan_clk cycles with scan_en high, then check the idle state")
         bench = os.path.join(options.work, "occ_pulses_tb.sv")
-        write_testbench(bench, netlist, controllers, periods, shift_length, patterns, captures, options.tolerance,
-                        sdf)
+        write_testbench(bench, netlist, controllers, periods, shift_length, patterns,
+                        [(capture.anchor, capture.offset) for capture in captures], options.tolerance, sdf,
+                        bool(options.chains))
         sources = files + [variants] + options.models + [options.netlist, bench]
         log = run_simulation(options.simulate, sources, "occ_pulses_tb", options.work, options.timeout)
+        ticks_per_ps, faults, checks = read_log(log, controllers, captures)
     except (NetlistError, SimulationError) as error:
         fail(str(error))
 
-    # RESULT
+    # FINDINGS BY CAPTURE
+    # Findings with test_mode low are listed but do not fail: the pulse gate
+    # is then open, the control flops reach no domain clock, and every
+    # capture loads them anew.
+    general = []
+    functional = {}
+    others = {}
+    owner = {controller.prefix: controller for controller in controllers}
+    for tick, capture_number, phase, prefix, kind, text in faults:
+        time = tick / ticks_per_ps
+        if phase == 0 and kind == "clock-width":
+            functional["clock high phases"] = functional.get("clock high phases", 0) + 1
+        elif capture_number < 0 or phase not in (1, 2):
+            general.append(f"{text} at {time:.1f} ps")
+        else:
+            capture = captures[capture_number]
+            where = "load" if phase == 1 else "capture"
+            words = text.split()
+            if kind == "clock-width":
+                capture.add(prefix, f"control clock high {float(words[-2]):.1f} ps", short(words[0], prefix), tick, where)
+            elif kind == "state":
+                value = words[2]
+                cause = "unknown state" if re.search(r"[xXzZ]", value) else "wrong state"
+                capture.add(prefix, f"{cause} {value} {' '.join(words[3:])}", short(words[0], prefix), tick, "")
+            elif kind == "pulses":
+                capture.add(prefix, f"{words[3]} pulses", "", tick, "in the capture")
+            elif kind == "domain-width":
+                high = float(words[words.index("of") + 1])
+                capture.add(prefix, f"domain clock high {high:.1f} ps", "root", tick, where)
+            else:
+                capture.add(prefix, text, "", tick, where)
+    for tick, kind, instance, limit, section, number in checks:
+        prefix = instance.split(".")[0]
+        time = tick / ticks_per_ps
+        if prefix not in owner:
+            others[kind] = others.get(kind, 0) + 1
+        elif section == "functional":
+            functional[kind] = functional.get(kind, 0) + 1
+        elif number < 0:
+            general.append(f"{kind} at {instance} at tick {tick} ({time:.1f} ps, {section})")
+        else:
+            pin = failed_pin(check_pins, instance, kind, limit / ticks_per_ps)
+            captures[number].add(prefix, kind, f"{short(instance, prefix)}{f' ({pin})' if pin else ''}", tick, section)
+
+    # FINDINGS IN FULL
+    findings = os.path.join(options.work, "findings.txt")
+    with open(findings, "w") as out:
+        for capture in captures:
+            for prefix, causes in sorted(capture.causes.items()):
+                for cause, detail, tick, where in causes:
+                    out.write(f"capture {capture.number} {prefix} fall {capture.phases[prefix][0]:.1f} "
+                              f"rise {capture.phases[prefix][1]:.1f}: {cause} {detail} {where} tick {tick}\n")
+
     for line in log.splitlines():
-        if line.startswith("OCC CAPTURE"):
-            anchor, offset = captures[int(line.split()[2])]
-            line += f" (scan_en falls {offset} ps after {'a rising edge of ' + anchor if anchor else 'the load'})"
-        if line.startswith(("OCC ERROR", "OCC FUNCTIONAL", "OCC CAPTURE")):
+        if line.startswith("OCC FUNCTIONAL"):
             print(line)
+
+    # WHOLE PHASES AT THE CONTROL FLOPS
+    references = {line.split()[2]: [float(word) for word in line.split()[4:6] + line.split()[7:9]]
+                  for line in log.splitlines() if line.startswith("OCC REFERENCE")}
+    for controller in controllers:
+        measured = [references.get(flop) for flop in controller.flops]
+        if None in measured:
+            fail(f"the simulation printed no whole clock phases for the control flops of {controller.prefix}")
+        for flop, (source_min, source_max, scan_min, scan_max) in zip(controller.flops, measured):
+            if source_max < 0 or scan_max < 0 or source_max - source_min > 1 or scan_max - scan_min > 1:
+                fail(f"{flop}: no steady whole phase measured (source {source_min:.1f} to {source_max:.1f} ps, "
+                     f"scan {scan_min:.1f} to {scan_max:.1f} ps)")
+        half = periods[controller.source] / 2
+        print(f"{controller.prefix} control flop clocks: whole source high phase "
+              f"{min(m[1] for m in measured):.1f} to {max(m[1] for m in measured):.1f} ps (half period {half:.1f}), "
+              f"whole scan high phase {min(m[3] for m in measured):.1f} to {max(m[3] for m in measured):.1f} ps; "
+              f"a high phase more than {options.tolerance:g} ps from both fails")
+    if functional:
+        print(f"not checked: {', '.join(f'{count} {kind}' for kind, count in sorted(functional.items()))} "
+              f"at controller cells with test_mode low (the pulse gate is open, the control flops reach no "
+              f"domain clock, and every capture loads them anew)")
+    if others:
+        print(f"not checked: {', '.join(f'{count} {kind}' for kind, count in sorted(others.items()))} "
+              f"at cells outside the controllers (the domains capture random scan data)")
 
     # SCAN ENABLES AGAINST THE FIRST CONTROL EDGE
     # A control flop whose first source edge comes before its scan enable is
     # low, or within the flop's setup time after it, shifts at speed.
     closest = {}
+    switches = 0
     for words in (line.split() for line in log.splitlines() if line.startswith("OCC SWITCH")):
+        switches += 1
         edge, enable = float(words[5]), float(words[7])
         if enable >= 0 and edge >= 0 and (words[3] not in closest or edge - enable < closest[words[3]][0]):
             closest[words[3]] = (edge - enable, words[2], edge, enable)
+    if switches != len(captures) * sum(len(controller.flops) for controller in controllers):
+        fail(f"the simulation printed {switches} switch lines for {len(captures)} captures")
     for flop, (gap, capture, edge, enable) in sorted(closest.items()):
         print(f"{flop}: first source edge {gap:.1f} ps after its scan enable fell at the closest, "
               f"in capture {capture} ({edge:.1f} and {enable:.1f} ps after scan_en)")
+    selected = {}
+    for words in (line.split() for line in log.splitlines() if line.startswith("OCC SELECT")):
+        selected.setdefault((int(words[2]), words[3]), []).append(" ".join(words[4:]))
 
     # PULSE WIDTHS
     # Both phases of every capture pulse at the root and the leaves, against
@@ -569,12 +1032,44 @@ def main():
     result = [line for line in log.splitlines() if line.startswith("OCC RESULT")]
     if len(result) != 1:
         fail("the simulation printed no result line")
-    words = result[0].split()
-    if int(words[5]):
-        problems.append(f"{words[5]} errors in the simulation")
-    for problem in problems:
+    if int(result[0].split()[5]) != len(faults):
+        fail(f"the simulation counted {result[0].split()[5]} findings and printed {len(faults)}")
+
+    # SUMMARY
+    # Phases are in ps after the rising edge of the controller's own source
+    # at its pin, for scan_en's fall and its rise.
+    failed = bool(problems or general)
+    for controller in controllers:
+        prefix = controller.prefix
+        swept = [capture for capture in captures if capture.anchor == prefix]
+        failing = [capture for capture in captures if prefix in capture.causes]
+        failed |= bool(failing)
+        print(f"{prefix}: {len(captures)} captures, {len(swept)} of them swept on {controller.source}"
+              f"{f' every {options.step_ps:g} ps' if swept else ''}, {len(failing)} failing "
+              f"({sum(prefix in capture.causes for capture in swept)} swept)")
+        classes = {}
+        for capture in swept:
+            for cause, where in capture.groups(prefix):
+                kind = re.sub(r"^(control|domain) clock high .*", r"\1 clock high phase off", cause)
+                kind = re.sub(r"^\d+ pulses", "pulse count", kind)
+                kind = re.sub(r"^(unknown|wrong) state .*", r"\1 state", kind)
+                classes.setdefault(f"{kind} {where}".strip(), []).append(capture.offset)
+        for kind, offsets in sorted(classes.items()):
+            print(f"  swept phases with {kind}: {phase_ranges(offsets, options.step_ps)} ({len(offsets)})")
+        for capture in failing:
+            fall, rise = capture.phases[prefix]
+            causes = []
+            for (cause, where), details in sorted(capture.groups(prefix).items(), key=rank):
+                named = sorted({detail for detail in details if detail})
+                causes.append(f"{cause}{' at ' + ', '.join(named) if named else ''} {where}".strip())
+            selects = "; ".join(f"select {select}" for select in selected.get((capture.number, prefix), []))
+            print(f"FAIL {prefix} capture {capture.number}{'' if capture.anchor == prefix else ' (not swept)'}: "
+                  f"fall {fall:.1f} ps, rise {rise:.1f} ps: {'; '.join(causes)} [{selects}]")
+    print(f"every finding: {findings}")
+    for problem in general + problems:
         print(f"FAIL: {problem}")
-    if problems:
+    if failed:
+        print(f"FAIL: {sum(bool(capture.causes) for capture in captures)} of {len(captures)} captures")
         sys.exit(1)
     print(f"PASS: {len(controllers)} controllers, {len(captures)} captures of two pulses each, "
           f"each phase within {options.tolerance:g} ps of half the source period")
