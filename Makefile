@@ -125,6 +125,7 @@ check-floorplan-fails:
 	    && grep -q 'pin fh_tvalid is on the wrong side' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && grep -q 'chain 0 holds flops of' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && grep -q 'cell near_macro lies inside a macro keep-out' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'controller gate u_core_occ.u_source_gate.u_cell has its test enable on scan_en' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && echo "the check rejects the bad layout"
 
 # CONTINUOUS INTEGRATION

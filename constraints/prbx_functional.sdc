@@ -37,7 +37,7 @@ set_input_delay {*}$bf_side -max 916 [get_ports sym_strobe]
 set_input_delay {*}$bf_side -min 0 [get_ports sym_strobe]
 
 # SOUTH, TEST
-# scan_clk drives only the OCC muxes' scan inputs, which are idle here; it
+# scan_clk drives only the OCCs' scan inputs, which are idle here; it
 # takes the default budget of half a core_clk period.
 set_input_delay {*}$core_side -max 470.588 [get_ports scan_clk]
 set_input_delay {*}$core_side -min 0 [get_ports scan_clk]

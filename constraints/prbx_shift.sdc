@@ -1,13 +1,18 @@
 # MODE
-# Scan enable stays high through the shift, so every OCC mux selects
+# Scan enable stays high through the shift, so every OCC output mux selects
 # scan_clk. The selects are held at their mux pins rather than at the port,
 # because an ICG whose test enable is a constant 1 passes no clock in the
 # timer. scan_en stays live and is timed to the scan enable pins.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_pins {u_core_occ.u_output_mux.u_select_inverter/A u_core_occ.u_output_mux.u_pass1/A}]
 set_case_analysis 1 [get_pins {u_bf_occ.u_output_mux.u_select_inverter/A u_bf_occ.u_output_mux.u_pass1/A}]
-set_case_analysis 1 [get_pins {u_core_occ.u_control_mux.u_select_inverter/A u_core_occ.u_control_mux.u_pass1/A}]
-set_case_analysis 1 [get_pins {u_bf_occ.u_control_mux.u_select_inverter/A u_bf_occ.u_control_mux.u_pass1/A}]
+# The control flops take scan_clk through their scan gate. Their source leg is
+# closed while test_mode and scan_en are high, once its gate's latch has seen
+# one low phase, so the leg is held low at the OR gate.
+set_case_analysis 0 [get_pins {u_core_occ.u_control_merge/A u_bf_occ.u_control_merge/A}]
+# The select latches drive only the source gates, whose legs are held low
+# above, so they are left untimed in shift by holding their clock pins.
+set_case_analysis 0 [get_pins {u_core_occ.u_source_sync/CLK u_bf_occ.u_source_sync/CLK}]
 
 # CLOCKS
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -18,8 +23,8 @@ source [file join [file dirname [info script]] prbx_common.sdc]
 source /opt/signoff/sdc.tcl
 
 # PORTS ON SCAN_CLK
-# Every port takes half a scan period. The functional clock pins are idle in
-# shift and reach only the OCC muxes' functional inputs.
+# Every port takes half a scan period. The functional clocks run in shift but
+# reach only the OCCs' gates and select latches, which time nothing here.
 set scan_side [at_mean_arrival scan_clk]
 set timed_inputs [get_ports {fh_t* rsp_tready iq_tready bw_tready sym_strobe scan_en scan_in* core_clk bf_clk}]
 set_input_delay {*}$scan_side -max 5000 $timed_inputs
@@ -40,11 +45,6 @@ set_false_path -hold -from [get_ports {core_rst_n bf_rst_n}]
 # scan_clk is held low and the pulse gate is closed, so neither of its clocks
 # is high when it switches.
 set_disable_inferred_clock_gating [get_cells {u_core_occ.u_output_mux.u_* u_bf_occ.u_output_mux.u_*}]
-# The control mux switches to the free-running source clock after scan_en
-# falls, so it can pass a runt pulse. The runt is harmless while the control
-# flops' scan enables are low by then, which the clock report checks, because
-# in the idle state every control flop except the synchronizer's first stage
-# samples the 0 that it already holds. The first stage may take the new 1 or go
-# metastable, and the second stage resolves it. The select rises with scan_en
-# and only cuts a source high phase short, which no flop samples.
-set_disable_inferred_clock_gating [get_cells {u_core_occ.u_control_mux.u_* u_bf_occ.u_control_mux.u_*}]
+# The control clock's OR gate merges two gated legs, each of which passes only
+# whole pulses of its own clock, so it is no clock gate.
+set_disable_inferred_clock_gating [get_cells {u_core_occ.u_control_merge u_bf_occ.u_control_merge}]

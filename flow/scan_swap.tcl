@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
             if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
         }
         incr swapped
-    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match u_*_occ.u_source_sync [$inst getName]]} {
+        # The OCCs' select latches follow scan_en alone and hold no pattern data.
         error "flop [$inst getName] ($master) has no scan twin"
     }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -37,11 +38,11 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATES
 # Synthesis leaves the test enable of its clock gates tied low, so shift
-# could not clock the flops behind them; scan_en opens them. The OCCs' pulse
+# could not clock the flops behind them; scan_en opens them. The OCCs' own
 # gates keep their tie, because scan_en must never open them.
 set gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_occ.* [$inst getName]]} continue
     set enable [$inst findITerm SE]
     $enable disconnect
     $enable connect $scan_enable

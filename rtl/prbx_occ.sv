@@ -14,6 +14,11 @@ module prbx_occ (
   logic [1:0] scan_en_delay;
   logic scan_en_late;
   logic control_select;
+  logic source_open;
+  logic capture_done;
+  logic source_enable;
+  logic source_leg;
+  logic scan_leg;
   logic control_clk;
   logic capture_synced;
   logic capture_seen;
@@ -22,13 +27,10 @@ module prbx_occ (
   logic pulse_clk;
   logic shift_select;
 
-  // CONTROL CLOCK
-  // The control flops shift on scan_clk and count on the source clock. Their
-  // select rises with scan_en but falls only after three hold buffers and the
-  // OR gate (150 ps at FF, 330 ps at SS), so the source clock reaches them
-  // after their scan enable pins are low and never shifts them at speed. In the idle state a
-  // short first pulse after the switch can change only the first synchronizer
-  // stage, because every other stage loads the 0 that it already holds.
+  // CONTROL SELECT
+  // Rises with scan_en, falls after three hold buffers and the OR gate (150 ps
+  // at FF, 330 ps at SS), so the control flops' scan enables are low well
+  // before the source clock reaches them.
   HB4xp67_ASAP7_75t_R u_select_delay0 (
     .A (scan_en),
     .Y (scan_en_delay[0])
@@ -50,16 +52,55 @@ module prbx_occ (
     .Y (control_select)
   );
 
-  prbx_clock_mux u_control_mux (
-    .clk0   (source_clk),
-    .clk1   (scan_clk),
-    .select (control_select),
-    .clk    (control_clk)
+  // SOURCE LEG
+  // The select is asynchronous to the source clock. The latch samples it while
+  // the source clock is high and holds it while low, so the leg's clock gate,
+  // whose own latch is open while low, sees its enable change only in the low
+  // phase after a full half period to resolve. The leg therefore opens and
+  // closes only between source pulses.
+  DHLx1_ASAP7_75t_SL u_source_sync (
+    .D   (~control_select),
+    .CLK (source_clk),
+    .Q   (source_open)
+  );
+
+  // In test mode the leg also closes once the two pulses are counted out, so
+  // no source edge is in flight at the control flops when scan_en rises. The
+  // gate's enable takes scan_en only through the latch, because scan_en
+  // straight into it could move the enable just ahead of a source edge.
+  assign capture_done = capture_seen & ~pulse_enable[0] & ~pulse_enable[1];
+  assign source_enable = source_open & ~(test_mode & capture_done);
+
+  prbx_icg u_source_gate (
+    .clk       (source_clk),
+    .enable    (source_enable),
+    .scan_en   (1'b0),
+    .gated_clk (source_leg)
+  );
+
+  // SCAN LEG
+  // scan_en changes only while scan_clk is low (PRBX interface, Test), and the
+  // gate's latch would also hold a scan pulse whole if it did not.
+  prbx_icg u_scan_gate (
+    .clk       (scan_clk),
+    .enable    (scan_en),
+    .scan_en   (1'b0),
+    .gated_clk (scan_leg)
+  );
+
+  // CONTROL CLOCK
+  // Each leg carries only whole pulses of its own clock, so the control flops
+  // never see a pulse shorter than a high phase of either clock.
+  OR2x2_ASAP7_75t_SL u_control_merge (
+    .A (source_leg),
+    .B (scan_leg),
+    .Y (control_clk)
   );
 
   // PULSE COUNT
-  // The fall of scan_en is synchronized to the source clock, and its first
-  // synchronized cycle opens the gate for exactly two source cycles.
+  // ~scan_en is settled before the first source edge of the control clock, so
+  // the two stages load in turn and the third edge opens the gate for exactly
+  // two source cycles.
   prbx_sync #(
     .WIDTH (1)
   ) u_capture_sync (

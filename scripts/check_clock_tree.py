@@ -76,8 +76,9 @@ def scan_enable_rows(corner, lines, log, problems, parasitics):
             problems.append(f"scan_en {corner}: {' '.join(line[2:])} has no arrival")
         elif line[1] == "SWITCH":
             values = dict(zip(line[4::2], line[5::2]))
-            print(f"scan_en {corner} {line[2]}: control mux switches {values['switch']} ps after scan_en falls, "
-                  f"first capture edge at the {line[3]} pin no sooner than {values['first_capture_edge']} ps")
+            print(f"scan_en {corner} {line[2]}: control select falls {values['switch']} ps after scan_en falls, "
+                  f"first control edge at the {line[3]} pin no sooner than {values['first_control_edge']} ps, "
+                  f"first capture edge no sooner than {values['first_capture_edge']} ps")
         elif line[1] == "CHECK":
             check, clock, count, slack, pin, arrival, required = line[2:9]
             counted[check] += int(count)
@@ -149,6 +150,9 @@ def main():
         for line in lines:
             if line[1] == "PIN":
                 print(f"{name}: {line[3]} ps of the insertion come from the {line[2]} pin's modelled driver and wire")
+            if line[1] == "LATCH":
+                print(f"{name}: select latch {line[2]} clocked at {line[3]} ps, its source gate at {line[4]} ps "
+                      f"(ahead of the tree, not a sink)")
         domains = [line for line in lines if line[1] == "DOMAIN"]
         if not domains:
             fail(f"{name}: no clock domain in the report ({log})")

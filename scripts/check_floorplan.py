@@ -328,6 +328,17 @@ def check_chains(layout, chains_file, faults):
             faults.append(f"chain {chain} ends on a synchronizer's first stage")
         lengths[domains.pop()].append(len(order))
         on_chains.update(order)
+
+    # The controllers' own clock gates keep their test enable tied low, since
+    # scan_en must never open them.
+    for name, (master, *_rest) in layout.components.items():
+        if not re.match(r"^u_\w+_occ\.", name.replace("\\", "")) or not master.startswith("ICG"):
+            continue
+        net = net_of.get((name, "SE"))
+        ties = [instance for instance, pin in layout.nets.get(net, [])
+                if pin == "L" and layout.components.get(instance, ("",))[0].startswith("TIELO")]
+        if not ties:
+            faults.append(f"controller gate {name} has its test enable on {net}, not tied low")
     missed = scan_flops - on_chains
     if missed:
         faults.append(f"{len(missed)} scan flops are on no chain, such as {sorted(missed)[0]}")

@@ -25,7 +25,7 @@ read_sdc $::env(CLOCK_SDC)
 
 # SINKS BY CONTROLLER
 # Each clock pin is traced back through buffers, inverters and clock gates
-# to the controller's output mux, or to its control mux for its own flops.
+# to the controller's output mux, or to the OR gate of its own control flops.
 proc controller_of {net} {
     global source_of
     if {[info exists source_of($net)]} {
@@ -37,7 +37,7 @@ proc controller_of {net} {
         set cell [get_cells -of_objects $drivers]
         set name [get_full_name $cell]
         set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-        if {[regexp {^(u_\w+_occ)\.u_(output|control)_mux\.u_output$} $name -> controller]} {
+        if {[regexp {^(u_\w+_occ)\.(u_output_mux\.u_output|u_control_merge)$} $name -> controller]} {
             set result $controller
         } elseif {[string match ICG* [get_property $cell ref_name]]} {
             set result [controller_of [get_nets -of_objects [get_pins $name/CLK]]]
@@ -49,7 +49,12 @@ proc controller_of {net} {
     return $result
 }
 
+# Each controller's select latch stands ahead of its tree on purpose: it
+# samples the asynchronous select on the raw source clock and must close half
+# a period before the gate behind it. It is listed apart, not as a sink.
 set sinks [all_registers -clock_pins]
+set latches [get_pins -quiet u_*_occ.u_source_sync/CLK]
+set sinks [lmap pin $sinks { if {[lsearch -exact $latches $pin] >= 0} continue; set pin }]
 set fanout {}
 set domains {}
 foreach pin $sinks {
@@ -118,6 +123,13 @@ dict for {domain pins} $domains {
     }
     puts [format "CLOCK DOMAIN %s %d %.1f %.1f %s %s" $domain [llength $pins] \
         [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
+}
+foreach pin $latches {
+    set arrival [get_property $pin arrival_max_rise]
+    set gate [get_property [get_pins [regsub {u_source_sync/CLK$} [get_full_name $pin] u_source_gate.u_cell/CLK]] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9 && [string is double -strict $gate] && abs($gate) < 1e9} {
+        puts [format "CLOCK LATCH %s %.1f %.1f" [get_full_name $pin] $arrival $gate]
+    }
 }
 # The part of each insertion that comes from the driving cell that the SDC
 # models outside the block, read at the pin's first load with the pin's short

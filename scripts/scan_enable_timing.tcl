@@ -39,14 +39,14 @@ if {$::env(SCAN_ENABLE_SPEF) ne "none"} {
     missing_parasitics SCANEN
 }
 
-# The select of a control mux falls only when both inputs of its OR gate are
-# low, that is after the delay line. The gate's direct input is therefore
-# left out of the switch time.
+# The select falls only when both inputs of its OR gate are low, that is
+# after the delay line. The gate's direct input is therefore left out of the
+# switch time.
 foreach controller {u_core_occ u_bf_occ} {
     set_disable_timing -from A -to Y [get_cells $controller.u_control_select]
 }
 
-# SWITCH TIME OF EACH CONTROL MUX
+# FIRST SOURCE EDGE OF EACH CONTROL CLOCK
 # scan_en falls at the port at time 0 against a virtual reference. The
 # clocks have their default waveform, so each source is high for half its
 # period.
@@ -68,28 +68,29 @@ proc arrival {pin side edge} {
 set checks {}
 foreach {controller clock} {u_core_occ core_clk u_bf_occ bf_clk} {
     set period [get_property [get_clocks $clock] period]
-    set mux $controller.u_control_mux
-    set switch [arrival $mux.u_pass0/A min rise]
-    set source_rise [arrival $mux.u_pass0/B min rise]
-    set source_fall [arrival $mux.u_pass0/B max fall]
+    set latch $controller.u_source_sync
+    set switch [arrival $latch/D min rise]
+    set latch_fall [arrival $latch/CLK max fall]
 
-    # A source edge k at the mux (rise r_k, fall f_k there) gives the control
-    # flops a runt edge when the switch s lies between r_k and f_k. The runt
-    # can load stage 1, the next edges stage 2 and pulse_enable[0], and the
-    # gate passes edge k + 3. So edge k + 3 is the first capture edge, and it
-    # leaves the source pin no sooner than s - f_0 + 3 periods, because
-    # f_k > s.
-    set first [expr {$switch - $source_fall + 3 * $period}]
-    puts [format "SCANEN SWITCH %s %s period %.3f switch %.1f source_rise %.1f source_fall %.1f first_capture_edge %.1f" \
-        $controller $clock $period $switch $source_rise $source_fall $first]
+    # The latch closes on source fall k, at f_k = f_0 + kT at its clock pin.
+    # The earliest select that it can take reaches D just before f_k, and the
+    # source gate, open from that low phase on, passes rise k + 1, which
+    # leaves the source pin at (k + 1)T, no sooner than s - f_0 + T after
+    # scan_en falls. The control flops count it, the next two edges load
+    # stage 2 and pulse_enable[0], and the pulse gate passes the edge after
+    # that, three periods later.
+    set control [expr {$switch - $latch_fall + $period}]
+    set first [expr {$control + 3 * $period}]
+    puts [format "SCANEN SWITCH %s %s period %.3f switch %.1f latch_fall %.1f first_control_edge %.1f first_capture_edge %.1f" \
+        $controller $clock $period $switch $latch_fall $control $first]
 
     # Each check launches scan_en's fall from a virtual clock of the domain's
     # period and captures on the third edge, so the launch offset places that
-    # edge at the first capture edge (a) or at the switch (b).
+    # edge at the first capture edge (a) or at the first control edge (b).
     create_clock -name se_capture_$clock -period $period
     create_clock -name se_control_$clock -period $period
     lappend checks capture $controller $clock [expr {3 * $period - $first}]
-    lappend checks control $controller $clock [expr {3 * $period - ($switch - $source_rise)}]
+    lappend checks control $controller $clock [expr {3 * $period - $control}]
 }
 unset_input_delay -clock scan_en_fall [get_ports scan_en]
 set_multicycle_path -setup 3 -from [get_ports scan_en]

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN prbx ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 204000 124000 ) ;
-COMPONENTS 8 ;
+COMPONENTS 9 ;
     - tap_low TAPCELL_ASAP7_75t_R + FIXED ( 2160 2160 ) N ;
     - tap_high TAPCELL_ASAP7_75t_R + FIXED ( 201000 121570 ) N ;
     - u_gather.g_layer\[0\].g_half\[0\].u_buffer.u_macro fakeram7_256x256 + FIXED ( 40000 37840 ) N ;
@@ -13,15 +13,18 @@ COMPONENTS 8 ;
     - first SDFHx1_ASAP7_75t_R + PLACED ( 20000 20000 ) N ;
     - second SDFHx1_ASAP7_75t_R + PLACED ( 20000 30000 ) N ;
     - lost SDFHx1_ASAP7_75t_R + PLACED ( 30000 30000 ) N ;
+    - u_core_occ.u_source_gate.u_cell ICGx2_ASAP7_75t_SL + PLACED ( 100000 2160 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 4 ;
     - fh_tvalid + NET fh_tvalid + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 204000 60000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + LAYER M9 ( -12 -12 ) ( 12 12 ) + PLACED ( 100000 0 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 102000 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 101000 0 ) N ;
 END PINS
-NETS 3 ;
+NETS 4 ;
     - scan_in[0] ( PIN scan_in[0] ) ( first SI ) + USE SIGNAL ;
     - link ( first QN ) ( second SI ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_core_occ.u_source_gate.u_cell SE ) + USE SIGNAL ;
     - scan_out[0] ( second QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a netlist of two clock controllers whose control flops get scan_en through eight hold buffers."""
-LATE_BUFFERS = 8
+"""Writes a netlist of two clock controllers whose control flops get scan_en through twenty hold buffers."""
+LATE_BUFFERS = 20
 CONTROL_FLOPS = ("u_capture_sync.stage1$_DFF_P_", "u_capture_sync.stage2$_DFF_P_", "capture_seen$_DFF_P_",
                  "pulse_enable[0]$_DFF_P_", "pulse_enable[1]$_DFF_P_")
 
@@ -28,17 +28,19 @@ for controller, source in (("u_core_occ", "core_clk"), ("u_bf_occ", "bf_clk")):
         name = f"{controller}.u_select_delay{index} "
         lines.append(cell("HB4xp67_ASAP7_75t_R", name, [("A", delayed), ("Y", f"{stem}_delay{index}")]))
         delayed = f"{stem}_delay{index}"
-    mux = f"{controller}.u_control_mux"
     lines += [
         cell("OR2x2_ASAP7_75t_SL", f"{controller}.u_control_select ",
              [("A", "scan_en"), ("B", delayed), ("Y", f"{stem}_select")]),
-        cell("INVx1_ASAP7_75t_SL", f"{mux}.u_select_inverter ", [("A", f"{stem}_select"), ("Y", f"{stem}_select_n")]),
-        cell("NAND2x2_ASAP7_75t_SL", f"{mux}.u_pass0 ",
-             [("A", f"{stem}_select_n"), ("B", source), ("Y", f"{stem}_pass0_n")]),
-        cell("NAND2x2_ASAP7_75t_SL", f"{mux}.u_pass1 ",
-             [("A", f"{stem}_select"), ("B", "scan_clk"), ("Y", f"{stem}_pass1_n")]),
-        cell("NAND2x2_ASAP7_75t_SL", f"{mux}.u_output ",
-             [("A", f"{stem}_pass1_n"), ("B", f"{stem}_pass0_n"), ("Y", f"{stem}_control_clk")]),
+        cell("INVx1_ASAP7_75t_SL", f"{stem}_select_inverter ", [("A", f"{stem}_select"), ("Y", f"{stem}_select_n")]),
+        cell("DHLx1_ASAP7_75t_SL", f"{controller}.u_source_sync ",
+             [("D", f"{stem}_select_n"), ("CLK", source), ("Q", f"{stem}_source_open")]),
+        cell("TIELOx1_ASAP7_75t_SL", f"{stem}_tie ", [("L", f"{stem}_low")]),
+        cell("ICGx2_ASAP7_75t_SL", f"{controller}.u_source_gate.u_cell ",
+             [("CLK", source), ("ENA", f"{stem}_source_open"), ("SE", f"{stem}_low"), ("GCLK", f"{stem}_source_leg")]),
+        cell("ICGx2_ASAP7_75t_SL", f"{controller}.u_scan_gate.u_cell ",
+             [("CLK", "scan_clk"), ("ENA", "scan_en"), ("SE", f"{stem}_low"), ("GCLK", f"{stem}_scan_leg")]),
+        cell("OR2x2_ASAP7_75t_SL", f"{controller}.u_control_merge ",
+             [("A", f"{stem}_source_leg"), ("B", f"{stem}_scan_leg"), ("Y", f"{stem}_control_clk")]),
     ]
     for index, flop in enumerate(CONTROL_FLOPS):
         output = f"{stem}_control{index}"
