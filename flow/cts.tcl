@@ -76,8 +76,9 @@ set_dont_touch $kept_buffers
 puts "port buffers: $port_buffers"
 
 # CONTROL FLOP SCAN ENABLES
-# Each OCC's control mux turns to the source clock about 340 ps (SS) after
-# scan_en falls, and its control flops must have left shift by then. Through
+# Each OCC's control clock takes its first source edge half a source period
+# or more after the select falls (about 340 ps at SS after scan_en), and its
+# control flops must have left shift by then. Through
 # the scan enable tree their enables fell up to 725 ps after the pin on
 # route-1, so each OCC's flops take scan_en from a buffer of their own on the
 # port buffer's output.
@@ -129,13 +130,13 @@ puts "clock gates on SLVT: $swapped"
 
 # TREE ROOTS
 # Each OCC drives its domain from the output mux and its own five control
-# flops from the control mux.
+# flops from the OR gate that merges its two gated legs.
 set occs {core_clk u_core_occ bf_clk u_bf_occ}
 set roots {}
 dict for {clock occ} $occs {
-    foreach mux {u_output_mux u_control_mux} {
-        set net [[[$block findInst $occ.$mux.u_output] findITerm Y] getNet]
-        dict set roots $clock $mux $net
+    foreach {root cell} {output u_output_mux.u_output control u_control_merge} {
+        set net [[[$block findInst $occ.$cell] findITerm Y] getNet]
+        dict set roots $clock $root $net
     }
 }
 set root_nets [lmap net [concat {*}[dict values [dict map {clock muxes} $roots {dict values $muxes}]]] {$net getName}]
@@ -194,7 +195,7 @@ estimate_parasitics -placement
 # pulse gates drive their output muxes, which are the roots.
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_occ.* [$inst getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL" && [$net getName] ni $macro_gate_nets} { lappend gated_nets [$net getName] }
 }
@@ -215,8 +216,9 @@ report_cts -out_file $flow_dir/reports/cts_gated.txt
 # by its load, drives them directly. This comes before the root trees, so
 # that they balance the shorter branches.
 set direct 0
+set dbu [$block getDbUnitsPerMicron]
 set gates [lmap inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_pulse_gate* [$inst getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_occ.* [$inst getName]]} continue
     set inst
 }]
 foreach gate $gates {
@@ -229,6 +231,19 @@ foreach gate $gates {
     set output [[$buffer findITerm Y] getNet]
     set registers [lmap term [$output getITerms] { if {![$term isInputSignal]} continue; set term }]
     if {[llength $registers] > 24} continue
+    # On ctl-1, the first layout of release 1.1.1, a gate drove 12 registers over
+    # 36 by 90 um directly, at 82 ps of slew at TT. A spread wider than the root
+    # clusters' 60 um keeps its buffer.
+    set xs {}
+    set ys {}
+    foreach inst [concat [list $gate] [lmap term $registers { $term getInst }]] {
+        set box [$inst getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$spread > 60.0} continue
     foreach term $registers {
         $term disconnect
         $term connect $net
@@ -529,8 +544,8 @@ proc clock_pins {domains clock {step 1}} {
 }
 
 # OCC CONTROL FLOPS
-# The five control flops of each OCC sit on the control mux, a short net of
-# their own, behind a chain of SLVT delay buffers. They lie on port paths, so
+# The five control flops of each OCC sit on the control clock's OR gate, a
+# short net of their own, behind a chain of SLVT delay buffers. They lie on port paths, so
 # the clocks check holds them within 5% of the period of the port registers'
 # mean at every corner, and the chain scales unlike the tree: on route-4, aimed
 # 15 ps ahead of the mean at SS, they were 45 ps ahead at FF. The chain grows
@@ -575,14 +590,14 @@ dict for {clock occ} $occs {
     set sample [clock_pins $domains $clock 10]
     lassign [arrivals func_slow $sample] slow_mean slow_latest
     lassign [arrivals func_fast $sample] fast_mean fast_latest
-    set mux [$block findInst $occ.u_control_mux.u_output]
+    set mux [$block findInst $occ.u_control_merge]
     set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
         if {![$term isInputSignal]} continue
         term_pin $term
     }]
     set flops [get_fanout -from $loads -endpoints_only]
     if {[llength $flops] != 5} {
-        error "$occ control mux reaches [llength $flops] pins, not its 5 control flops"
+        error "$occ control clock reaches [llength $flops] pins, not its 5 control flops"
     }
     lassign [[$mux findITerm Y] getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
@@ -590,7 +605,7 @@ dict for {clock occ} $occs {
     while {$chain < 30} {
         lassign [arrivals func_fast $flops] fast_early
         if {$fast_mean - $fast_early <= 25.0} break
-        # The mux is under dont_touch, so each delay buffer goes in ahead of the
+        # The OR gate is under dont_touch, so each delay buffer goes in ahead of the
         # net's loads rather than behind its driver.
         set loads [lmap term [[[$mux findITerm Y] getNet] getITerms] {
             if {![$term isInputSignal]} continue
@@ -637,7 +652,7 @@ foreach term [[$block findNet scan_clk_port] getITerms] {
     }
 }
 if {[llength $loads] != 2} {
-    error "scan_clk reaches [llength $loads] gates of $early_occ, not its two mux gates"
+    error "scan_clk reaches [llength $loads] gates of $early_occ, not its output mux and scan gate"
 }
 # The delay stands beside scan_clk's port buffer, so that the long branch to
 # the far controller hangs on the delay rather than on the other tree's path.

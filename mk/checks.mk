@@ -5,9 +5,9 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-unit macro-gates section-forward occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util checks-fail
 
-checks: scan-shift occ-unit macro-gates section-forward occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util
+checks: scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -34,18 +34,20 @@ occ-pulses:
 
 # CLOCK CONTROLLER UNIT TEST
 # The RTL controller with zero-delay cells and with the routed cell delays at
-# SS and FF, scan_en falling at every ps of each source period.
+# SS and FF: scan_en falling and rising at every ps of each source period,
+# glitches on scan_en, stopped sources and test_mode moving. Every run goes
+# to its end, so that one failing corner still shows the others.
 OCC_UNIT_RUNS = prbx_occ_tb prbx_occ_tb_ss prbx_occ_tb_ff
 
 occ-unit:
 	@mkdir -p $(CHECKS_DIR)/occ_unit
-	@for run in $(OCC_UNIT_RUNS); do \
+	@failed=""; for run in $(OCC_UNIT_RUNS); do \
 	    $(PIN) $(subst {top},prbx_occ_tb,$(subst {files},tests/unit/$$run.f,$(RTL_SIMULATE))) \
 	        > $(CHECKS_DIR)/occ_unit/$$run.log 2>&1; status=$$?; \
 	    grep '^prbx_occ_tb:' $(CHECKS_DIR)/occ_unit/$$run.log | sed "s/^prbx_occ_tb:/$$run:/"; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/occ_unit/$$run.log \
-	        || { grep -m5 ERROR $(CHECKS_DIR)/occ_unit/$$run.log; echo "FAIL: $$run"; exit 1; }; \
-	done
+	        || { grep -m5 ERROR $(CHECKS_DIR)/occ_unit/$$run.log; failed="$$failed $$run"; }; \
+	done; test -z "$$failed" || { echo "FAIL:$$failed"; exit 1; }
 
 # MACRO CLOCK GATES
 # The two memory wrappers: one macro clock edge exactly in the cycles with an
@@ -72,25 +74,50 @@ section-forward:
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/section_forward/run.log \
 	        || { grep -m5 ERROR $(CHECKS_DIR)/section_forward/run.log; echo "FAIL: section-forward"; exit 1; }
 
-# CLOCK CONTROLLERS WITH ROUTED DELAYS
-# Delays of each corner written from the routed layout and its parasitics,
-# and scan_en dropped at OCC_PHASES phases of each source period. A pulse
-# phase may differ from half the source period by OCC_TOLERANCE ps, the
-# spread of rise and fall delays along the controller and its tree.
-OCC_PHASES ?= 8
-OCC_TOLERANCE ?= 20
-OCC_TIMED = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS) --simulate '$(GATE_TIMED_SIMULATE)' \
-	--phases $(OCC_PHASES) --tolerance $(OCC_TOLERANCE) --timeout 3600
+# READ SIDE
+# Reader, weight loader, crossing FIFOs, expander and east outputs behind a
+# model of the gather's read port: every transfer and vector of each drain,
+# their order, consecutive transfers with both readies high (also with three
+# or four layers opening in every PRB while weight writes come back to back),
+# and resets in mid-drain.
+READ_SIDE_RUN = $(subst {top},prbx_readside_tb,$(RTL_SIMULATE))
 
+read-side:
+	@mkdir -p $(CHECKS_DIR)/read_side
+	@$(PIN) $(subst {files},tests/unit/prbx_readside_tb.f,$(READ_SIDE_RUN)) > $(CHECKS_DIR)/read_side/run.log 2>&1; status=$$?; \
+	    grep '^prbx_readside_tb:' $(CHECKS_DIR)/read_side/run.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/read_side/run.log \
+	        || { grep -m5 ERROR $(CHECKS_DIR)/read_side/run.log; echo "FAIL: read-side"; exit 1; }
+
+# CLOCK CONTROLLERS WITH ROUTED DELAYS
+# Delays of each corner written from the routed layout and its parasitics.
+# scan_en falls and rises at every OCC_STEP ps of each source period, after
+# a rising edge of that source. A pulse phase may differ from half the source
+# period by OCC_TOLERANCE ps, the spread of rise and fall delays along the
+# controller and its tree. At the control flops it is held to OCC_TOLERANCE
+# around the whole phases measured at their own pins.
+OCC_STEP ?= 5
+OCC_TOLERANCE ?= 20
+OCC_CORNERS ?= SS FF
+OCC_TIMED = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS) --simulate '$(GATE_TIMED_SIMULATE)' \
+	--step-ps $(OCC_STEP) --tolerance $(OCC_TOLERANCE) --timeout 3600
+
+# A corner's delays are written again only when the layout or its
+# parasitics are newer. The test stays in the shell, because a make
+# prerequisite on the DEF would start the flow's own rules.
 occ-timed:
-	@status=0; for corner in SS FF; do \
-	    work=$(CHECKS_DIR)/occ_timed_$$corner; mkdir -p $$work; \
-	    echo "occ-timed $$corner: delays"; \
-	    SDF_CORNER=$$corner SDF_DEF=$(ROUTED_DEF) SDF_SPEF=$(PARASITICS_DIR)/$$corner.spef SDF_OUT=$$work/prbx.sdf \
-	        $(PIN) $(CLOCK_TIMER) scripts/occ_timed_sdf.tcl > $$work/sdf.log 2>&1 \
-	        && grep -q '^SDF WRITTEN' $$work/sdf.log || { tail -5 $$work/sdf.log; echo "FAIL: no $$corner delays"; exit 1; }; \
+	@status=0; for corner in $(OCC_CORNERS); do \
+	    work=$(CHECKS_DIR)/occ_timed_$$corner; sdf=$$work/prbx.sdf; spef=$(PARASITICS_DIR)/$$corner.spef; mkdir -p $$work; \
+	    if test -s $$sdf -a $$sdf -nt $(ROUTED_DEF) -a $$sdf -nt $$spef; then \
+	        echo "occ-timed $$corner: delays of $$(date -r $$sdf '+%F %T') kept, newer than the layout and parasitics"; \
+	    else \
+	        echo "occ-timed $$corner: delays"; \
+	        SDF_CORNER=$$corner SDF_DEF=$(ROUTED_DEF) SDF_SPEF=$$spef SDF_OUT=$$sdf \
+	            $(PIN) $(CLOCK_TIMER) scripts/occ_timed_sdf.tcl > $$work/sdf.log 2>&1 \
+	            && grep -q '^SDF WRITTEN' $$work/sdf.log || { tail -5 $$work/sdf.log; rm -f $$sdf; echo "FAIL: no $$corner delays"; exit 1; }; \
+	    fi; \
 	    echo "occ-timed $$corner: simulation"; \
-	    $(OCC_TIMED) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --sdf $$work/prbx.sdf --work $$work || status=1; \
+	    $(OCC_TIMED) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --sdf $$sdf --work $$work || status=1; \
 	done; exit $$status
 
 # UNKNOWN OUTPUTS
@@ -149,7 +176,7 @@ checks-fail:
 	    --chains tests/cases/scan_shift/scan_chains.txt --expect-chains 2 --work $(FAIL_DIR)/scan_shift,scan_shift,bits wrong)
 	@grep -q 'on no chain' $(FAIL_DIR)/scan_shift.txt && echo "scan_shift: flop on no chain detected"
 	@$(call expect_failure,$(OCC_PULSES) --netlist tests/cases/occ_pulses/netlist.v --captures 2 \
-	    --work $(FAIL_DIR)/occ_pulses,occ_pulses,capture 0: 1 pulses)
+	    --work $(FAIL_DIR)/occ_pulses,occ_pulses,FAIL u_core_occ capture 0.*: 1 pulses)
 	@$(call expect_failure,$(BOUNDS) --replace tests/cases/bounds/prbx_response.sv --tests config \
 	    --work $(FAIL_DIR)/bounds,bounds,reads the response queue word 7)
 	@$(call expect_failure,$(X_CHECK) --files tests/cases/x_check/prbx.sv --work $(FAIL_DIR)/x_check,x_check,UNKNOWN rsp_tvalid)
@@ -177,6 +204,15 @@ checks-fail:
 	grep -q 'looked up as .*, written' $(FAIL_DIR)/section_forward.txt \
 	    || { cat $(FAIL_DIR)/section_forward.txt; echo "section_forward: failed for another reason"; exit 1; }; \
 	echo "section_forward: detected"; grep -m2 'looked up as' $(FAIL_DIR)/section_forward.txt
+	@sed "s/<= vectors_left + 1'b1)/<= ((vectors_left + 1'b1) | 4'b0100))/" rtl/prbx_reader.sv > $(FAIL_DIR)/prbx_reader.sv
+	@test "$$(diff rtl/prbx_reader.sv $(FAIL_DIR)/prbx_reader.sv | grep -c '^>')" = 1 \
+	    || { echo "read_side: the change matches no line of rtl/prbx_reader.sv"; exit 1; }
+	@sed 's#^rtl/prbx_reader.sv$$#$(FAIL_DIR)/prbx_reader.sv#' tests/unit/prbx_readside_tb.f > $(FAIL_DIR)/read_side.f
+	@if $(PIN) $(subst {files},$(FAIL_DIR)/read_side.f,$(READ_SIDE_RUN)) > $(FAIL_DIR)/read_side.txt 2>&1 \
+	    && grep -q '^BENCH PASS' $(FAIL_DIR)/read_side.txt; then cat $(FAIL_DIR)/read_side.txt; echo "read_side: not detected"; exit 1; fi; \
+	grep -q 'weight writes back to back: transfers not in consecutive' $(FAIL_DIR)/read_side.txt \
+	    || { cat $(FAIL_DIR)/read_side.txt; echo "read_side: failed for another reason"; exit 1; }; \
+	echo "read_side: detected"; grep '^prbx_readside_tb: layers' $(FAIL_DIR)/read_side.txt | grep -v ' in 868 bf cycles'
 	@$(call expect_failure,$(IDLE_READ_X) --replace tests/cases/idle_read_x/prbx_weight_loader.sv --tests workload \
 	    --work $(FAIL_DIR)/idle_read_x,idle_read_x,FAIL workload: .*vector ...xxxxxxxx)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)
