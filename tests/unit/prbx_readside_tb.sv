@@ -550,6 +550,9 @@ module prbx_readside_tb;
     repeat (4) @(posedge bf_clk);
   endtask
 
+  int drain_span;                            // bf cycles from the first to the last transfer
+  int drain_reads;
+
   task automatic run_drain(input string name, input bit check_consecutive);
     int started;
     int core_cycles;
@@ -574,6 +577,8 @@ module prbx_readside_tb;
       $error("%s: transfers not in consecutive bf cycles", name);
       errors++;
     end
+    drain_span = last_transfer_cycle - first_transfer_cycle + 1;
+    drain_reads = reads_issued;
     reads_issued = 0;
   endtask
 
@@ -614,6 +619,7 @@ module prbx_readside_tb;
   endtask
 
   bit random_done;
+  localparam logic [3:0] OPENING_LAYERS [5] = '{4'b0111, 4'b1011, 4'b1101, 4'b1110, 4'b1111};
 
   initial begin
     errors = 0;
@@ -695,6 +701,40 @@ module prbx_readside_tb;
         end
       end
     join
+
+    // dense openings with weight writes back to back
+    // A configuration packet of weight writes gives one every third core_clk cycle. Each write delays the
+    // vector reads behind it, and with three or four openers a PRB the drain must still not fall behind bf_clk.
+    foreach (OPENING_LAYERS[pattern]) begin
+      int half;
+      bit drain_over;
+      half = int'(position.symbol[0]);
+      clear_half(half);
+      for (int layer = 0; layer < 4; layer++) begin
+        if (OPENING_LAYERS[pattern][layer]) begin
+          for (int prb = 0; prb < PRBS; prb++) begin
+            place_section(half, layer, prb, 1, 2 * layer + prb % 2, $urandom_range(254));
+          end
+        end else begin
+          place_section(half, layer, 0, PRBS, 8 + layer, 40 + layer);
+        end
+      end
+      drain_over = 1'b0;
+      fork
+        begin
+          run_drain($sformatf("layers %b open in every PRB, weight writes back to back", OPENING_LAYERS[pattern]), 1);
+          drain_over = 1'b1;
+        end
+        begin
+          while (!drain_over) begin
+            write_weight(255, random_vector());
+            @(posedge core_clk);
+          end
+        end
+      join
+      $display("prbx_readside_tb: layers %b open in every PRB, weight writes back to back: %0d transfers in %0d bf cycles, %0d reads",
+               OPENING_LAYERS[pattern], drain_transfers, drain_span, drain_reads);
+    end
 
     // expansion corners
     clear_half(int'(position.symbol[0]));
@@ -825,8 +865,9 @@ module prbx_readside_tb;
       run_drain($sformatf("after a %s reset at offset %0d", core ? "core" : "bf", offset), 1);
     end
 
-    if (errors == 0) $display("PASS prbx_readside_tb");
-    else $error("FAIL prbx_readside_tb: %0d errors", errors);
+    $display("prbx_readside_tb: %0d drains, %0d errors", drains_started, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $error("prbx_readside_tb: %0d errors", errors);
     $finish;
   end
 
