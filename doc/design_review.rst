@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was put through four reviews. Each was made by reviewers who had no part in the plan and who worked from the
-requirements and the plan only. They worked concrete cases through it and reported the faults that they could show. Each row gives the failing case,
+The plan was put through five reviews. Each worked from the requirements and the plan only, took concrete cases
+through it and reported the faults that it could show. Each row gives the failing case,
 its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
 the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
 
@@ -163,8 +163,8 @@ Third review: one controller form for every mode
 ------------------------------------------------
 
 The clock controller was changed so that the functional clock passes the pulse gate in every mode, with the gate
-held open outside test mode, and one output mux selects scan_clk in shift (select = test_mode and scan_en). A
-reviewer who had no part in the change worked from the requirements and the changed plan only.
+held open outside test mode, and one output mux selects scan_clk in shift (select = test_mode and scan_en). The
+review worked from the requirements and the changed plan only.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,8 @@ Fourth review: macro clock gates
 
 For release 1.1 every macro clock pin was put behind a clock gate of its own, enabled by the macro's access signal
 and opened by scan_en in shift, and the tree stage hangs the gates where the macro pin leads its writers by about
-30 ps. A reviewer who had no part in the change worked from the requirements and the changed plan only.
+30 ps. The review worked from the requirements and the changed plan only, and took each case to a failing
+example or to the rule that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +349,97 @@ and opened by scan_en in shift, and the tree stage hangs the gates where the mac
      - low
      - Added to the integration notes.
      - none (text)
+
+Fifth review: control clock of the clock controllers
+----------------------------------------------------
+
+Release 1.1.1 replaces the controllers' control mux, which switched while the source clock ran, by two gated legs
+merged in an OR gate, with a latch that samples the select on the source clock. The review worked from the
+requirements, the changed plan and the change's own RTL, and worked each case through with the kit's Liberty
+figures at SS and FF in simulations of its own. The unit test (``make occ-unit``) and the routed-delay sweep
+(``make occ-timed``) then took each case that they cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - In the first form of the change, scan_en also entered the source gate's enable directly, to keep the leg
+       shut in shift. A scan_en glitch, a capture shorter than 15 ns or a late-starting source then moved the
+       enable up to 41 ps (SS) before a source edge, inside the gate's setup window, which can cut a pulse.
+     - high
+     - scan_en reaches the gate only through the select latch. Within the protocol no enable moves in its
+       window at any phase.
+     - occ-unit (glitch parts: no runt and no unknown pulse on the control clock at SS and FF), occ-timed
+   * - C2
+     - Capture entry and exit at every phase of scan_en's fall and rise, for both clocks at SS and FF.
+     - none
+     - Two whole pulses, five control edges and no runt at every phase. The latch's data window was met at 1.5 to
+       5% of the phases, and both outcomes gave two pulses.
+     - occ-unit (every ps of each period, three corners), occ-timed (5 ps steps on the routed layout)
+   * - C3
+     - The latch keeps the open select of functional mode until its clock has run once with scan_en high. A
+       clock stopped for test entry and started during the first load passed one edge to the control flops,
+       which then shifted alone, in 39 of 40 entries. A clock stopped high holds the control clock high, and no
+       scan_clk edge reaches the control flops.
+     - high
+     - Both functional clocks must run from before the first load until the last capture, and stop only low
+       (interface, Test modes). A clock that starts before the load clears the latch in its first high phase.
+     - occ-unit (test_mode with clocks stopped: the one edge before the load; stopped source: recorded)
+   * - C4
+     - Nothing stated what a load must put in the control flops. Of the 32 values of one controller only 00000,
+       10000 and 11000 give two pulses, and the unload value 11100 gives none.
+     - high
+     - The interface and the plan now require 0 in the ten control flops in every load.
+     - occ-pulses and occ-timed load 0 through the chains, and the occ_pulses failing case
+   * - C5
+     - The plan named only the pulse gates as keeping their test enable tied low. Scan insertion that tied the
+       new source gate's test enable to scan_en gave the control flops 34 to 37 edges in a six-cycle load.
+     - medium
+     - The plan's Scan section names all three gates. The flow leaves every controller gate alone, and the
+       floorplan check fails a controller gate whose test enable is not tied low.
+     - check-floorplan in CI, and its failing case
+   * - C6
+     - The select latch is a clock pin at almost no insertion, so a skew report would count it, and a tree stage
+       that balanced it would take most of its half period of resolution.
+     - low
+     - The latch and both leg gates stay on the source net ahead of the root. The clock report lists the latch
+       apart with its gate's arrival.
+     - clock report
+   * - C7
+     - The plan gave the select delay as 330 ps at SS and 150 ps at FF, and a first-pulse bound that did not
+       read as intended. The kit's Liberty gives 340 to 380 ps at SS with the inverter.
+     - low
+     - The plan and interface give 155 to 180 ps at FF and 340 to 380 ps at SS, the first pulse between s + 3.5T
+       and s + 4.5T, and 12.6 ns for the end of a bf capture. The 15 ns rule stands with 2.4 ns to spare.
+     - clock report (select fall and first control edge at SS and FF), occ-unit (first pulse times)
+   * - C8
+     - A scan_en glitch in a capture, a capture shorter than 15 ns, or a low glitch longer than 0.15 ns in
+       shift, breaks the pattern: the domain loses or gains pulses, and the control flops can take a source
+       edge in shift.
+     - low
+     - None beyond the existing rules, which forbid both. The control clock carries no runt in any of these
+       cases.
+     - occ-unit (glitch parts, recorded)
+   * - C9
+     - test_mode changing while a clock runs gives runts on the domain clock, as in releases 1.0 and 1.1.
+     - none
+     - The interface already allows test_mode to change only with every clock stopped.
+     - occ-unit (test_mode with sources running, recorded)
+   * - C10
+     - Reset during a capture.
+     - none
+     - The controller has no reset input and counts on. A reset pin that moves mid-capture changes only what
+       its synchronizer captures, so patterns hold core_rst_n and bf_rst_n steady through a capture.
+     - occ-unit (power-up from an unknown state: the state comes from the load alone)
+   * - C11
+     - The unload of the control flops.
+     - none
+     - Every capture within the rules unloads 1, 1, 1, 0, 0, because the source leg closes before scan_en
+       rises. Test generation may expect these values or mask them.
+     - occ-unit (unload at every sweep point), occ-timed (state after every capture)

@@ -198,9 +198,9 @@ at 1. A capture goes as follows:
 
 #. The last shift edge of scan_clk is followed by scan_clk held low.
 #. scan_en falls, with both functional clocks running.
-#. Each controller synchronizes the fall in its own domain and passes exactly two full pulses of its functional
-   clock. The two domains' pulses are not aligned with each other.
-#. scan_en rises again only after both domains' pulses, and shift resumes.
+#. Each controller samples the fall on its own functional clock and passes exactly two full pulses of it. The
+   two domains' pulses are not aligned with each other.
+#. scan_en rises again only after both domains' pulses, while scan_clk is low, and shift resumes.
 
 The SoC's test controller and the test patterns must keep these rules:
 
@@ -208,8 +208,15 @@ The SoC's test controller and the test patterns must keep these rules:
   pulse gates' enables, and the block times it only as a static input.
 - scan_en is 0 whenever test_mode is 0, because it drives the scan enable of every flop and the functional
   constraints hold it at 0.
-- scan_en stays low for at least 15 ns after its fall.
-- Test generation loads the controllers' ten control flops with 0 in every pattern and masks them on unload.
+- scan_en changes only while scan_clk is low, and has no glitch.
+- Both functional clocks run from before the first load until the last capture, and stop only low. Each
+  controller's select latch follows scan_en only while its clock runs, so a clock that starts during a load would
+  pass one edge to the control flops and shift them alone.
+- scan_en stays low for at least 15 ns after its fall, and scan_clk's first rise after scan_en rises comes at
+  least 5 ns later.
+- Test generation loads the controllers' ten control flops with 0 in every pattern. They unload as 1, 1, 1, 0, 0
+  in each controller (synchronizer stages 1 and 2, capture_seen, pulse_enable[0] and pulse_enable[1]), which test
+  generation may expect or mask.
 - Test generation treats the ten macros as black boxes and their read data as unknown in capture. Each macro clock
   passes a clock gate of its own that scan_en opens in shift, so the macros are read and written at random while
   shifting and hold the last word read afterwards.
@@ -218,27 +225,28 @@ The SoC's test controller and the test patterns must keep these rules:
   alone gets no clock edge.
 
 The 15 ns comes from the controller's sequence (PRBX plan, Clocks, resets and modes). The second pulse of a bf_clk
-capture ends no later than the control mux switch plus 6.5 bf_clk periods, which is 13.7 ns after scan_en's fall
-at SS. A test controller that moves scan_en on scan_clk meets it with two scan_clk periods at 100 MHz. The bound is
-derived and is not timed as a path.
+capture ends no later than the control select's fall plus 6 bf_clk periods, which is 12.6 ns after scan_en's fall
+at SS, and the controller's last edge reaches its control flops by about 11.9 ns. A test controller that moves
+scan_en on scan_clk meets it with two scan_clk periods at 100 MHz. The bound is derived and is not timed as a path.
 
-The control flops are loaded with their idle state, 0. When scan_en falls, their control mux switches to the
-free-running source clock and can pass a runt pulse. With every control flop at 0, only the synchronizer's first
-stage can take the runt, and it may go metastable. The controller's state at unload therefore depends on the runt,
-and it is masked.
+The control flops are loaded with their idle state, 0. Their clock merges two gated legs, scan_clk and the source
+clock, and each leg passes only whole pulses of its own clock. A latch on the source clock samples the
+asynchronous select, so the source leg opens and closes only between pulses, and in test mode it closes once the
+two pulses are counted out. In releases 1.0 and 1.1 the control clock was a mux switched while the source clock
+ran, and a runt on it could leave the controller unknown (occ-sweep-1).
 
 In func the constraints time test_mode as an input with half a period of each pulse gate's own clock (470.588 ps on
 core_clk, 1,017.253 ps on bf_clk). Its paths from one domain's budget to the other domain's gate are bounded by one
 bf_clk period from the pin instead, because test_mode changes only under the first rule above.
 
 Inside the block, scan_en's fall is timed from its pin to every scan enable pin. The scan flops must see it before
-the first capture edge. Each controller's five control flops must see it before their control mux switches to the
-source clock. These ten flops take scan_en from a buffer of their own beside the scan_en port buffer. On route-1 the
+the first capture edge. Each controller's five control flops must see it before the first source edge reaches
+them. These ten flops take scan_en from a buffer of their own beside the scan_en port buffer. On route-1 the
 control flops took scan_en from the scan enable tree and missed by 215.3 ps (core_clk) and 38.2 ps (bf_clk) at SS,
 and their own buffer closed that.
 
 The flow's clock report on route-4 timed the clock trees only. This note therefore gives no route-4 figure for the
-slack of scan_en's fall, the time of the control mux switch or the earliest first capture edge. signoff-3's clock
+slack of scan_en's fall, the time of the control select's fall or the earliest first capture edge. signoff-3's clock
 report times all three with the sign-off parasitics at SS and FF, and its figures are in the block's README,
 section Targets and results.
 

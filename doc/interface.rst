@@ -483,3 +483,27 @@ With test_mode = 1 every flop is clocked by scan_clk alone while scan_en = 1 and
 to scan_out[i]. ASAP7 scan flops have only an inverted output, so a chain inverts its data at each flop. With
 scan_en = 0 each clock controller passes exactly two full pulses of its functional clock per capture and no scan_clk
 edge. test_mode is static and changes only while every clock is stopped.
+
+The tester must keep to these rules in test mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Why
+   * - scan_en changes only while scan_clk is low
+     - scan_en switches each controller's output mux and gates scan_clk to its control flops
+   * - scan_en has no glitch
+     - it drives the scan enable of every flop and closes each pulse gate at once
+   * - scan_en stays low for at least 15 ns in each capture
+     - the second bf_clk pulse ends no later than 12.6 ns after its fall at SS
+   * - scan_clk's first rise after scan_en rises comes at least 5 ns later
+     - the shift timing budgets scan_en at half a scan_clk period
+   * - both functional clocks run from before the first load until the last capture, and stop only low
+     - each controller counts its two pulses on its own clock, and samples scan_en only while its clock runs
+   * - every load puts 0 in the ten control flops
+     - only the idle state 0 gives two pulses
+
+The controllers sample scan_en's fall asynchronously. The first capture pulse leaves each clock pin no sooner than
+3.5 source periods plus 150 ps after it, and no later than 4.5 periods plus 400 ps. After a capture each controller's five control flops hold 1, 1, 1, 0, 0
+(synchronizer stages 1 and 2, capture_seen, pulse_enable[0] and pulse_enable[1]), so they unload with these values.

@@ -276,31 +276,57 @@ only with every clock stopped.
 The gate's enable is ~test_mode | ((pulse_enable[0] | pulse_enable[1]) & ~scan_en), so it is closed whenever
 scan_en is high in test mode. Its own test enable is tied low, and the flow adds no scan logic to it.
 
-The controller's five control flops shift on scan_clk and count on the source clock, selected by a mux of their
-own. Its select rises with scan_en and falls only after a delay line (three hold buffers and the OR gate). The
-source clock runs while the select falls, so the switch can leave a runt pulse on the control clock. Two
-conditions make the runt harmless, and both must hold on every layout:
+The controller's five control flops (both stages of u_capture_sync, capture_seen and pulse_enable[1:0]) shift on
+scan_clk and count on the source clock. Their clock is the OR of two gated legs, and each leg carries only whole
+pulses of its own clock:
 
-- The control flops' scan enables are low before the first source edge reaches their clock pins. Otherwise the
-  runt shifts them at speed, and because the chains invert, a flop whose neighbour holds 0 loads a 1. scan_en's
-  latest arrival at those SE pins, plus setup, must come before the earliest switch plus the control clock's path
-  from the mux. The five flops therefore take scan_en from a buffer of their own at the scan_en port buffer,
-  which repair may not touch.
-- Every pattern loads the control flops with 0, the idle state. With scan_en low, every control flop except the
-  synchronizer's first stage then samples the 0 that it already holds, so a runt can change only the first stage,
-  and the second stage resolves its metastability.
+- The scan leg is scan_clk through a clock gate enabled by scan_en. The test protocol changes scan_en only while
+  scan_clk is low, and the gate's latch, open while scan_clk is low, would also keep a scan pulse whole if it did
+  not.
+- The source leg is the source clock through a clock gate whose latch is open while the source clock is low. The
+  control select rises with scan_en and falls after a delay line (three hold buffers, the OR gate and an
+  inverter, 155 to 180 ps at FF and 340 to 380 ps at SS from the kit's Liberty). It is asynchronous to the source clock, so a latch that is open while the source clock is high
+  (u_source_sync) samples its inverse and holds it through the low phase. The gate's enable therefore changes only
+  while the gate's own latch is closed, and a select that meets the sampling latch's closing edge has half a source
+  period to resolve before the gate takes it. The leg opens and closes only between source pulses.
+- In test mode the source leg also closes once the controller has counted out its two pulses (capture_seen set and
+  both pulse enables clear). No source edge is then in flight at the control flops when scan_en rises. The latch
+  takes the select only in a high phase of the source clock, so it keeps the open select of functional mode until
+  the clock has run once with scan_en high. A clock that starts during a load would then pass one edge to the
+  control flops and shift them alone. Both functional clocks must therefore run from before the first load until
+  the last capture, and stop only low. scan_en reaches the gate only through the latch, because scan_en straight
+  into the gate's enable could move it just ahead of a source edge and cut a pulse. Outside test mode the control
+  flops count on the source clock as before, and their state is unused.
 
-The first capture pulse leaves the source pin no sooner than s - f + 3T after scan_en falls at its pin, with s the
-earliest switch at the mux, f the latest fall of the source's first high phase at the mux and T the source period.
-The runt is the earliest edge that can load stage 1, the next two source edges load stage 2 and pulse_enable[0],
-and the gate passes the edge after that. The second pulse ends no later than s + 6.5T, 13.7 ns for bf_clk at SS,
-so scan_en must stay low for at least 15 ns. scan_en's fall must reach every SE pin of the domain's scan flops and
-clock gates, plus setup, before the first pulse reaches the pin's clock. The clock report (``make clock-report``)
-times both conditions at SS and FF on the routed layout, with 5% OCV and the setup uncertainty, and the pulse
-check with routed delays (``make occ-timed``) counts the pulses at eight phases of scan_en's fall in each source
-period. On route-1, where the control flops took scan_en from the scan enable tree, the first condition failed by
-215.3 ps (core_clk, SS) and the core controller gave three pulses at 10 of 16 phases. Their own buffer closed it
-on route-3 (slack +419.0 ps core_clk and +320.2 ps bf_clk at SS, signoff-2).
+With the 1.0 and 1.1 controller, whose control clock was a static mux switched by the select while the source
+clock ran, the switch could leave a runt of any width on the control clock. The routed-delay pulse check found it
+at SS on the 1.1 layout (run occ-sweep-1).
+
+The sequence of a capture, with s the select's fall at the sampling latch after scan_en falls at its pin and T the
+source period:
+
+#. The latch takes the select in the first high phase that ends after s, and the gate opens in the low phase after
+   it. The first control edge r1 leaves the source pin between s + T/2 and s + 3T/2.
+#. ~scan_en has been low for at least half a period by then, so the edges r1 and r1 + T load the two stages in turn,
+   and r1 + 2T sets capture_seen and pulse_enable[0].
+#. The pulse gate passes the source edges r1 + 3T and r1 + 4T, the two capture pulses.
+#. After r1 + 4T the controller holds stage 1, stage 2 and capture_seen at 1 and both pulse enables at 0, and the
+   source leg closes before r1 + 5T.
+
+The first capture pulse leaves the source pin 3.5 periods after the falling edge that closes the latch on the
+select, so between s + 3.5T and s + 4.5T after scan_en falls, and the second ends no later than s + 6T, 12.6 ns for
+bf_clk at SS with s at 400 ps (380 ps and 5% OCV). The controller's last edge reaches the control flops no later
+than s + 5.5T plus the control clock's insertion, about 11.9 ns for bf_clk at SS. scan_en must therefore stay low for at least 15 ns. scan_en's fall must reach the control
+flops' scan enable pins, plus setup, before r1 reaches their clock, and every other scan enable pin before the first
+capture pulse reaches its clock. The five control flops take scan_en from a buffer of their own at the scan_en port
+buffer, which repair may not touch. The clock report (``make clock-report``) times both conditions at SS and FF on
+the routed layout, with 5% OCV and the setup uncertainty. The pulse check with routed delays (``make occ-timed``)
+sweeps scan_en's fall and rise over each source period in steps of 5 ps at SS and FF. It fails on a pulse count
+other than two, on any timing-check violation at a controller cell and on an unknown controller state. Only the
+sampling latch's data check is left out, because that latch samples an asynchronous select by design.
+
+At unload the control flops hold 1, 1, 1, 0 and 0 in every pattern whose scan_en stayed low for 15 ns, because the
+source leg closes before scan_en rises. Test generation may expect these values or mask the ten flops.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -457,8 +483,10 @@ with SLVT controller cells and trunk buffers on M5 to M7 (R6).
   and the lead covers part of the macros' 50 ps hold, the rest coming from clock-to-output and hold repair, which
   is signed off at FF. The tree stage stops if a macro gate hangs behind another clock gate or drives anything
   but its own macro.
-- The controllers' five control flops are clocked by their own mux outside the tree, behind a chain of SLVT
-  delay buffers. They lie on port paths, so they must be within 5% of the period of the port registers' mean at
+- The controllers' five control flops are clocked by their own OR gate outside the tree, behind a chain of SLVT
+  delay buffers. The select latch and both leg gates sit on the source net ahead of the root, beside the pulse
+  gate, with no tree, because the latch must close half a period before the source gate takes its output. The
+  clock report lists the latch apart and does not count it as a sink. They lie on port paths, so they must be within 5% of the period of the port registers' mean at
   every corner. The chain grows until they are at most 25 ps ahead of the domain's mean at FF, and stops before
   their late arrival at SS nears the latest register, since the chain's derate would make them the latest sinks.
 - scan_clk's branch to the earlier tree's controller carries delay buffers that bring that tree's shift arrival
@@ -472,9 +500,12 @@ Every flop is a scan flop (SDFH of the same drive and threshold, swapped in afte
 14 in the core domain and 2 in the bf domain, each balanced within its domain and stitched in placement order. No
 chain ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so the chains invert. scan_en drives every
 SE pin and the test enable of every register and macro clock gate through its own buffer tree. The controllers'
-pulse gates keep their test enable tied low. In shift the macros are clocked on every scan_clk edge, with access
+pulse gates, source gates and scan gates keep their test enable tied low, since scan_en must never open them,
+and the select latch stays a latch. The floorplan check fails a controller gate whose test enable is not tied
+low. In shift the macros are clocked on every scan_clk edge, with access
 pins taken from shifting flops, as in release 1.0. The macros are black boxes to ATPG, so their outputs are
 unknown in capture and their gates' enables get no scan coverage. The branch to the controllers' control
-flops must reach them before the select delay line ends (see Clocks, resets and modes), so that branch is kept
-short and no repair may lengthen it. In shift the controllers pass scan_clk, and the reset synchronizers and the controllers' control flops
-shift like every other flop (R10).
+flops must reach them before their first source edge (see Clocks, resets and modes), so that branch is kept
+short and no repair may lengthen it. In shift the controllers pass scan_clk, and the reset synchronizers and the
+controllers' control flops shift like every other flop (R10). Every load must put 0 in the ten control flops:
+of the 32 values of one controller only 00000, 10000 and 11000 give two pulses.
