@@ -181,6 +181,39 @@ set macro_gate_nets [lmap gate [concat {*}[dict values $macro_gates]] {
     [[[$gate getInst] findITerm GCLK] getNet] getName
 }]
 
+# REGISTER GATE PLACEMENT
+# Release 1.1's register enables brought gates that placement left beside
+# their enable logic, up to 118 um from the centre of their registers on
+# route-5 (release 1.0: 59 um at most). The tree is balanced to its latest
+# branch, so such a detour made every register later: on ctl-2's placement
+# the tree stage estimated 347 ps mean arrival at SS, and 315 ps with each
+# gate more than 20 um from the centre of its registers moved there first.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_occ.* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[[$term getInst] isBlock]} { set xs {}; break }
+        lassign [$term getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] gx gy
+    if {abs($cx - $gx) + abs($cy - $gy) <= 20 * [$block getDbUnitsPerMicron]} continue
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+detailed_placement
+puts "register gates moved to their registers: $moved"
+
 # CLOCK TREES
 # The trunks run on M5 to M7 with strong SLVT buffers. The gated trees and
 # leaves are SLVT too, because they lie on the longest paths of the tree.
