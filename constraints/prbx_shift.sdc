@@ -10,9 +10,6 @@ set_case_analysis 1 [get_pins {u_bf_occ.u_output_mux.u_select_inverter/A u_bf_oc
 # closed while test_mode and scan_en are high, once its gate's latch has seen
 # one low phase, so the leg is held low at the OR gate.
 set_case_analysis 0 [get_pins {u_core_occ.u_control_merge/A u_bf_occ.u_control_merge/A}]
-# The select latches drive only the source gates, whose legs are held low
-# above, so they are left untimed in shift by holding their clock pins.
-set_case_analysis 0 [get_pins {u_core_occ.u_source_sync/CLK u_bf_occ.u_source_sync/CLK}]
 
 # CLOCKS
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The controllers' kit cells are instantiated by hand. Repair would take the
 # select delay line for a removable buffer chain and resize the mux and gate
 # cells, so every one is kept as it is from here to the final netlist.
-foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select u_*_occ.u_source_sync u_*_occ.u_control_merge
+foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select u_*_occ.u_control_merge
                  u_*_occ.u_*_mux.u_* u_*_occ.u_pulse_gate.u_cell u_*_occ.u_source_gate.u_cell u_*_occ.u_scan_gate.u_cell} {
     set cells [get_cells -quiet $pattern]
     if {![llength $cells]} {

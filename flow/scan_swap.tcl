@@ -25,8 +25,7 @@ foreach inst [$block getInsts] {
             if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
         }
         incr swapped
-    } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match u_*_occ.u_source_sync [$inst getName]]} {
-        # The OCCs' select latches follow scan_en alone and hold no pattern data.
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         error "flop [$inst getName] ($master) has no scan twin"
     }
     if {[string match SDFH* [[$inst getMaster] getName]]} {

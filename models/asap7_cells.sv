@@ -29,14 +29,3 @@ module ICGx2_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
   end
   assign GCLK = CLK & enable_latched;
 endmodule
-
-// The latch is open while CLK is high.
-module DHLx1_ASAP7_75t_SL (input D, input CLK, output Q);
-  logic state;
-  always_latch begin
-    if (CLK) begin
-      state = D;
-    end
-  end
-  assign Q = state;
-endmodule

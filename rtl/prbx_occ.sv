@@ -14,7 +14,6 @@ module prbx_occ (
   logic [1:0] scan_en_delay;
   logic scan_en_late;
   logic control_select;
-  logic source_open;
   logic capture_done;
   logic source_enable;
   logic source_leg;
@@ -53,23 +52,15 @@ module prbx_occ (
   );
 
   // SOURCE LEG
-  // The select is asynchronous to the source clock. The latch samples it while
-  // the source clock is high and holds it while low, so the leg's clock gate,
-  // whose own latch is open while low, sees its enable change only in the low
-  // phase after a full half period to resolve. The leg therefore opens and
-  // closes only between source pulses.
-  DHLx1_ASAP7_75t_SL u_source_sync (
-    .D   (~control_select),
-    .CLK (source_clk),
-    .Q   (source_open)
-  );
-
-  // In test mode the leg also closes once the two pulses are counted out, so
-  // no source edge is in flight at the control flops when scan_en rises. The
-  // gate's enable takes scan_en only through the latch, because scan_en
-  // straight into it could move the enable just ahead of a source edge.
+  // The gate's latch is open while the source clock is low, so the leg opens
+  // and closes only between source pulses. The select is asynchronous to the
+  // source clock, and a select that meets the latch's closing edge leaves the
+  // latch to resolve, which can only delay that pulse's rise by the time it
+  // takes. In test mode the leg also closes once the two pulses are counted
+  // out, so no source edge is in flight at the control flops when scan_en
+  // rises.
   assign capture_done = capture_seen & ~pulse_enable[0] & ~pulse_enable[1];
-  assign source_enable = source_open & ~(test_mode & capture_done);
+  assign source_enable = ~control_select & ~(test_mode & capture_done);
 
   prbx_icg u_source_gate (
     .clk       (source_clk),
@@ -79,7 +70,7 @@ module prbx_occ (
   );
 
   // SCAN LEG
-  // scan_en changes only while scan_clk is low (PRBX interface, Test), and the
+  // scan_en changes only while scan_clk is low (PRBX interface, Test modes), and the
   // gate's latch would also hold a scan pulse whole if it did not.
   prbx_icg u_scan_gate (
     .clk       (scan_clk),

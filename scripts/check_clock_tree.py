@@ -150,9 +150,6 @@ def main():
         for line in lines:
             if line[1] == "PIN":
                 print(f"{name}: {line[3]} ps of the insertion come from the {line[2]} pin's modelled driver and wire")
-            if line[1] == "LATCH":
-                print(f"{name}: select latch {line[2]} clocked at {line[3]} ps, its source gate at {line[4]} ps "
-                      f"(ahead of the tree, not a sink)")
         domains = [line for line in lines if line[1] == "DOMAIN"]
         if not domains:
             fail(f"{name}: no clock domain in the report ({log})")

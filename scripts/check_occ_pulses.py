@@ -36,11 +36,12 @@ def fail(message):
 class Controller:
     """One clock controller found in the flat netlist by its instance prefix.
 
-    Two structures are known. Release 1.0 and 1.1 clock the control flops
+    Three structures are known. Release 1.0 and 1.1 clock the control flops
     through the NAND mux u_control_mux, whose first synchronizer stage samples
-    scan_en's fall. The later one gates the source with u_source_gate behind
-    the latch u_source_sync, gates scan_clk with u_scan_gate and merges the two
-    legs in u_control_merge, so only the latch samples the select.
+    scan_en's fall. The later ones gate the source with u_source_gate, gate
+    scan_clk with u_scan_gate and merge the two legs in u_control_merge; the
+    select is sampled by the latch u_source_sync where there is one, else by
+    the source gate's own latch at its enable.
     """
 
     def __init__(self, prefix, netlist, drivers):
@@ -71,9 +72,10 @@ class Controller:
 
         # CONTROL CLOCK STRUCTURE
         old = "u_control_mux.u_output" in cells
-        new = "u_source_sync" in cells
+        new = "u_source_sync" in cells or "u_control_merge" in cells
         if old == new:
-            raise NetlistError(f"{prefix} has {'both' if old else 'neither'} u_control_mux and u_source_sync")
+            raise NetlistError(f"{prefix} has {'both' if old else 'neither'} u_control_mux and gated legs")
+        self.sampled_pin = "D"
         if old:
             self.structure = "control mux"
             self.clock_cell = f"{prefix}.u_control_mux.u_output"
@@ -90,15 +92,17 @@ class Controller:
                 raise NetlistError(f"{prefix}: the source reaches {len(switch)} inputs of the control mux, not one")
             self.switch_pin = f"{prefix}.{switch[0][0]}", switch[0][1]
         else:
-            self.structure = "source latch and gated legs"
             for part in ("u_source_gate.u_cell", "u_scan_gate.u_cell", "u_control_merge"):
                 if part not in cells:
-                    raise NetlistError(f"{prefix} has u_source_sync but no cell {part}")
+                    raise NetlistError(f"{prefix} has gated legs but no cell {part}")
             self.clock_cell = f"{prefix}.u_control_merge"
-            self.sampler = f"{prefix}.u_source_sync"
-            self.sampler_master = cells["u_source_sync"][0]
-            if trace_to_port(cells["u_source_sync"][1].get("CLK"), drivers) != self.source:
-                raise NetlistError(f"{prefix}: u_source_sync is not clocked by {self.source}")
+            sampler = "u_source_sync" if "u_source_sync" in cells else "u_source_gate.u_cell"
+            self.structure = "source latch and gated legs" if sampler == "u_source_sync" else "gated legs"
+            self.sampled_pin = "D" if sampler == "u_source_sync" else "ENA"
+            self.sampler = f"{prefix}.{sampler}"
+            self.sampler_master = cells[sampler][0]
+            if trace_to_port(cells[sampler][1].get("CLK"), drivers) != self.source:
+                raise NetlistError(f"{prefix}: {sampler} is not clocked by {self.source}")
             self.switch_pin = self.sampler, "CLK"
         self.unclocked = [flop for flop in self.flops
                           if trace_to_driver(cells[flop[len(prefix) + 1:]][1].get("CLK"), drivers) != self.clock_cell]
@@ -162,9 +166,9 @@ def write_timed_variants(masters, texts, path):
     return missing
 
 
-def data_checks(text):
-    """Number of setup and hold pairs on the D pin in a cell model's specify block."""
-    return len(re.findall(r"\$setuphold\s*\([^,]+,\s*(?:(?:posedge|negedge)\s+)?D\b", text))
+def data_checks(text, pin="D"):
+    """Number of setup and hold pairs on a data pin in a cell model's specify block."""
+    return len(re.findall(r"\$setuphold\s*\([^,]+,\s*(?:(?:posedge|negedge)\s+)?" + pin + r"\b", text))
 
 
 def sdf_group(line):
@@ -200,7 +204,7 @@ def sdf_limit(value):
 
 
 def without_sampling_checks(sdf, path, samplers, prefixes):
-    """Copies an SDF without the setup and hold checks on the D pin of each controller's sampling element.
+    """Copies an SDF without the setup and hold checks on the data pin of each controller's sampling element.
 
     That element takes the select, which is asynchronous to the source clock,
     so its D pin may change inside the setup and hold window by design. The
@@ -225,7 +229,7 @@ def without_sampling_checks(sdf, path, samplers, prefixes):
             elif current and re.match(r"\((SETUP|HOLD|SETUPHOLD|WIDTH|PERIOD|RECOVERY|REMOVAL|RECREM) ", stripped):
                 entry = sdf_group(stripped)
                 port = sdf_port(entry[1])
-                if current in removed and entry[0] in SDF_CHECKS and port.split()[-1] == "D":
+                if current in removed and entry[0] in SDF_CHECKS and port.split()[-1] == samplers[current]:
                     removed[current][entry[0]] += 1
                     continue
                 kinds = {"SETUPHOLD": ("SETUP", "HOLD"), "RECREM": ("RECOVERY", "REMOVAL")}.get(entry[0], (entry[0],))
@@ -880,18 +884,19 @@ def main():
         check_pins = {}
         if options.sdf:
             sdf = os.path.join(options.work, "routed.sdf")
-            removed, check_pins = without_sampling_checks(options.sdf, sdf, [c.sampler for c in controllers],
+            removed, check_pins = without_sampling_checks(options.sdf, sdf,
+                                                          {c.sampler: c.sampled_pin for c in controllers},
                                                           [c.prefix for c in controllers])
             for controller in controllers:
-                pairs = data_checks(texts.get(base_model(controller.sampler_master), ""))
+                pairs = data_checks(texts.get(base_model(controller.sampler_master), ""), controller.sampled_pin)
                 counts = removed[controller.sampler]
                 split = counts["SETUP"] == counts["HOLD"] == pairs and counts["SETUPHOLD"] == 0
                 joined = counts["SETUPHOLD"] == pairs and counts["SETUP"] == counts["HOLD"] == 0
                 if not pairs or not (split or joined):
                     fail(f"{controller.sampler}: {counts['SETUP']} setup, {counts['HOLD']} hold and "
-                         f"{counts['SETUPHOLD']} setuphold entries on D removed from {options.sdf}, "
-                         f"where its model has {pairs} setup and hold pairs on D")
-                print(f"not checked: setup and hold on the D pin of {controller.sampler}, "
+                         f"{counts['SETUPHOLD']} setuphold entries on {controller.sampled_pin} removed from "
+                         f"{options.sdf}, where its model has {pairs} setup and hold pairs on it")
+                print(f"not checked: setup and hold on the {controller.sampled_pin} pin of {controller.sampler}, "
                       f"{sum(counts.values())} SDF entries (asynchronous sampling point of the select); "
                       f"its width and every other check stay")
         else:

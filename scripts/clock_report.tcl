@@ -49,12 +49,7 @@ proc controller_of {net} {
     return $result
 }
 
-# Each controller's select latch stands ahead of its tree on purpose: it
-# samples the asynchronous select on the raw source clock and must close half
-# a period before the gate behind it. It is listed apart, not as a sink.
 set sinks [all_registers -clock_pins]
-set latches [get_pins -quiet u_*_occ.u_source_sync/CLK]
-set sinks [lmap pin $sinks { if {[lsearch -exact $latches $pin] >= 0} continue; set pin }]
 set fanout {}
 set domains {}
 foreach pin $sinks {
@@ -123,13 +118,6 @@ dict for {domain pins} $domains {
     }
     puts [format "CLOCK DOMAIN %s %d %.1f %.1f %s %s" $domain [llength $pins] \
         [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
-}
-foreach pin $latches {
-    set arrival [get_property $pin arrival_max_rise]
-    set gate [get_property [get_pins [regsub {u_source_sync/CLK$} [get_full_name $pin] u_source_gate.u_cell/CLK]] arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e9 && [string is double -strict $gate] && abs($gate) < 1e9} {
-        puts [format "CLOCK LATCH %s %.1f %.1f" [get_full_name $pin] $arrival $gate]
-    }
 }
 # The part of each insertion that comes from the driving cell that the SDC
 # models outside the block, read at the pin's first load with the pin's short

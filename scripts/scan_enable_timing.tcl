@@ -68,21 +68,22 @@ proc arrival {pin side edge} {
 set checks {}
 foreach {controller clock} {u_core_occ core_clk u_bf_occ bf_clk} {
     set period [get_property [get_clocks $clock] period]
-    set latch $controller.u_source_sync
-    set switch [arrival $latch/D min rise]
-    set latch_fall [arrival $latch/CLK max fall]
+    set gate $controller.u_source_gate.u_cell
+    set switch [arrival $controller.u_control_select/Y min fall]
+    set gate_rise [arrival $gate/CLK max rise]
 
-    # The latch closes on source fall k, at f_k = f_0 + kT at its clock pin.
-    # The earliest select that it can take reaches D just before f_k, and the
-    # source gate, open from that low phase on, passes rise k + 1, which
-    # leaves the source pin at (k + 1)T, no sooner than s - f_0 + T after
-    # scan_en falls. The control flops count it, the next two edges load
-    # stage 2 and pulse_enable[0], and the pulse gate passes the edge after
-    # that, three periods later.
-    set control [expr {$switch - $latch_fall + $period}]
+    # The select's fall at s is taken as the gate's enable, which follows it
+    # through a little logic, so the bound is early by that logic's delay.
+    # The source gate's latch is open while its clock is low, so an enable
+    # that rises at s can pass rise k of the source at the gate, r_k = kT +
+    # gate_rise, only if r_k > s. That edge leaves the source pin at kT, no
+    # sooner than s - gate_rise after scan_en falls. The control flops count
+    # it, the next two edges load stage 2 and pulse_enable[0], and the pulse
+    # gate passes the edge after that, three periods later.
+    set control [expr {$switch - $gate_rise}]
     set first [expr {$control + 3 * $period}]
-    puts [format "SCANEN SWITCH %s %s period %.3f switch %.1f latch_fall %.1f first_control_edge %.1f first_capture_edge %.1f" \
-        $controller $clock $period $switch $latch_fall $control $first]
+    puts [format "SCANEN SWITCH %s %s period %.3f switch %.1f gate_rise %.1f first_control_edge %.1f first_capture_edge %.1f" \
+        $controller $clock $period $switch $gate_rise $control $first]
 
     # Each check launches scan_en's fall from a virtual clock of the domain's
     # period and captures on the third edge, so the launch offset places that

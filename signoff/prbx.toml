@@ -43,12 +43,6 @@ what = "constant_output"
 names = ["bw_tlast", "rsp_tkeep", "rsp_tlast"]
 reason = "every weight vector and every response is a single transfer, so tlast is always 1, and every response beat carries all 8 bytes, so rsp_tkeep is always 8'hFF (PRBX interface, Ports)"
 
-# CLOCK CONTROLLER LATCHES
-[[allow]]
-what = "latch"
-names = ["u_core_occ.u_source_sync", "u_bf_occ.u_source_sync"]
-reason = "each OCC samples its asynchronous control select in a latch that is open while the source clock is high, so the control clock's source gate sees its enable change only between pulses (PRBX plan, Clocks, resets and modes)"
-
 # CROSSINGS
 # Both domains' pulses in capture mode are counted out from free-running
 # clocks that are not aligned, so every entry holds in capture as in func.

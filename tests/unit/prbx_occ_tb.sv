@@ -261,15 +261,15 @@ module prbx_occ_tb;
   function automatic int latch_hits(int d);
 `ifdef TIMED_CELLS
     string path;
-    path = $sformatf("prbx_occ_tb.%s.u_source_sync", d == 0 ? "u_core_occ" : "u_bf_occ");
+    path = $sformatf("prbx_occ_tb.%s.u_source_gate.u_cell", d == 0 ? "u_core_occ" : "u_bf_occ");
     return prbx_occ_cell_timing::latch_window_hits.exists(path) ? prbx_occ_cell_timing::latch_window_hits[path] : 0;
 `else
     return 0;
 `endif
   endfunction
 
-  // Inside its window the source latch settles to the new data when this is
-  // set and keeps the old otherwise.
+  // Inside its window the source gate's latch settles to the new enable when
+  // this is set and keeps the old otherwise.
   task automatic set_latch_outcome(logic take_new);
 `ifdef TIMED_CELLS
     prbx_occ_cell_timing::settle_to_new = take_new;
@@ -724,7 +724,7 @@ module prbx_occ_tb;
     end
     return {text, $sformatf({"control clock runts %0d, unknown at %0d points, other pulses %0d%s, scan_clk pulses lost in them %0d,",
                              " source edges in shift %0d; inside the window: source gate enable %0d, pulse gate enable %0d,",
-                             " scan gate enable %0d, source latch data %0d"},
+                             " scan gate enable %0d, source gate enable at its sampling %0d"},
                             control_runt_total, control_unknown_points, control_other_total,
                             control_other_total != 0 ? $sformatf(" (up to %0t ps high)", control_longest_total) : "",
                             control_masked_total, shift_source_total, source_window_total, pulse_window_total,
@@ -900,7 +900,7 @@ module prbx_occ_tb;
                           " control clock runts at %0d%s;",
                           " first core pulse %0t to %0t ps and first bf pulse %0t to %0t ps after the fall,",
                           " first control edge %0t to %0t ps (core) and %0t to %0t ps (bf), select delay %0d ps;",
-                          " source latch data inside its window %0d times, settling to each value in turn"},
+                          " source gate enable inside its window %0d times, settling to each value in turn"},
                          2 * half_of(d), name_of(d), whole_points, runt_points_sweep,
                          runt_points_sweep != 0 ? $sformatf(" (shortest %0t ps)", runt_shortest_sweep) : "",
                          first_pulse_min[0], first_pulse_max[0], first_pulse_min[1],

@@ -25,29 +25,15 @@
 `define GATE_RISE `SCALE(19)
 `define GATE_FALL `SCALE(21)
 
-// WINDOWS AND LATCH
+// WINDOWS
 // From the kit's SLVT Liberty at SS (0.63 V, 100 C) and FF, read at 20 ps
 // input and clock slew and 2 fF load: ICGx2 setup of ENA before the rising
-// edge, and DHLx1 clock to Q, D to Q, and the setup and hold of D around the
-// falling edge. The fast corner takes the FF tables rather than the scale.
-// ICGx2's hold on ENA is negative (-16 ps at SS), and the window is taken
-// up to the edge, where the model's latch closes.
+// edge. ICGx2's hold on ENA is negative (-16 ps at SS), and the window is
+// taken up to the edge, where the model's latch closes.
 `ifdef CORNER_FF
 `define GATE_SETUP 24
-`define LATCH_CLOCK_RISE 24
-`define LATCH_CLOCK_FALL 22
-`define LATCH_DATA_RISE 15
-`define LATCH_DATA_FALL 18
-`define LATCH_SETUP 7
-`define LATCH_HOLD 9
 `else
 `define GATE_SETUP 41
-`define LATCH_CLOCK_RISE 42
-`define LATCH_CLOCK_FALL 38
-`define LATCH_DATA_RISE 27
-`define LATCH_DATA_FALL 31
-`define LATCH_SETUP 12
-`define LATCH_HOLD 11
 `endif
 
 // Counts of the edges at which an enable or a latch's data moved inside the
@@ -91,120 +77,62 @@ endmodule
 
 // The latch is open while CLK is low. An enable that moves inside the setup
 // window before the rising edge leaves the gate's output unknown for that
-// high phase, since the real gate may then give a runt.
+// high phase, since the real gate may then give a runt. The source gate is
+// the one gate whose enable follows the asynchronous select, so there the
+// latch settles to the new or the old value, as the package says.
 module ICGx2_ASAP7_75t_SL (input CLK, input ENA, input SE, output logic GCLK);
   logic enable_latched;
-  logic gated;
+  logic enable_now;
+  logic enable_settled;
   realtime enable_change = -1.0e9;
   realtime clock_rise = -1.0e9;
-  realtime hit_edge = -1.0e9;
   string instance_name;
+  logic sampling = 1'b0;
 
-  initial instance_name = $sformatf("%m");
-
-  task automatic window_hit();
-    enable_latched = 1'bx;
-    if (hit_edge != clock_rise) begin
-      prbx_occ_cell_timing::gate_window_hits[instance_name]++;
-    end
-    hit_edge = clock_rise;
-  endtask
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  always @(ENA or SE) begin
-    enable_change = $realtime;
-    if (CLK === 1'b1 && $realtime == clock_rise) begin
-      window_hit();
-    end
-  end
-
-  always @(posedge CLK) begin
-    clock_rise = $realtime;
-    if ($realtime - enable_change < `GATE_SETUP) begin
-      window_hit();
-    end
-  end
-
-  assign gated = CLK & enable_latched;
-
-  always begin
-    GCLK <= #((gated !== 1'b0) ? `GATE_RISE : `GATE_FALL) gated;
-    @(gated);
-  end
-endmodule
-
-// The latch is open while CLK is high. It samples an asynchronous select, so
-// its data may move inside the window around the falling edge. It then
-// settles to the new or the old value, as the package says, by the D to Q
-// delay after the edge.
-module DHLx1_ASAP7_75t_SL (input D, input CLK, output logic Q);
-  logic state;
-  logic state_before;
-  realtime data_change = -1.0e9;
-  realtime clock_rise = -1.0e9;
-  realtime clock_fall = -1.0e9;
-  string instance_name;
-
-  initial instance_name = $sformatf("%m");
-
-  function automatic int data_delay(logic value);
-    return value === 1'b0 ? `LATCH_DATA_FALL : `LATCH_DATA_RISE;
-  endfunction
-
-  function automatic int clock_delay(logic value);
-    return value === 1'b0 ? `LATCH_CLOCK_FALL : `LATCH_CLOCK_RISE;
-  endfunction
-
-  task automatic follow(logic value);
-    realtime delay;
-    // A D change in the step of the rising edge must not land before the
-    // value launched by the edge.
-    delay = data_delay(value);
-    if (clock_rise + clock_delay(value) - $realtime > delay) begin
-      delay = clock_rise + clock_delay(value) - $realtime;
-    end
-    state = value;
-    Q <= #(delay) value;
-  endtask
-
-  task automatic window_hit();
-    prbx_occ_cell_timing::latch_window_hits[instance_name]++;
-  endtask
-
-  always @(posedge CLK) begin
-    clock_rise = $realtime;
-    state = D;
-    Q <= #(clock_delay(D)) D;
-  end
-
-  always @(D) begin
-    if ($realtime - data_change >= `LATCH_SETUP) begin
-      state_before = state;
-    end
-    data_change = $realtime;
-    if (CLK === 1'b1) begin
-      follow(D);
-    end else if ($realtime - clock_fall <= `LATCH_HOLD) begin
-      window_hit();
-      if (prbx_occ_cell_timing::settle_to_new) begin
-        follow(D);
+  initial begin
+    instance_name = $sformatf("%m");
+    for (int i = 0; i + 13 <= instance_name.len(); i++) begin
+      if (instance_name.substr(i, i + 12) == "u_source_gate") begin
+        sampling = 1'b1;
       end
+    end
+  end
+
+  // enable_settled is the enable as it stood a setup time before its latest
+  // change, the value that the latch keeps if it does not take the new one.
+  always @(ENA or SE) begin
+    if ($realtime - enable_change >= `GATE_SETUP) begin
+      enable_settled = enable_now;
+    end
+    enable_now = ENA | SE;
+    enable_change = $realtime;
+    if (!CLK) begin
+      enable_latched = enable_now;
     end
   end
 
   always @(negedge CLK) begin
-    clock_fall = $realtime;
-    if ($realtime - data_change < `LATCH_SETUP) begin
-      window_hit();
-      if (!prbx_occ_cell_timing::settle_to_new) begin
-        state = state_before;
-        Q <= #(data_delay(state_before)) state_before;
+    enable_latched = ENA | SE;
+    GCLK <= #(`GATE_FALL) 1'b0;
+  end
+
+  // The decision waits 1 ps, so that an enable that moves in the step of the
+  // edge is seen, and the high phase then passes whole or not at all.
+  always @(posedge CLK) begin
+    clock_rise = $realtime;
+    #1;
+    if ($realtime - 1 - enable_change < `GATE_SETUP) begin
+      if (sampling) begin
+        prbx_occ_cell_timing::latch_window_hits[instance_name]++;
+        enable_latched = prbx_occ_cell_timing::settle_to_new ? enable_now : enable_settled;
+      end else begin
+        prbx_occ_cell_timing::gate_window_hits[instance_name]++;
+        enable_latched = 1'bx;
       end
+    end
+    if (CLK === 1'b1) begin
+      GCLK <= #(`GATE_RISE - 1) (enable_latched === 1'b1) ? 1'b1 : (enable_latched === 1'b0 ? 1'b0 : 1'bx);
     end
   end
 endmodule
+
