@@ -354,10 +354,13 @@ Fifth review: control clock of the clock controllers
 ----------------------------------------------------
 
 Release 1.1.1 replaces the controllers' control mux, which switched while the source clock ran, by two gated legs
-merged in an OR gate, with a latch that samples the select on the source clock. The review worked from the
-requirements, the changed plan and the change's own RTL, and worked each case through with the kit's Liberty
-figures at SS and FF in simulations of its own. The unit test (``make occ-unit``) and the routed-delay sweep
-(``make occ-timed``) then took each case that they cover.
+merged in an OR gate. The review worked from the requirements, the changed plan and the change's own RTL, and
+worked each case through with the kit's Liberty figures at SS and FF in simulations of its own. It was made on the
+first form of the change, which sampled the select in a latch open while the source clock is high, ahead of the
+source gate. The locked testbench then failed that form on its routed netlist (C12), and the second form lets the
+source gate's own latch sample the select. The rows say which form each finding concerns. The second form was not
+reviewed again from the plan alone. Its cases were run by the unit test (``make occ-unit``, every ps of each
+period, the glitch, test_mode, stopped-clock and unload parts) and the routed-delay sweep (``make occ-timed``).
 
 .. list-table::
    :header-rows: 1
@@ -369,28 +372,28 @@ figures at SS and FF in simulations of its own. The unit test (``make occ-unit``
      - Fix
      - Covered by
    * - C1
-     - In the first form of the change, scan_en also entered the source gate's enable directly, to keep the leg
-       shut in shift. A scan_en glitch, a capture shorter than 15 ns or a late-starting source then moved the
-       enable up to 41 ps (SS) before a source edge, inside the gate's setup window, which can cut a pulse.
+     - First form: scan_en also entered the source gate's enable directly. A scan_en glitch, a capture shorter than
+       15 ns or a late-starting source moved the enable up to 41 ps (SS) before a source edge, inside the gate's
+       setup window, with the latch ahead of the gate meant to keep it out of that window.
      - high
-     - scan_en reaches the gate only through the select latch. Within the protocol no enable moves in its
-       window at any phase.
-     - occ-unit (glitch parts: no runt and no unknown pulse on the control clock at SS and FF), occ-timed
+     - Second form: the gate's latch is the sampling point by design. Its setup window at SS is 41 ps of the
+       941 ps core period. A select there delays the leg's next rise by the latch's resolution time, and a pulse
+       under the flops' minimum width would need more than 440 ps of it.
+     - occ-unit (the gate's latch settles either way in its window: 58 and 131 hits at SS in the sweeps, every one
+       two whole pulses), occ-timed
    * - C2
      - Capture entry and exit at every phase of scan_en's fall and rise, for both clocks at SS and FF.
      - none
-     - Two whole pulses, five control edges and no runt at every phase. The latch's data window was met at 1.5 to
-       5% of the phases, and both outcomes gave two pulses.
+     - Two whole pulses, five control edges and no runt at every phase, in both forms.
      - occ-unit (every ps of each period, three corners), occ-timed (5 ps steps on the routed layout)
    * - C3
-     - The latch keeps the open select of functional mode until its clock has run once with scan_en high. A
-       clock stopped for test entry and started during the first load passed one edge to the control flops,
-       which then shifted alone, in 39 of 40 entries. A clock stopped high holds the control clock high, and no
-       scan_clk edge reaches the control flops.
+     - First form: the latch kept the open select of functional mode until its clock had run once with scan_en
+       high, so a clock started during the first load passed one edge to the control flops, which then shifted
+       alone (39 of 40 entries).
      - high
-     - Both functional clocks must run from before the first load until the last capture, and stop only low
-       (interface, Test modes). A clock that starts before the load clears the latch in its first high phase.
-     - occ-unit (test_mode with clocks stopped: the one edge before the load; stopped source: recorded)
+     - Second form: the gate's enable is low whenever scan_en is high, whatever the clock does, so no source edge
+       reaches the control flops in shift.
+     - occ-unit (test_mode with clocks stopped: 0 source edges at the control flops; stopped source parts)
    * - C4
      - Nothing stated what a load must put in the control flops. Of the 32 values of one controller only 00000,
        10000 and 11000 give two pulses, and the unload value 11100 gives none.
@@ -405,23 +408,23 @@ figures at SS and FF in simulations of its own. The unit test (``make occ-unit``
        floorplan check fails a controller gate whose test enable is not tied low.
      - check-floorplan in CI, and its failing case
    * - C6
-     - The select latch is a clock pin at almost no insertion, so a skew report would count it, and a tree stage
-       that balanced it would take most of its half period of resolution.
-     - low
-     - The latch and both leg gates stay on the source net ahead of the root. The clock report lists the latch
-       apart with its gate's arrival.
-     - clock report
+     - A source clock stopped high in functional mode holds the source gate's latch open and the control clock
+       high through test entry, so no scan_clk edge reaches the control flops.
+     - medium
+     - The interface requires a stopped functional clock to stop low.
+     - occ-unit (stopped source held high: recorded)
    * - C7
      - The plan gave the select delay as 330 ps at SS and 150 ps at FF, and a first-pulse bound that did not
        read as intended. The kit's Liberty gives 340 to 380 ps at SS with the inverter.
      - low
-     - The plan and interface give 155 to 180 ps at FF and 340 to 380 ps at SS, the first pulse between s + 3.5T
-       and s + 4.5T, and 12.6 ns for the end of a bf capture. The 15 ns rule stands with 2.4 ns to spare.
+     - The plan and interface give 155 to 180 ps at FF and 340 to 380 ps at SS. In the second form the first
+       pulse comes between s + 3T and s + 4T, and a bf capture ends by 11.6 ns, so the 15 ns rule stands with
+       3.4 ns to spare.
      - clock report (select fall and first control edge at SS and FF), occ-unit (first pulse times)
    * - C8
-     - A scan_en glitch in a capture, a capture shorter than 15 ns, or a low glitch longer than 0.15 ns in
-       shift, breaks the pattern: the domain loses or gains pulses, and the control flops can take a source
-       edge in shift.
+     - A scan_en glitch in a capture, a capture shorter than 15 ns, or a low glitch in shift longer than the
+       select's delay line, breaks the pattern: the domain loses or gains pulses, and the control flops can take a
+       source edge in shift.
      - low
      - None beyond the existing rules, which forbid both. The control clock carries no runt in any of these
        cases.
@@ -443,3 +446,11 @@ figures at SS and FF in simulations of its own. The unit test (``make occ-unit``
      - Every capture within the rules unloads 1, 1, 1, 0, 0, because the source leg closes before scan_en
        rises. Test generation may expect these values or mask them.
      - occ-unit (unload at every sweep point), occ-timed (state after every capture)
+   * - C12
+     - First form: the control flops saw the first source edge only after the latch ahead of the gate had taken
+       the select, a half period or more late. The locked testbench's probe drops scan_en for two source edges and
+       expects both synchronizer stages of each controller to change.
+     - high
+     - The second form passes the first rising edge after the select falls, as releases 1.0 and 1.1 did.
+     - sign-off gatesim capture on the routed netlist (ctl-3: 8 flops changed, 4 expected; passes in the
+       release run)

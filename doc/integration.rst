@@ -209,9 +209,8 @@ The SoC's test controller and the test patterns must keep these rules:
 - scan_en is 0 whenever test_mode is 0, because it drives the scan enable of every flop and the functional
   constraints hold it at 0.
 - scan_en changes only while scan_clk is low, and has no glitch.
-- Both functional clocks run from before the first load until the last capture, and stop only low. Each
-  controller's select latch follows scan_en only while its clock runs, so a clock that starts during a load would
-  pass one edge to the control flops and shift them alone.
+- A functional clock that stops in test mode stops low. One held high keeps its controller's control clock
+  high, and no scan_clk edge then reaches the controller's control flops.
 - scan_en stays low for at least 15 ns after its fall, and scan_clk's first rise after scan_en rises comes at
   least 5 ns later.
 - Test generation loads the controllers' ten control flops with 0 in every pattern. They unload as 1, 1, 1, 0, 0
@@ -225,14 +224,14 @@ The SoC's test controller and the test patterns must keep these rules:
   alone gets no clock edge.
 
 The 15 ns comes from the controller's sequence (PRBX plan, Clocks, resets and modes). The second pulse of a bf_clk
-capture ends no later than the control select's fall plus 6 bf_clk periods, which is 12.6 ns after scan_en's fall
-at SS, and the controller's last edge reaches its control flops by about 11.9 ns. A test controller that moves
+capture ends no later than the control select's fall plus 5.5 bf_clk periods, which is 11.6 ns after scan_en's
+fall at SS, and the controller's last edge reaches its control flops by about 10.8 ns. A test controller that moves
 scan_en on scan_clk meets it with two scan_clk periods at 100 MHz. The bound is derived and is not timed as a path.
 
 The control flops are loaded with their idle state, 0. Their clock merges two gated legs, scan_clk and the source
-clock, and each leg passes only whole pulses of its own clock. A latch on the source clock samples the
-asynchronous select, so the source leg opens and closes only between pulses, and in test mode it closes once the
-two pulses are counted out. In releases 1.0 and 1.1 the control clock was a mux switched while the source clock
+clock, and each leg passes only whole pulses of its own clock. The source leg's gate, whose latch is open while
+the source clock is low, samples the asynchronous select, so the leg opens and closes only between pulses, and in
+test mode it closes once the two pulses are counted out. In releases 1.0 and 1.1 the control clock was a mux switched while the source clock
 ran, and a runt on it could leave the controller unknown (occ-sweep-1).
 
 In func the constraints time test_mode as an input with half a period of each pulse gate's own clock (470.588 ps on

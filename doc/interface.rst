@@ -496,14 +496,14 @@ The tester must keep to these rules in test mode:
    * - scan_en has no glitch
      - it drives the scan enable of every flop and closes each pulse gate at once
    * - scan_en stays low for at least 15 ns in each capture
-     - the second bf_clk pulse ends no later than 12.6 ns after its fall at SS
+     - the second bf_clk pulse ends no later than 11.6 ns after its fall at SS
    * - scan_clk's first rise after scan_en rises comes at least 5 ns later
      - the shift timing budgets scan_en at half a scan_clk period
-   * - both functional clocks run from before the first load until the last capture, and stop only low
-     - each controller counts its two pulses on its own clock, and samples scan_en only while its clock runs
+   * - both functional clocks run from scan_en's fall until the capture ends, and a stopped clock stops low
+     - each controller counts its two pulses on its own clock, and a clock held high holds its control clock high
    * - every load puts 0 in the ten control flops
      - only the idle state 0 gives two pulses
 
 The controllers sample scan_en's fall asynchronously. The first capture pulse leaves each clock pin no sooner than
-3.5 source periods plus 150 ps after it, and no later than 4.5 periods plus 400 ps. After a capture each controller's five control flops hold 1, 1, 1, 0, 0
+3 source periods plus 150 ps after it, and no later than 4 periods plus 400 ps. After a capture each controller's five control flops hold 1, 1, 1, 0, 0
 (synchronizer stages 1 and 2, capture_seen, pulse_enable[0] and pulse_enable[1]), so they unload with these values.

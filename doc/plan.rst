@@ -283,47 +283,52 @@ pulses of its own clock:
 - The scan leg is scan_clk through a clock gate enabled by scan_en. The test protocol changes scan_en only while
   scan_clk is low, and the gate's latch, open while scan_clk is low, would also keep a scan pulse whole if it did
   not.
-- The source leg is the source clock through a clock gate whose latch is open while the source clock is low. The
-  control select rises with scan_en and falls after a delay line (three hold buffers, the OR gate and an
-  inverter, 155 to 180 ps at FF and 340 to 380 ps at SS from the kit's Liberty). It is asynchronous to the source clock, so a latch that is open while the source clock is high
-  (u_source_sync) samples its inverse and holds it through the low phase. The gate's enable therefore changes only
-  while the gate's own latch is closed, and a select that meets the sampling latch's closing edge has half a source
-  period to resolve before the gate takes it. The leg opens and closes only between source pulses.
+- The source leg is the source clock through a clock gate whose latch is open while the source clock is low, so
+  the leg opens and closes only between source pulses. The gate's enable is the inverse of the control select,
+  which rises with scan_en and falls after a delay line (three hold buffers, the OR gate and an inverter, 155 to
+  180 ps at FF and 340 to 380 ps at SS from the kit's Liberty). The select is asynchronous to the source clock, and
+  the gate's latch is the one element that samples it. A select that meets the latch's closing edge leaves the latch
+  to resolve, and that can only delay the leg's next rise by the resolution time, after which the high phase
+  passes or is held back. A pulse under the control flops' minimum width (about 30 ps) would need the latch to
+  resolve for more than 440 ps of a core_clk high phase, which is not credible for a latch.
 - In test mode the source leg also closes once the controller has counted out its two pulses (capture_seen set and
-  both pulse enables clear). No source edge is then in flight at the control flops when scan_en rises. The latch
-  takes the select only in a high phase of the source clock, so it keeps the open select of functional mode until
-  the clock has run once with scan_en high. A clock that starts during a load would then pass one edge to the
-  control flops and shift them alone. Both functional clocks must therefore run from before the first load until
-  the last capture, and stop only low. scan_en reaches the gate only through the latch, because scan_en straight
-  into the gate's enable could move it just ahead of a source edge and cut a pulse. Outside test mode the control
-  flops count on the source clock as before, and their state is unused.
+  both pulse enables clear). No source edge is then in flight at the control flops when scan_en rises. While
+  scan_en is high the gate's enable is low, whatever the source clock does, so a clock that stops or starts in
+  shift cannot reach the control flops. A clock stopped high in functional mode holds the gate's latch open and
+  the control clock high, so a functional clock may stop only low. Outside test mode the control flops count on the
+  source clock as before, and their state is unused.
+
+The first form of this change put a latch open while the source clock is high ahead of the gate, so that the gate's
+enable would change only in the low phase. It kept the control flops from the first source edge after scan_en
+fell, and the locked testbench's probe of the chains, which expects two source edges to set both synchronizer
+stages, failed on its routed netlist in run ctl-3. That form was dropped.
 
 With the 1.0 and 1.1 controller, whose control clock was a static mux switched by the select while the source
 clock ran, the switch could leave a runt of any width on the control clock. The routed-delay pulse check found it
 at SS on the 1.1 layout (run occ-sweep-1).
 
-The sequence of a capture, with s the select's fall at the sampling latch after scan_en falls at its pin and T the
-source period:
+The sequence of a capture, with s the select's fall after scan_en falls at its pin and T the source period:
 
-#. The latch takes the select in the first high phase that ends after s, and the gate opens in the low phase after
-   it. The first control edge r1 leaves the source pin between s + T/2 and s + 3T/2.
-#. ~scan_en has been low for at least half a period by then, so the edges r1 and r1 + T load the two stages in turn,
-   and r1 + 2T sets capture_seen and pulse_enable[0].
+#. The gate takes the enable in the low phase in which it rises, and passes the next rising edge r1, which leaves
+   the source pin between s and s + T.
+#. ~scan_en has been low since before s, so the edges r1 and r1 + T load the two stages in turn, and r1 + 2T sets
+   capture_seen and pulse_enable[0].
 #. The pulse gate passes the source edges r1 + 3T and r1 + 4T, the two capture pulses.
 #. After r1 + 4T the controller holds stage 1, stage 2 and capture_seen at 1 and both pulse enables at 0, and the
    source leg closes before r1 + 5T.
 
-The first capture pulse leaves the source pin 3.5 periods after the falling edge that closes the latch on the
-select, so between s + 3.5T and s + 4.5T after scan_en falls, and the second ends no later than s + 6T, 12.6 ns for
-bf_clk at SS with s at 400 ps (380 ps and 5% OCV). The controller's last edge reaches the control flops no later
-than s + 5.5T plus the control clock's insertion, about 11.9 ns for bf_clk at SS. scan_en must therefore stay low for at least 15 ns. scan_en's fall must reach the control
-flops' scan enable pins, plus setup, before r1 reaches their clock, and every other scan enable pin before the first
-capture pulse reaches its clock. The five control flops take scan_en from a buffer of their own at the scan_en port
-buffer, which repair may not touch. The clock report (``make clock-report``) times both conditions at SS and FF on
-the routed layout, with 5% OCV and the setup uncertainty. The pulse check with routed delays (``make occ-timed``)
-sweeps scan_en's fall and rise over each source period in steps of 5 ps at SS and FF. It fails on a pulse count
-other than two, on any timing-check violation at a controller cell and on an unknown controller state. Only the
-sampling latch's data check is left out, because that latch samples an asynchronous select by design.
+The first capture pulse therefore leaves the source pin between s + 3T and s + 4T after scan_en falls, and the
+second ends no later than s + 5.5T, 11.6 ns for bf_clk at SS with s at 400 ps (380 ps and 5% OCV). The
+controller's last edge reaches the control flops no later than s + 5T plus the control clock's insertion, about
+10.8 ns for bf_clk at SS. scan_en must therefore stay low for at least 15 ns. scan_en's fall must reach the
+control flops' scan enable pins, plus setup, before r1 reaches their clock, and every other scan enable pin before
+the first capture pulse reaches its clock. The five control flops take scan_en from a buffer of their own at the
+scan_en port buffer, which repair may not touch. The clock report (``make clock-report``) times both conditions at
+SS and FF on the routed layout, with 5% OCV and the setup uncertainty. The pulse check with routed delays (``make
+occ-timed``) sweeps scan_en's fall and rise over each source period in steps of 5 ps at SS and FF. It fails on a
+pulse count other than two, on any timing-check violation at a controller cell and on an unknown controller
+state. Only the source gate's setup and hold on its enable are left out, because that gate samples an
+asynchronous select by design, and the simulation lets its latch take either value there.
 
 At unload the control flops hold 1, 1, 1, 0 and 0 in every pattern whose scan_en stayed low for 15 ns, because the
 source leg closes before scan_en rises. Test generation may expect these values or mask the ten flops.
@@ -475,7 +480,10 @@ with SLVT controller cells and trunk buffers on M5 to M7 (R6).
 - Synthesis gates 68% of the registers (12,163 of 17,781 behind 1,085 gates, against 56% in release 1.0). A gate
   whose tree would be one buffer over 24 registers or fewer drives them itself, upsized to ICGx4 or ICGx5, and
   this is done before the root trees are built so that they balance the shorter branches. Only the larger gated
-  nets keep a tree, of BUFx6f and BUFx4f. Release 1.1's trees stood 25 to 40 ps later than release 1.0's at the
+  nets keep a tree, of BUFx6f and BUFx4f. A gate whose registers and gate span more than 60 um keeps its buffer,
+  and before any tree is built every gate more than 20 um from the centre of its registers is moved there, since
+  the tree is balanced to its latest branch and a gate left beside distant enable logic made every register later
+  (release 1.1: up to 118 um; ctl-2: 25 ps later trees than route-5). Release 1.1's trees stood 25 to 40 ps later than release 1.0's at the
   tree stage, and these rules gave most of that back (runs/power-attempts.rst).
 - The macros' clock gates are taken off the tree before it is built and hung back, by a buffer of their own, on
   the ungated tree net that clocks the macro pin, through its gate, about 30 ps ahead of the flops that write it
@@ -484,9 +492,7 @@ with SLVT controller cells and trunk buffers on M5 to M7 (R6).
   is signed off at FF. The tree stage stops if a macro gate hangs behind another clock gate or drives anything
   but its own macro.
 - The controllers' five control flops are clocked by their own OR gate outside the tree, behind a chain of SLVT
-  delay buffers. The select latch and both leg gates sit on the source net ahead of the root, beside the pulse
-  gate, with no tree, because the latch must close half a period before the source gate takes its output. The
-  clock report lists the latch apart and does not count it as a sink. They lie on port paths, so they must be within 5% of the period of the port registers' mean at
+  delay buffers. Both leg gates sit on the source net ahead of the root, beside the pulse gate, with no tree. They lie on port paths, so they must be within 5% of the period of the port registers' mean at
   every corner. The chain grows until they are at most 25 ps ahead of the domain's mean at FF, and stops before
   their late arrival at SS nears the latest register, since the chain's derate would make them the latest sinks.
 - scan_clk's branch to the earlier tree's controller carries delay buffers that bring that tree's shift arrival
@@ -500,8 +506,8 @@ Every flop is a scan flop (SDFH of the same drive and threshold, swapped in afte
 14 in the core domain and 2 in the bf domain, each balanced within its domain and stitched in placement order. No
 chain ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so the chains invert. scan_en drives every
 SE pin and the test enable of every register and macro clock gate through its own buffer tree. The controllers'
-pulse gates, source gates and scan gates keep their test enable tied low, since scan_en must never open them,
-and the select latch stays a latch. The floorplan check fails a controller gate whose test enable is not tied
+pulse gates, source gates and scan gates keep their test enable tied low, since scan_en must never open them.
+The floorplan check fails a controller gate whose test enable is not tied
 low. In shift the macros are clocked on every scan_clk edge, with access
 pins taken from shifting flops, as in release 1.0. The macros are black boxes to ATPG, so their outputs are
 unknown in capture and their gates' enables get no scan coverage. The branch to the controllers' control
