@@ -59,7 +59,10 @@ module prbx_occ (
   // takes. In test mode the leg also closes once the two pulses are counted
   // out, so no source edge is in flight at the control flops when scan_en
   // rises.
-  assign capture_done = capture_seen & ~pulse_enable[0] & ~pulse_enable[1];
+  // The count is done only with the second stage set as well, because a load
+  // of 0 into the two stages alone leaves capture_seen at 1 from the last
+  // capture, and the leg must then still open.
+  assign capture_done = capture_synced & capture_seen & ~pulse_enable[0] & ~pulse_enable[1];
   assign source_enable = ~control_select & ~(test_mode & capture_done);
 
   prbx_icg u_source_gate (

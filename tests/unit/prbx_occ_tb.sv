@@ -854,6 +854,32 @@ module prbx_occ_tb;
     normal_capture(0, 200);
     end_part("left test mode and came back with the clocks held low; functional pulses whole, then a load and a capture with 2 pulses");
 
+    // The top-level testbench loads 0 into the two synchronizer stages alone,
+    // and leaves capture_seen at 1 from the capture before.
+    begin_part("stages-only load");
+    for (int d = 0; d < 2; d++) begin
+      normal_capture(d, 300);
+      capture(d, 300, 300);
+      #(SCAN_HALF);
+      force u_core_occ.u_capture_sync.stage1 = 1'b0;
+      force u_core_occ.u_capture_sync.stage2 = 1'b0;
+      force u_bf_occ.u_capture_sync.stage1 = 1'b0;
+      force u_bf_occ.u_capture_sync.stage2 = 1'b0;
+      #(1);
+      release u_core_occ.u_capture_sync.stage1;
+      release u_core_occ.u_capture_sync.stage2;
+      release u_bf_occ.u_capture_sync.stage1;
+      release u_bf_occ.u_capture_sync.stage2;
+      if (state_of(d) !== 5'b00100) begin
+        fail($sformatf("%s control flops %b after the stages-only load, not 00100", name_of(d), state_of(d)));
+      end
+      clear_point();
+      capture(d, 300, 300);
+      load();
+      check_capture(d);
+    end
+    end_part("the two synchronizer stages loaded with 0 and capture_seen left at 1, then a capture with 2 whole pulses");
+
     // Phase sweeps: scan_en falls and rises at every ps of each source period.
     sweeping = 1'b1;
     for (int d = 0; d < 2; d++) begin
