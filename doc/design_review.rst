@@ -398,8 +398,10 @@ period, the glitch, test_mode, stopped-clock and unload parts) and the routed-de
      - Nothing stated what a load must put in the control flops. Of the 32 values of one controller only 00000,
        10000 and 11000 give two pulses, and the unload value 11100 gives none.
      - high
-     - The interface and the plan now require 0 in the ten control flops in every load.
-     - occ-pulses and occ-timed load 0 through the chains, and the occ_pulses failing case
+     - The interface and the plan now require 0 in the ten control flops in every load. Since C13 a load of 0
+       into the two stages alone also gives two pulses.
+     - occ-pulses and occ-timed load 0 through the chains, and the occ_pulses failing case; occ-unit's
+       stages-only load
    * - C5
      - The plan named only the pulse gates as keeping their test enable tied low. Scan insertion that tied the
        new source gate's test enable to scan_en gave the control flops 34 to 37 edges in a six-cycle load.
@@ -452,5 +454,14 @@ period, the glitch, test_mode, stopped-clock and unload parts) and the routed-de
        expects both synchronizer stages of each controller to change.
      - high
      - The second form passes the first rising edge after the select falls, as releases 1.0 and 1.1 did.
-     - sign-off gatesim capture on the routed netlist (ctl-3: 8 flops changed, 4 expected; passes in the
-       release run)
+     - sign-off gatesim capture on the routed netlist (ctl-3: 8 flops changed, 4 expected)
+   * - C13
+     - Second form, as first run (ctl-4, commit f73ded9): the count was taken as done with capture_seen set and
+       both pulse enables clear. The locked testbench loads 0 into the two synchronizer stages alone and leaves
+       capture_seen at 1 from the capture before, so the source leg stayed closed and the capture gave no pulse.
+       This is the load that C4 warned of, and the testbench does not keep the rule that C4 added.
+     - high
+     - The count is done only with the second stage set as well. From the load 00100 the stages then count up,
+       capture_seen reloads 0 from the second stage, and the two pulses follow as from 00000.
+     - occ-unit (stages-only load part, seen to fail on f73ded9 with 0 capture pulses), sign-off gatesim capture
+       on the routed netlist (ctl-4 failed it; signoff-6)

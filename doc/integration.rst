@@ -7,17 +7,18 @@ fronthaul on its west edge, drives the beamformer on its east edge, and has its 
 test pins on its south edge. The SoC routes over it on M8 and M9 and brings its supply down to the block's M7
 straps.
 
-Figures below come from the runs named with them, recorded in runs/. The final layout is route-4, built by the
-flow at commit ebafab6. views-3 is ``make views views-check`` on that layout. The clock trees of route-4 were
-timed by the flow's clock report on the flow's own extraction, which is also the extraction in the views' SPEF.
-The whole sign-off run of route-4 (signoff-3) had not finished when this note was written, so the sign-off figures
-(IR drop, the extraction comparison) are still those of signoff-1 on route-1.
+Figures below come from the runs named with them, recorded in runs/. The final layout is route-6, built by the
+flow at commit f73ded9. views-4 is ``make views`` on that layout, read back with the arguments of
+``make views-check``. The clock trees of route-6 are timed by the clock report of its sign-off run (signoff-5),
+so the insertion delays and skews below are still those of earlier layouts, as labelled. signoff-5 had not
+finished when this note was written, so the sign-off figures (IR drop, the extraction comparison) are still those
+of signoff-1 on route-1.
 
 Outline and pins
 ----------------
 
 The die is 330.804 x 208.440 um. The core lies 2.16 um inside every edge, so no cell stands in that margin.
-Pins are 24 nm wide and reach 84 nm into the die from its edge (views-3, prbx.lef against the final DEF).
+Pins are 24 nm wide and reach 84 nm into the die from its edge (views-4, prbx.lef against the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +30,16 @@ Pins are 24 nm wide and reach 84 nm into the die from its edge (views-3, prbx.le
    * - west (x = 0)
      - M4
      - fh_tdata, fh_tkeep, fh_tlast, fh_tvalid, rsp_t* (221 pins)
-     - y 110.6 to 144.5
+     - y 109.5 to 138.6
    * - east (x = 330.804)
      - M4
      - iq_t*, bw_t* (652 pins)
-     - y 84.3 to 201.7
+     - y 84.1 to 201.4
    * - south (y = 0)
      - M5
-     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (152.7), bf_rst_n (210.1), sym_strobe
+     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (196.4), bf_rst_n (210.1), sym_strobe
        (300.7), test_mode, scan_en, scan_in[15:0], scan_out[15:0]
-     - x 152.7 to 324.8
+     - x 152.8 to 324.8
    * - north
      -
      - none
@@ -54,7 +55,7 @@ M2 are blocked over nearly the whole die, while M3 to M7 keep free tracks betwee
 route over the block on M8 and M9 only, because the free tracks on M3 to M7 follow this layout and change with
 every new routing of the block.
 
-.. list-table:: Blocked share of the die in prbx.lef (views-3)
+.. list-table:: Blocked share of the die in prbx.lef (views-4)
    :header-rows: 1
 
    * - M1
@@ -65,12 +66,12 @@ every new routing of the block.
      - M6
      - M7
    * - 90.9%
-     - 92.7%
-     - 67.4%
-     - 74.3%
-     - 33.4%
-     - 57.0%
-     - 29.4%
+     - 92.8%
+     - 68.2%
+     - 74.4%
+     - 34.9%
+     - 58.0%
+     - 30.7%
 
 No keep-out around the die is needed by the block itself. The SoC's wires reach the west and east pins on M4 and the
 south pins on M5, so the channels beside those edges must leave room for them.
@@ -124,7 +125,7 @@ core_clk and bf_clk are asynchronous to each other, and the block bounds every p
 period. The port budgets count from the mean clock arrival at the block's registers, so the SoC's own registers
 that talk to the block should be clocked at that arrival.
 
-.. list-table:: Mean clock arrival from the pin, ps (views-3, prbx_MODE_clocks.txt)
+.. list-table:: Mean clock arrival from the pin, ps (views-4, prbx_MODE_clocks.txt)
    :header-rows: 1
 
    * - Mode
@@ -133,33 +134,34 @@ that talk to the block should be clocked at that arrival.
      - FF
    * - func
      - core_clk
-     - 265.9
-     - 177.4
+     - 284.9
+     - 188.7
    * - func
      - bf_clk
-     - 195.6
-     - 128.9
+     - 183.2
+     - 120.9
    * - capture
      - core_clk
-     - 265.9
-     - 177.4
+     - 284.9
+     - 188.7
    * - capture
      - bf_clk
-     - 195.6
-     - 128.9
+     - 183.2
+     - 120.9
    * - shift
      - scan_clk
-     - 252.1
-     - 169.1
+     - 273.2
+     - 180.3
 
 Capture takes the same clock path as func, so its arrivals are those of func.
 
 The specification allows each domain 350 ps of insertion delay and 80 ps of skew, measured at SS from the clock pin
 through the controller. On the release 1.1 layout (route-5) the project's clock report on the sign-off parasitics
-(signoff-4) reads core_clk 344.3 ps in func and capture and 330.3 ps in shift with 68.7 ps of skew, and bf_clk
-228.2 and 289.1 ps. The table below is release 1.0's (route-4), on the flow's extraction as labelled. The flow's clock report read them on route-4 with the flow's extraction. That run timed
-func and shift only. The capture row comes from the per-stage breakdown on the same extraction, which gives the
-report's figures in func and shift.
+(signoff-4) reads core_clk 344.3 ps in func and capture and 330.3 ps in shift with 68.7 ps of skew, and bf_clk 228.2
+and 289.1 ps. On route-6 (signoff-5) it reads [signoff-5]. The table below is release 1.0's (route-4), on the flow's
+extraction as labelled. The flow's clock report read them on route-4 with the flow's extraction. That run timed func
+and shift only. The capture row comes from the per-stage breakdown on the same extraction, which gives the report's
+figures in func and shift.
 
 .. list-table:: Insertion delay and skew at SS, ps (route-4, flow extraction)
    :header-rows: 1
@@ -247,7 +249,7 @@ and their own buffer closed that.
 The flow's clock report on route-4 timed the clock trees only. This note therefore gives no route-4 figure for the
 slack of scan_en's fall, the time of the control select's fall or the earliest first capture edge. signoff-3's clock
 report times all three with the sign-off parasitics at SS and FF, and its figures are in the block's README,
-section Targets and results.
+section Targets and results. On route-6 signoff-5's clock report gives [signoff-5].
 
 Resets
 ------
@@ -333,46 +335,47 @@ block's pin, and an output budget is the time that the SoC needs after the pin b
      - 0
      - mean arrival
 
-These hold in func and capture (test_mode at 0 in func and 1 in capture, scan_en at 0 in both), where scan_clk
-takes 470.588 ps on core_clk as an idle input. In shift every input, the functional clock pins included, and every
-output takes 5,000 ps (max) and 0 (min) on scan_clk from its mean arrival, with test_mode and scan_en held at 1. The beamformer samples the east outputs against its bf_clk pin, so the block's bf
-tree is part of their budget. Every output port carries a load of 10 fF, the east outputs 20 fF, and every input is
-driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
+These hold in func and capture (test_mode at 0 in func and 1 in capture, scan_en at 0 in both), where scan_clk takes
+470.588 ps on core_clk as an idle input. In shift every input, the functional clock pins included, and every output
+takes 5,000 ps (max) and 0 (min) on scan_clk from its mean arrival, with test_mode held at 1. scan_en is one of
+these inputs in shift, because it is timed to every scan enable pin. The beamformer samples the east outputs against
+its bf_clk pin, so the block's bf tree is part of their budget. Every output port carries a load of 10 fF, the east
+outputs 20 fF, and every input is driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
 
-For timing against the pins, the block's own timing with zero delay at the pin in views-3 is given below, as the
+For timing against the pins, the block's own timing with zero delay at the pin in views-4 is given below, as the
 worst of the ports that the check samples and with the clock uncertainty included.
 
-.. list-table:: func, from the clock pin, ps (views-3, block with parasitics)
+.. list-table:: func, from the clock pin, ps (views-4, block with parasitics)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - west inputs: setup before the edge, hold after it
-     - 120.4, 148.2
-     - 34.2, 136.2
+     - 102.1, 187.1
+     - 28.7, 153.6
    * - rsp outputs: clock-to-output, max and min
-     - 557.2, 373.2
-     - 340.0, 229.5
+     - 558.0, 409.0
+     - 340.4, 248.7
    * - east outputs: clock-to-output, max and min
-     - 517.6, 310.8
-     - 310.1, 178.4
+     - 498.7, 305.7
+     - 299.7, 176.0
    * - ready inputs: setup, hold
-     - 344.1, 88.6
-     - 183.0, 83.4
+     - 386.2, 67.7
+     - 210.1, 66.4
    * - sym_strobe: setup, hold
-     - 36.8, 118.3
-     - 18.3, 99.4
+     - 79.3, 84.6
+     - 40.9, 79.7
 
-On route-4 capture takes the same clock path as func, and the block gives the same figures in capture (views-3).
+On route-6 capture takes the same clock path as func, and the block gives the same figures in capture (views-4).
 
 Views
 -----
 
 ``make views`` writes every view from the final routed database into build/views, and ``make views-check`` reads
 them back: the abstract against the DEF, each SDC on the netlist and against the project's SDC as the timer reads
-both, and each model against the block. The log of views-3 gives no run times. The largest peak that the timer
-reported in any of its sessions was 1,060 MB.
+both, and each model against the block. The log of views-4 gives no run times for the views, and the read-back took
+1 min 51 s on one core. The largest peak that the timer reported in any of its sessions was 1,063 MB.
 
 .. list-table::
    :header-rows: 1
@@ -409,18 +412,18 @@ reported in any of its sessions was 1,060 MB.
      - SS and FF, one a mode
 
 The SPEF comes from the flow's extraction of the routed database with the platform's RC rules (rcx_patterns.rules)
-and via resistances (setRC.tcl). It covers 62,680 nets with 112.3 pF in views-3. The rules hold one model, so the SS
+and via resistances (setRC.tcl). It covers 62,310 nets with 116.1 pF in views-4. The rules hold one model, so the SS
 and FF files are the same extraction. Each model was written in a session of its own with one corner's libraries,
 the SPEF, and the mode's SDC without its driving cells, because the model would count a driving cell into every arc.
 
 The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold checks. Their clock-to-output arcs
 are nominal and take the derate that the SoC sets on the instance, as the block's own timing does. With the SoC's 5%
-derate on the instance, each model was within 1.4 ps of the block's own slack on every sampled port (fronthaul,
+derate on the instance, each model was within 1.0 ps of the block's own slack on every sampled port (fronthaul,
 responses, IQ and weight outputs, ready inputs, strobe) in every mode and corner, against a tolerance of 10 ps
-(views-3). The largest deviation was rsp_tready's setup at SS, and every FF model was within 0.3 ps. The timer
-leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are such exceptions.
-They lie between the two clocks' registers, and the sampled ports matched without them. The ten outputs that are
-always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
+(views-4). The largest deviation was rsp_tdata[63]'s hold at SS in func and capture, and every FF model was within
+0.5 ps. The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are
+such exceptions. They lie between the two clocks' registers, and the sampled ports matched without them. The ten
+outputs that are always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
 
 Caveats
 -------
@@ -430,7 +433,7 @@ Caveats
 - The flow's extraction gave 7.6% more total capacitance than the sign-off extraction on route-1 (113.7 against
   105.6 pF). The views' delays are therefore somewhat longer than the sign-off's, which is pessimistic for setup
   and optimistic for hold. Hold at the SoC's ports should keep a margin for it.
-- The whole sign-off run of route-4 (signoff-3) was still running when this note was written. Its extraction,
+- The whole sign-off run of route-6 (signoff-5) was still running when this note was written. Its extraction,
   timing, clock report and IR drop were not read here, so the figures above that name signoff-1 are route-1's, and
-  the insertion delays and skews are the flow extraction's.
-- scan_en's fall was not timed on route-4 for this note. Its slack comes from signoff-3's clock report.
+  the insertion delays and skews are those of route-5 (signoff-4) and route-4 (flow extraction).
+- scan_en's fall was not timed on route-6 for this note. Its slack comes from signoff-5's clock report.

@@ -291,8 +291,9 @@ pulses of its own clock:
   to resolve, and that can only delay the leg's next rise by the resolution time, after which the high phase
   passes or is held back. A pulse under the control flops' minimum width (about 30 ps) would need the latch to
   resolve for more than 440 ps of a core_clk high phase, which is not credible for a latch.
-- In test mode the source leg also closes once the controller has counted out its two pulses (capture_seen set and
-  both pulse enables clear). No source edge is then in flight at the control flops when scan_en rises. While
+- In test mode the source leg also closes once the controller has counted out its two pulses (the second stage
+  and capture_seen set, both pulse enables clear). A load of 0 into the two stages alone, with capture_seen left at
+  1, therefore still opens it. No source edge is then in flight at the control flops when scan_en rises. While
   scan_en is high the gate's enable is low, whatever the source clock does, so a clock that stops or starts in
   shift cannot reach the control flops. A clock stopped high in functional mode holds the gate's latch open and
   the control clock high, so a functional clock may stop only low. Outside test mode the control flops count on the

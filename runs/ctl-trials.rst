@@ -104,3 +104,21 @@ seed3, ones``). The first form's latch passes the first source edge after scan_e
 more, so the stages did not follow the bench's count. lock, size, design, structure, bench, coverage, equiv, rtl,
 mutants, crossings and grid had passed. The run was stopped there and the controller changed to its second form,
 in which the source gate's latch samples the select (commit f73ded9).
+
+ctl-4: the second form's first whole run
+----------------------------------------
+
+ctl-4 was the same whole run at commit f73ded9, the second form of the controller. The flow reached +54.5 ps of
+setup at SS and +12.0 ps of hold at FF in its own extraction, with 2,522 hold buffers (716 of them from the routed
+hold ECO) and the sample's latest register at 304.9 ps at the tree stage. Sign-off's gatesim check failed on the
+routed netlist: the testbench's probe now found the four synchronizer stages, but the capture gave no pulse
+(``expected response 3 ... after 2 left in test mode``), and the stages then held 0 before the next capture. The
+testbench loads 0 into the two stages alone and leaves capture_seen at 1, and the count was taken as done from
+capture_seen and the pulse enables, so the source leg stayed closed. lock, size, design, structure, bench,
+coverage, equiv, rtl, placement, lvs, crossings, grid, macros and power had passed. The run was stopped, and commit
+61a7060 takes the count as done only with the second stage set as well.
+
+Hold buffers by cause (route-5, from a rerun of its route stage's hold repair): 1,684 of 3,439 sat on the east
+output registers, padding the shift-mode hold check at the east output ports, which the bf tree reaches earlier
+than the core tree in shift. Those ports have +169 ps at SS and +78 ps at FF at sign-off, so those buffers are
+margin only.
