@@ -8,9 +8,9 @@ test pins on its south edge. The SoC routes over it on M8 and M9 and brings its 
 straps.
 
 Figures below come from the runs named with them, recorded in runs/. The final layout is route-6, built by the
-flow at commit f73ded9. views-4 is ``make views`` on that layout, read back with the arguments of
-``make views-check``. The clock trees of route-6 are timed by the clock report of its sign-off run (signoff-5),
-so the insertion delays and skews below are still those of earlier layouts, as labelled. signoff-5 had not
+flow at commit 61a7060. views-5 is ``make views`` on that layout, read back with the arguments of
+``make views-check``. The clock trees of route-6 are timed by the clock report of its sign-off run (signoff-6),
+so the insertion delays and skews below are still those of earlier layouts, as labelled. signoff-6 had not
 finished when this note was written, so the sign-off figures (IR drop, the extraction comparison) are still those
 of signoff-1 on route-1.
 
@@ -18,7 +18,7 @@ Outline and pins
 ----------------
 
 The die is 330.804 x 208.440 um. The core lies 2.16 um inside every edge, so no cell stands in that margin.
-Pins are 24 nm wide and reach 84 nm into the die from its edge (views-4, prbx.lef against the final DEF).
+Pins are 24 nm wide and reach 84 nm into the die from its edge (views-5, prbx.lef against the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +30,14 @@ Pins are 24 nm wide and reach 84 nm into the die from its edge (views-4, prbx.le
    * - west (x = 0)
      - M4
      - fh_tdata, fh_tkeep, fh_tlast, fh_tvalid, rsp_t* (221 pins)
-     - y 109.5 to 138.6
+     - y 110.2 to 139.6
    * - east (x = 330.804)
      - M4
      - iq_t*, bw_t* (652 pins)
-     - y 84.1 to 201.4
+     - y 83.4 to 202.4
    * - south (y = 0)
      - M5
-     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (196.4), bf_rst_n (210.1), sym_strobe
+     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (179.6), bf_rst_n (210.1), sym_strobe
        (300.7), test_mode, scan_en, scan_in[15:0], scan_out[15:0]
      - x 152.8 to 324.8
    * - north
@@ -55,7 +55,7 @@ M2 are blocked over nearly the whole die, while M3 to M7 keep free tracks betwee
 route over the block on M8 and M9 only, because the free tracks on M3 to M7 follow this layout and change with
 every new routing of the block.
 
-.. list-table:: Blocked share of the die in prbx.lef (views-4)
+.. list-table:: Blocked share of the die in prbx.lef (views-5)
    :header-rows: 1
 
    * - M1
@@ -66,12 +66,12 @@ every new routing of the block.
      - M6
      - M7
    * - 90.9%
-     - 92.8%
+     - 92.5%
      - 68.2%
-     - 74.4%
-     - 34.9%
-     - 58.0%
-     - 30.7%
+     - 74.3%
+     - 34.1%
+     - 56.9%
+     - 29.8%
 
 No keep-out around the die is needed by the block itself. The SoC's wires reach the west and east pins on M4 and the
 south pins on M5, so the channels beside those edges must leave room for them.
@@ -125,7 +125,7 @@ core_clk and bf_clk are asynchronous to each other, and the block bounds every p
 period. The port budgets count from the mean clock arrival at the block's registers, so the SoC's own registers
 that talk to the block should be clocked at that arrival.
 
-.. list-table:: Mean clock arrival from the pin, ps (views-4, prbx_MODE_clocks.txt)
+.. list-table:: Mean clock arrival from the pin, ps (views-5, prbx_MODE_clocks.txt)
    :header-rows: 1
 
    * - Mode
@@ -134,31 +134,31 @@ that talk to the block should be clocked at that arrival.
      - FF
    * - func
      - core_clk
-     - 284.9
-     - 188.7
+     - 290.0
+     - 194.4
    * - func
      - bf_clk
-     - 183.2
-     - 120.9
+     - 188.0
+     - 124.6
    * - capture
      - core_clk
-     - 284.9
-     - 188.7
+     - 290.0
+     - 194.4
    * - capture
      - bf_clk
-     - 183.2
-     - 120.9
+     - 188.0
+     - 124.6
    * - shift
      - scan_clk
-     - 273.2
-     - 180.3
+     - 277.4
+     - 185.4
 
 Capture takes the same clock path as func, so its arrivals are those of func.
 
 The specification allows each domain 350 ps of insertion delay and 80 ps of skew, measured at SS from the clock pin
 through the controller. On the release 1.1 layout (route-5) the project's clock report on the sign-off parasitics
 (signoff-4) reads core_clk 344.3 ps in func and capture and 330.3 ps in shift with 68.7 ps of skew, and bf_clk 228.2
-and 289.1 ps. On route-6 (signoff-5) it reads [signoff-5]. The table below is release 1.0's (route-4), on the flow's
+and 289.1 ps. On route-6 (signoff-6) it reads [signoff-6]. The table below is release 1.0's (route-4), on the flow's
 extraction as labelled. The flow's clock report read them on route-4 with the flow's extraction. That run timed func
 and shift only. The capture row comes from the per-stage breakdown on the same extraction, which gives the report's
 figures in func and shift.
@@ -249,7 +249,7 @@ and their own buffer closed that.
 The flow's clock report on route-4 timed the clock trees only. This note therefore gives no route-4 figure for the
 slack of scan_en's fall, the time of the control select's fall or the earliest first capture edge. signoff-3's clock
 report times all three with the sign-off parasitics at SS and FF, and its figures are in the block's README,
-section Targets and results. On route-6 signoff-5's clock report gives [signoff-5].
+section Targets and results. On route-6 signoff-6's clock report gives [signoff-6].
 
 Resets
 ------
@@ -342,40 +342,40 @@ these inputs in shift, because it is timed to every scan enable pin. The beamfor
 its bf_clk pin, so the block's bf tree is part of their budget. Every output port carries a load of 10 fF, the east
 outputs 20 fF, and every input is driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
 
-For timing against the pins, the block's own timing with zero delay at the pin in views-4 is given below, as the
+For timing against the pins, the block's own timing with zero delay at the pin in views-5 is given below, as the
 worst of the ports that the check samples and with the clock uncertainty included.
 
-.. list-table:: func, from the clock pin, ps (views-4, block with parasitics)
+.. list-table:: func, from the clock pin, ps (views-5, block with parasitics)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - west inputs: setup before the edge, hold after it
-     - 102.1, 187.1
-     - 28.7, 153.6
+     - 143.0, 155.2
+     - 23.9, 143.3
    * - rsp outputs: clock-to-output, max and min
-     - 558.0, 409.0
-     - 340.4, 248.7
+     - 593.1, 433.0
+     - 362.9, 264.4
    * - east outputs: clock-to-output, max and min
-     - 498.7, 305.7
-     - 299.7, 176.0
+     - 542.9, 353.8
+     - 320.9, 193.7
    * - ready inputs: setup, hold
-     - 386.2, 67.7
-     - 210.1, 66.4
+     - 336.4, 80.1
+     - 178.2, 80.0
    * - sym_strobe: setup, hold
-     - 79.3, 84.6
-     - 40.9, 79.7
+     - 55.0, 91.0
+     - 35.9, 79.3
 
-On route-6 capture takes the same clock path as func, and the block gives the same figures in capture (views-4).
+On route-6 capture takes the same clock path as func, and the block gives the same figures in capture (views-5).
 
 Views
 -----
 
 ``make views`` writes every view from the final routed database into build/views, and ``make views-check`` reads
 them back: the abstract against the DEF, each SDC on the netlist and against the project's SDC as the timer reads
-both, and each model against the block. The log of views-4 gives no run times for the views, and the read-back took
-1 min 51 s on one core. The largest peak that the timer reported in any of its sessions was 1,063 MB.
+both, and each model against the block. views-5 took 4 min 14 s on one core, and its read-back 1 min 42 s. The largest
+peak that the timer reported in any of its sessions was 1,069 MB.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +412,16 @@ both, and each model against the block. The log of views-4 gives no run times fo
      - SS and FF, one a mode
 
 The SPEF comes from the flow's extraction of the routed database with the platform's RC rules (rcx_patterns.rules)
-and via resistances (setRC.tcl). It covers 62,310 nets with 116.1 pF in views-4. The rules hold one model, so the SS
+and via resistances (setRC.tcl). It covers 62,856 nets with 111.4 pF in views-5. The rules hold one model, so the SS
 and FF files are the same extraction. Each model was written in a session of its own with one corner's libraries,
 the SPEF, and the mode's SDC without its driving cells, because the model would count a driving cell into every arc.
 
 The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold checks. Their clock-to-output arcs
 are nominal and take the derate that the SoC sets on the instance, as the block's own timing does. With the SoC's 5%
-derate on the instance, each model was within 1.0 ps of the block's own slack on every sampled port (fronthaul,
+derate on the instance, each model was within 5.9 ps of the block's own slack on every sampled port (fronthaul,
 responses, IQ and weight outputs, ready inputs, strobe) in every mode and corner, against a tolerance of 10 ps
-(views-4). The largest deviation was rsp_tdata[63]'s hold at SS in func and capture, and every FF model was within
-0.5 ps. The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are
+(views-5). The largest deviation was rsp_tready's setup at SS in every mode, and every FF model was within
+0.9 ps. The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are
 such exceptions. They lie between the two clocks' registers, and the sampled ports matched without them. The ten
 outputs that are always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
 
@@ -433,7 +433,7 @@ Caveats
 - The flow's extraction gave 7.6% more total capacitance than the sign-off extraction on route-1 (113.7 against
   105.6 pF). The views' delays are therefore somewhat longer than the sign-off's, which is pessimistic for setup
   and optimistic for hold. Hold at the SoC's ports should keep a margin for it.
-- The whole sign-off run of route-6 (signoff-5) was still running when this note was written. Its extraction,
+- The whole sign-off run of route-6 (signoff-6) was still running when this note was written. Its extraction,
   timing, clock report and IR drop were not read here, so the figures above that name signoff-1 are route-1's, and
   the insertion delays and skews are those of route-5 (signoff-4) and route-4 (flow extraction).
-- scan_en's fall was not timed on route-6 for this note. Its slack comes from signoff-5's clock report.
+- scan_en's fall was not timed on route-6 for this note. Its slack comes from signoff-6's clock report.
