@@ -66,3 +66,5 @@ route-5,b853e52,detailed route,all,all,46.6,0.0,9.5,0,0,60177,,"release 1.1 layo
 signoff-4,b853e52,sign-off,func,all,49.1,0.0,8.6,0,0,60177,10980.0,"SIGNOFF FAIL on goals alone (two stale pending rows); power 44.96 mW, sequential plus clock 18.92 mW; clock report core 344.3 ps, skew 68.7 ps; occ-timed fails at SS (bf, 1 of 16 captures)"
 signoff-4,b853e52,sign-off,shift,all,3139.3,0.0,8.6,0,0,60177,10980.0,clock report core 330.3 ps
 release-2,0b122f4,sign-off --release,all,all,49.1,0.0,8.6,0,0,60177,10980.0,"SIGNOFF PASS: 29 passed, record 19 of 19"
+ctl-2,f73ded9,sign-off --only timing,func,all,12.3,0.0,-1.7,0,0,,,"first layout of the second controller form's RTL before the gate placement; hold miss at a scan input; clock report core 368.9 ps"
+route-6,61a7060,sign-off,func,all,,,,0,0,,,"signoff-6 partial: 23 checks passed when written; clock report core 354.9 ps, skew 83.7 ps (misses); occ-timed passes at SS and FF; 3,544 hold buffers"
