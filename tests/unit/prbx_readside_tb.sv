@@ -1,5 +1,5 @@
 // Read side of the block: reader, weight loader, crossing FIFOs, expander and east outputs.
-`timescale 1ps/1ps
+`timescale 1ps/1fs
 module prbx_readside_tb;
   import prbx_pkg::*;
 
@@ -8,10 +8,37 @@ module prbx_readside_tb;
   localparam int DRAIN_ITEMS = 4 * PRBS;
 
   // CLOCKS AND RESETS
-  logic core_clk = 1'b0;
-  logic bf_clk = 1'b0;
-  always #470 core_clk = !core_clk;
-  always #1017 bf_clk = !bf_clk;
+  logic    core_clk = 1'b0;
+  logic    bf_clk = 1'b0;
+  realtime core_period = 940.0;
+  realtime bf_period = 2034.0;
+  realtime bf_delay = 0.0;                   // bf_clk starts this much after core_clk
+  bit      clocks_on = 1'b1;
+  bit      core_stopped;
+  bit      bf_stopped;
+
+  // Each clock stops low at the end of a period and both start again together, so that every weight write
+  // case begins with a known phase between them.
+  initial forever begin
+    core_stopped = 1'b1;
+    wait (clocks_on);
+    core_stopped = 1'b0;
+    while (clocks_on) begin
+      #(core_period / 2) core_clk = 1'b1;
+      #(core_period / 2) core_clk = 1'b0;
+    end
+  end
+
+  initial forever begin
+    bf_stopped = 1'b1;
+    wait (clocks_on);
+    bf_stopped = 1'b0;
+    #(bf_delay);
+    while (clocks_on) begin
+      #(bf_period / 2) bf_clk = 1'b1;
+      #(bf_period / 2) bf_clk = 1'b0;
+    end
+  end
 
   logic core_rst = 1'b1;
   logic bf_rst = 1'b1;
@@ -343,6 +370,8 @@ module prbx_readside_tb;
   int  first_transfer_cycle;
   int  last_transfer_cycle;
   int  drain_transfers;
+  int  idle_cycles;                          // with both readys high and transfers left
+  int  first_idle_after;                     // transfers before the first of them
   bit           report_gaps;
   logic         previous_iq_valid;
   logic         previous_iq_ready;
@@ -391,6 +420,13 @@ module prbx_readside_tb;
         errors++;
       end
 
+      // consecutive transfers
+      if (report_gaps && !discard && drain_transfers > 0 && drain_transfers < DRAIN_ITEMS && iq_tready && bw_tready
+          && !(iq_tvalid && iq_tready)) begin
+        if (idle_cycles == 0) first_idle_after = drain_transfers;
+        idle_cycles++;
+      end
+
       // transfers
       if (bw_tvalid && bw_tready) begin
         if (discard || bw_stale_now()) begin
@@ -427,9 +463,6 @@ module prbx_readside_tb;
           if (iq_tuser[2]) openers_accepted++;
           iq_accepted++;
           if (drain_transfers == 0) first_transfer_cycle = bf_cycle;
-          else if (bf_cycle != last_transfer_cycle + 1 && report_gaps)
-            $display("gap of %0d bf cycles before IQ transfer %0d of the drain", bf_cycle - last_transfer_cycle - 1,
-                     drain_transfers);
           last_transfer_cycle = bf_cycle;
           drain_transfers++;
         end
@@ -470,6 +503,7 @@ module prbx_readside_tb;
       expect_drain(int'(position.symbol[0]));
       discard = 1'b0;
       drain_transfers = 0;
+      idle_cycles = 0;
     end
     if (drain_running && !iq_full) push_cycles++;
     if (drain_running && iq_push) pushes++;
@@ -553,10 +587,8 @@ module prbx_readside_tb;
   int drain_span;                            // bf cycles from the first to the last transfer
   int drain_reads;
 
-  task automatic run_drain(input string name, input bit check_consecutive);
+  task automatic drain_once(input bit check_consecutive);
     int started;
-    int core_cycles;
-    int core_pushes;
     started = drains_started;
     report_gaps = check_consecutive;
     pushes = 0;
@@ -564,22 +596,34 @@ module prbx_readside_tb;
     pulse_strobe();
     while (drains_started == started) @(posedge core_clk);
     wait_drain_end(20000);
-    core_cycles = push_cycles;
-    core_pushes = pushes;
-    $display("%s: %0d IQ transfers in %0d bf cycles, %0d reads, %0d pushes in %0d core cycles with room",
-             name, drain_transfers, last_transfer_cycle - first_transfer_cycle + 1, reads_issued,
-             core_pushes, core_cycles);
-    if (drain_transfers != DRAIN_ITEMS) begin
-      $error("%s: %0d IQ transfers", name, drain_transfers);
-      errors++;
-    end
-    if (check_consecutive && last_transfer_cycle - first_transfer_cycle + 1 != DRAIN_ITEMS) begin
-      $error("%s: transfers not in consecutive bf cycles", name);
-      errors++;
-    end
     drain_span = last_transfer_cycle - first_transfer_cycle + 1;
     drain_reads = reads_issued;
     reads_issued = 0;
+  endtask
+
+  // Returns 1 if the drain failed.
+  function automatic bit judge_drain(input string name, input bit check_consecutive);
+    bit failed;
+    failed = 1'b0;
+    $display("%s: %0d IQ transfers in %0d bf cycles, %0d reads, %0d pushes in %0d core cycles with room",
+             name, drain_transfers, drain_span, drain_reads, pushes, push_cycles);
+    if (drain_transfers != DRAIN_ITEMS) begin
+      $error("%s: %0d IQ transfers", name, drain_transfers);
+      errors++;
+      failed = 1'b1;
+    end
+    if (check_consecutive && (drain_span != DRAIN_ITEMS || idle_cycles != 0)) begin
+      $error("%s: transfers not in consecutive bf cycles, %0d in %0d, %0d cycles without one after transfer %0d",
+             name, drain_transfers, drain_span, idle_cycles, first_idle_after);
+      errors++;
+      failed = 1'b1;
+    end
+    return failed;
+  endfunction
+
+  task automatic run_drain(input string name, input bit check_consecutive);
+    drain_once(check_consecutive);
+    void'(judge_drain(name, check_consecutive));
   endtask
 
   task automatic reset_domains(input bit core, input bit bf, input int cycles);
@@ -618,8 +662,281 @@ module prbx_readside_tb;
     end
   endtask
 
+  // WEIGHT WRITE SWEEP
+  // Writes go to beam 255, which no drain reads, because the order of a write and a read of one beam is free.
+
+  // Phase 0 keeps the clocks of the other drains, the rest take the specified periods with bf_clk starting in
+  // each eighth of a core_clk period.
+  localparam int RELATIONS = 9;
+  localparam real RELATION_CORE [RELATIONS] = '{940.0, 941.176, 941.176, 941.176, 941.176, 941.176, 941.176,
+                                               941.176, 941.176};
+  localparam real RELATION_BF [RELATIONS] = '{2034.0, 2034.505, 2034.505, 2034.505, 2034.505, 2034.505, 2034.505,
+                                             2034.505, 2034.505};
+  localparam real RELATION_DELAY [RELATIONS] = '{0.0, 0.0, 117.647, 235.294, 352.941, 470.588, 588.235, 705.882,
+                                                823.529};
+
+  // Section length on each layer: 0 is one section over the carrier, -1 random lengths of 1 to 4 with gaps
+  localparam int PATTERNS = 12;
+  localparam int SECTION_LENGTH [PATTERNS][4] = '{
+    '{1, 1, 1, 0}, '{1, 1, 0, 1}, '{1, 0, 1, 1}, '{0, 1, 1, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 2},
+    '{2, 2, 2, 2}, '{2, 2, 2, 2}, '{3, 3, 3, 3}, '{4, 4, 4, 4}, '{2, 3, 4, 6}, '{-1, -1, -1, -1}};
+  localparam bit STAGGERED [PATTERNS] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0};
+
+  // A configuration packet carries a weight write in every third beat after its header beat, so the last write
+  // of one packet and the first of the next are at least four cycles apart. Packets of the first two sizes with
+  // the first four spacings start at every offset of their period, the others at one drawn offset.
+  localparam int FIRST_INTERVAL = 3;
+  localparam int LAST_INTERVAL = 16;
+  localparam int INTERVALS = LAST_INTERVAL - FIRST_INTERVAL + 1;
+  localparam int PACKET_SIZES [4] = '{2, 4, 8, 16};
+  localparam int PACKET_SPACINGS [6] = '{4, 5, 7, 10, 16, 28};
+  localparam int SWEPT_SIZES = 2;
+  localparam int SWEPT_SPACINGS = 4;
+  localparam int RANDOM_PACKET_CASES = 6;
+  localparam int CLASSES = INTERVALS + $size(PACKET_SIZES) + 1;
+  localparam int PLAN_CYCLES = 6000;
+
+  bit write_plan [PLAN_CYCLES];              // packets of random size and spacing
+  int sweep_cases;
+  int sweep_failing;
+  int class_cases [CLASSES];
+  int class_failing [CLASSES];
+  int class_worst [CLASSES];                 // longest drain in bf cycles
+  int pattern_cases [PATTERNS];
+  int pattern_failing [PATTERNS];
+  int pattern_worst [PATTERNS];
+  int relation_cases [RELATIONS];
+  int relation_failing [RELATIONS];
+  int relation_worst [RELATIONS];
+
+  function automatic string pattern_name(input int pattern);
+    case (pattern)
+      0, 1, 2, 3, 4: begin
+        logic [3:0] mask;
+        for (int layer = 0; layer < 4; layer++) mask[layer] = (SECTION_LENGTH[pattern][layer] == 1);
+        return $sformatf("layers %b open in every PRB", mask);
+      end
+      5: return "layers 0111 open in every PRB, layer 3 in every second";
+      6: return "sections of 2 PRBs on every layer, aligned";
+      7: return "sections of 2 PRBs on every layer, staggered";
+      8: return "sections of 3 PRBs on every layer, staggered";
+      9: return "sections of 4 PRBs on every layer, staggered";
+      10: return "sections of 2, 3, 4 and 6 PRBs";
+      default: return "random sections of 1 to 4 PRBs with gaps";
+    endcase
+  endfunction
+
+  function automatic string class_name(input int index);
+    if (index == 0) return "weight writes every 3 core cycles (back to back)";
+    if (index < INTERVALS) return $sformatf("weight writes every %0d core cycles", index + FIRST_INTERVAL);
+    if (index < CLASSES - 1) return $sformatf("weight writes in packets of %0d", PACKET_SIZES[index - INTERVALS]);
+    return "weight writes in packets of random size and spacing";
+  endfunction
+
+  task automatic fill_pattern(input int half, input int pattern);
+    clear_half(half);
+    for (int layer = 0; layer < 4; layer++) begin
+      int length;
+      int section;
+      int prb;
+      length = SECTION_LENGTH[pattern][layer];
+      section = 0;
+      prb = 0;
+      if (length == 0) begin
+        place_section(half, layer, 0, PRBS, 8 + layer, 40 + layer);
+      end else if (length > 0) begin
+        if (STAGGERED[pattern] && layer % length != 0) begin
+          place_section(half, layer, 0, layer % length, 2 * layer + 1, $urandom_range(254));
+          prb = layer % length;
+        end
+        while (prb < PRBS) begin
+          place_section(half, layer, prb, length, 2 * layer + section % 2, $urandom_range(254));
+          section++;
+          prb += length;
+        end
+      end else begin
+        while (prb < PRBS) begin
+          int run;
+          run = $urandom_range(4, 1);
+          if ($urandom_range(7) != 0) begin
+            place_section(half, layer, prb, run, 2 * layer + section % 2, $urandom_range(254));
+            section++;
+          end
+          prb += run;
+        end
+      end
+    end
+  endtask
+
+  task automatic plan_random_packets();
+    int cycle;
+    foreach (write_plan[index]) write_plan[index] = 1'b0;
+    cycle = $urandom_range(63);
+    while (cycle < PLAN_CYCLES) begin
+      int writes;
+      writes = $urandom_range(16, 1);
+      for (int write = 0; write < writes && cycle < PLAN_CYCLES; write++) begin
+        write_plan[cycle] = 1'b1;
+        cycle += 3;
+      end
+      cycle += $urandom_range(64, 4) - 3;
+    end
+  endtask
+
+  // Packets of size writes, one every third cycle, repeat every period cycles from residue. Size 1 gives
+  // writes at a fixed interval, size 0 the random plan.
+  function automatic bit write_due(input int cycle, input int size, input int period, input int residue);
+    int position;
+    if (size == 0) return cycle < PLAN_CYCLES && write_plan[cycle];
+    position = ((cycle - residue) % period + period) % period;
+    return position % 3 == 0 && position / 3 < size;
+  endfunction
+
+  task automatic restart_clocks(input int relation);
+    repeat (8) @(posedge core_clk);
+    clocks_on = 1'b0;
+    wait (core_stopped && bf_stopped);
+    core_period = RELATION_CORE[relation];
+    bf_period = RELATION_BF[relation];
+    bf_delay = RELATION_DELAY[relation];
+    clocks_on = 1'b1;
+    wait (!core_stopped && !bf_stopped);
+  endtask
+
+  // A write in core cycle k of the case is sampled at its k-th rising edge. The offset counts the cycles from
+  // the one that starts the drain to the next packet, or to the next write of a random plan.
+  task automatic weight_write_case(input int relation, input int pattern, input int size, input int period,
+                                   input int residue, input string schedule, input int class_index);
+    int start_cycle;
+    int offset;
+    bit drain_over;
+    bit failed;
+
+    restart_clocks(relation);
+    fill_pattern(int'(position.symbol[0]), pattern);
+    repeat (4) @(posedge bf_clk);
+    start_cycle = -1;
+    drain_over = 1'b0;
+    fork
+      begin
+        drain_once(1'b1);
+        drain_over = 1'b1;
+      end
+      begin
+        int cycle;
+        cycle = 0;
+        while (!drain_over) begin
+          @(posedge core_clk);
+          cycle++;
+          if (drain_start && start_cycle < 0) start_cycle = cycle;
+          weight_write_valid <= write_due(cycle + 1, size, period, residue);
+          weight_write_beam <= 8'd255;
+          weight_write_vector <= random_vector();
+        end
+        weight_write_valid <= 1'b0;
+      end
+    join
+
+    if (size != 0) begin
+      offset = ((residue - start_cycle) % period + period) % period;
+    end else begin
+      offset = 0;
+      while (start_cycle + offset < PLAN_CYCLES && !write_plan[start_cycle + offset]) offset++;
+    end
+    failed = judge_drain($sformatf("%s, phase %0d, offset %0d, %s", pattern_name(pattern), relation, offset,
+                                   schedule), 1'b1);
+
+    sweep_cases++;
+    class_cases[class_index]++;
+    pattern_cases[pattern]++;
+    relation_cases[relation]++;
+    if (failed) begin
+      sweep_failing++;
+      class_failing[class_index]++;
+      pattern_failing[pattern]++;
+      relation_failing[relation]++;
+    end
+    if (drain_span > class_worst[class_index]) class_worst[class_index] = drain_span;
+    if (drain_span > pattern_worst[pattern]) pattern_worst[pattern] = drain_span;
+    if (drain_span > relation_worst[relation]) relation_worst[relation] = drain_span;
+  endtask
+
+  task automatic weight_write_sweep();
+    int expected;
+    for (int relation = 0; relation < RELATIONS; relation++) begin
+      $display("prbx_readside_tb: phase %0d: core_clk %.3f ps, bf_clk %.3f ps, starting %.3f ps after core_clk",
+               relation, RELATION_CORE[relation], RELATION_BF[relation], RELATION_DELAY[relation]);
+    end
+
+    for (int relation = 0; relation < RELATIONS; relation++) begin
+      for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+        for (int interval = FIRST_INTERVAL; interval <= LAST_INTERVAL; interval++) begin
+          for (int residue = 0; residue < interval; residue++) begin
+            weight_write_case(relation, pattern, 1, interval, residue,
+                              (interval == 3) ? "weight writes back to back"
+                                              : $sformatf("weight writes every %0d cycles", interval),
+                              interval - FIRST_INTERVAL);
+          end
+        end
+
+        foreach (PACKET_SIZES[size]) begin
+          foreach (PACKET_SPACINGS[spacing]) begin
+            int period;
+            period = 3 * (PACKET_SIZES[size] - 1) + PACKET_SPACINGS[spacing];
+            for (int residue = 0; residue < period; residue++) begin
+              if (size < SWEPT_SIZES && spacing < SWEPT_SPACINGS || residue == 0) begin
+                weight_write_case(relation, pattern, PACKET_SIZES[size], period,
+                                  (size < SWEPT_SIZES && spacing < SWEPT_SPACINGS) ? residue
+                                                                                   : $urandom_range(period - 1),
+                                  $sformatf("weight writes in packets of %0d, %0d cycles apart", PACKET_SIZES[size],
+                                            PACKET_SPACINGS[spacing]),
+                                  INTERVALS + size);
+              end
+            end
+          end
+        end
+
+        for (int draw = 0; draw < RANDOM_PACKET_CASES; draw++) begin
+          plan_random_packets();
+          weight_write_case(relation, pattern, 0, 0, 0, "weight writes in packets of random size and spacing",
+                            CLASSES - 1);
+        end
+      end
+    end
+    restart_clocks(0);
+
+    // summary
+    for (int index = 0; index < CLASSES; index++) begin
+      $display("prbx_readside_tb: %s: %0d of %0d cases failing, longest drain %0d bf cycles", class_name(index),
+               class_failing[index], class_cases[index], class_worst[index]);
+    end
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      $display("prbx_readside_tb: %s: %0d of %0d cases failing, longest drain %0d bf cycles", pattern_name(pattern),
+               pattern_failing[pattern], pattern_cases[pattern], pattern_worst[pattern]);
+    end
+    for (int relation = 0; relation < RELATIONS; relation++) begin
+      $display("prbx_readside_tb: phase %0d: %0d of %0d cases failing, longest drain %0d bf cycles", relation,
+               relation_failing[relation], relation_cases[relation], relation_worst[relation]);
+    end
+    $display("prbx_readside_tb: weight writes: %0d of %0d cases failing", sweep_failing, sweep_cases);
+
+    // case count
+    expected = RANDOM_PACKET_CASES;
+    for (int interval = FIRST_INTERVAL; interval <= LAST_INTERVAL; interval++) expected += interval;
+    foreach (PACKET_SIZES[size]) begin
+      foreach (PACKET_SPACINGS[spacing]) begin
+        expected += (size < SWEPT_SIZES && spacing < SWEPT_SPACINGS)
+                    ? 3 * (PACKET_SIZES[size] - 1) + PACKET_SPACINGS[spacing] : 1;
+      end
+    end
+    expected *= RELATIONS * PATTERNS;
+    if (sweep_cases != expected) begin
+      $error("weight write sweep ran %0d cases, expected %0d", sweep_cases, expected);
+      errors++;
+    end
+  endtask
+
   bit random_done;
-  localparam logic [3:0] OPENING_LAYERS [5] = '{4'b0111, 4'b1011, 4'b1101, 4'b1110, 4'b1111};
 
   initial begin
     errors = 0;
@@ -702,39 +1019,8 @@ module prbx_readside_tb;
       end
     join
 
-    // dense openings with weight writes back to back
-    // A configuration packet of weight writes gives one every third core_clk cycle. Each write delays the
-    // vector reads behind it, and with three or four openers a PRB the drain must still not fall behind bf_clk.
-    foreach (OPENING_LAYERS[pattern]) begin
-      int half;
-      bit drain_over;
-      half = int'(position.symbol[0]);
-      clear_half(half);
-      for (int layer = 0; layer < 4; layer++) begin
-        if (OPENING_LAYERS[pattern][layer]) begin
-          for (int prb = 0; prb < PRBS; prb++) begin
-            place_section(half, layer, prb, 1, 2 * layer + prb % 2, $urandom_range(254));
-          end
-        end else begin
-          place_section(half, layer, 0, PRBS, 8 + layer, 40 + layer);
-        end
-      end
-      drain_over = 1'b0;
-      fork
-        begin
-          run_drain($sformatf("layers %b open in every PRB, weight writes back to back", OPENING_LAYERS[pattern]), 1);
-          drain_over = 1'b1;
-        end
-        begin
-          while (!drain_over) begin
-            write_weight(255, random_vector());
-            @(posedge core_clk);
-          end
-        end
-      join
-      $display("prbx_readside_tb: layers %b open in every PRB, weight writes back to back: %0d transfers in %0d bf cycles, %0d reads",
-               OPENING_LAYERS[pattern], drain_transfers, drain_span, drain_reads);
-    end
+    // weight writes at every interval and offset, and in packets
+    weight_write_sweep();
 
     // expansion corners
     clear_half(int'(position.symbol[0]));
