@@ -330,6 +330,56 @@ proc term_pin {term} {
     get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 
+# LATEST REGISTER
+# The clock report reads the late arrival, derate included, at every register
+# of the domain. On route-6 the aims below took the mean of early and late at
+# one register in ten, and the report's latest came out 45.6 ps after the
+# stage's. The steps that hang buffers on the tree now read the same measure
+# as the report.
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc latest_register {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set arrival [late_arrival $pin]
+        if {[string is double -strict $arrival] && $arrival < 1e9} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+set core_registers {}
+dict for {name domain} $domains {
+    if {$domain ne "core_clk" || [string match fake* [get_property [get_cells $name] ref_name]]} continue
+    lappend core_registers [lindex [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] 0]
+}
+
+# A buffer hung on a tree net adds its pin and wire to that net and delays
+# every register below it. On route-6 the 17 input register buffers all hung
+# on one trunk net, each at its registers, and made that net's 7 leaves the
+# domain's latest. A buffer is therefore tried beside the driver of each net
+# it may hang on, so that its own net carries the long wire, and a hang that
+# makes the other registers' latest more than 2 ps later than before the
+# steps is refused.
+set hang_tolerance 2.0
+
+proc beside_driver {instance net} {
+    set driver [[driver_term $net] getInst]
+    lassign [$driver getLocation] x y
+    $instance setLocation $x [expr {$y + [[$driver getMaster] getHeight]}]
+    $instance setPlacementStatus PLACED
+}
+
+# A net that the stage makes takes the wire rule of the tree net above it.
+proc clock_rule {net parent} {
+    $net setSigType CLOCK
+    set rule [$parent getNonDefaultRule]
+    if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+}
+
 # MACRO CLOCKS
 # The fakeram macros need 50 ps of hold. Every macro's clock gates get a
 # buffer of their own, hung on the ancestor of its writers' leaf net where the
@@ -339,24 +389,19 @@ proc term_pin {term} {
 set macro_lead 30.0
 
 # A macro hung too early sets the domain's skew, so none is hung more than
-# 60 ps ahead of the latest register of a sample of every tenth one, unless
-# its writers' own leaf is already earlier. The rest of the 80 ps is left to
-# the sample, routing and the sign-off extraction.
+# 60 ps ahead of the domain's latest register, both read late, unless its
+# writers' own leaf is already earlier. The rest of the 80 ps is left to
+# routing and the sign-off extraction.
 set skew_reach 60.0
-set core_latest 0.0
-set index 0
-foreach pin [all_registers -clock_pins] {
-    if {[incr index] % 10} continue
-    if {[catch {expr {max($core_latest, [mid_arrival $pin])}} latest] == 0 && $latest < 1e9} {
-        set core_latest $latest
-    }
-}
-puts [format "latest register of the sample %.1f ps, macros hung no earlier than %.1f ps" $core_latest \
+set core_latest [latest_register $core_registers]
+puts [format "latest register %.1f ps late, macros hung no earlier than %.1f ps" $core_latest \
     [expr {$core_latest - $skew_reach}]]
+set macro_pins {}
 dict for {inst terms} $macro_gates {
     set gate_pins [lmap term $terms { term_pin $term }]
     set clock_pins [lmap term $terms { term_pin [[$term getInst] findITerm GCLK] }]
     set clock_pins [get_pins -of_objects [get_nets -of_objects $clock_pins] -filter "direction == input"]
+    lappend macro_pins {*}$clock_pins
     set inputs [lmap pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
         if {[get_property $pin is_register_clock] || $pin in $clock_pins} continue
         set pin
@@ -379,16 +424,27 @@ dict for {inst terms} $macro_gates {
     set name [string map {\\ {} . _ \[ _ \] _} [$inst getName]]
     set buffer [insert_buffer -load_pins $gate_pins -buffer_cell BUFx8_ASAP7_75t_L \
         -buffer_name ${name}_clock -net_name ${name}_clock]
-    set input [[$block findInst [get_name $buffer]] findITerm A]
+    set instance [$block findInst [get_name $buffer]]
+    set input [$instance findITerm A]
 
     set best ""
     set best_gap 1e9
+    set least ""
+    set least_latest 1e9
     set net $leaf
     while {$net ne ""} {
         $input connect $net
+        beside_driver $instance $net
         estimate_parasitics -placement
         set arrival [mid_arrival [lindex $clock_pins 0]]
-        if {($best eq "" || $arrival >= $floor) && abs($arrival - $target) < $best_gap} {
+        set late [late_arrival [lindex $clock_pins 0]]
+        set latest [latest_register $core_registers]
+        if {$latest < $least_latest} {
+            set least $net
+            set least_latest $latest
+        }
+        if {$latest <= $core_latest + $hang_tolerance && ($best eq "" || $late >= $floor)
+            && abs($arrival - $target) < $best_gap} {
             set best $net
             set best_gap [expr {abs($arrival - $target)}]
         }
@@ -401,10 +457,16 @@ dict for {inst terms} $macro_gates {
             }
         }
     }
+    if {$best eq ""} {
+        set best $least
+    }
     $input connect $best
+    beside_driver $instance $best
+    clock_rule [[$instance findITerm Y] getNet] $best
     estimate_parasitics -placement
-    puts [format "%-50s %6.1f ps, writers %6.1f ps, on %s" [$inst getName] \
-        [mid_arrival [lindex $clock_pins 0]] [expr {$target + $macro_lead}] [$best getName]]
+    puts [format "%-50s %6.1f ps late, %6.1f ps mid, writers %6.1f ps, on %s, latest register %.1f ps" \
+        [$inst getName] [late_arrival [lindex $clock_pins 0]] [mid_arrival [lindex $clock_pins 0]] \
+        [expr {$target + $macro_lead}] [$best getName] [latest_register $core_registers]]
 }
 
 # Each macro gate hangs on an ungated tree net and drives its own macro's
@@ -430,8 +492,9 @@ dict for {inst terms} $macro_gates {
 # delay of 0, so a register on a late leaf took up to eight hold buffers on
 # route-1 (u_parser.beat_data). The ungated core registers that an input
 # reaches through buffers alone are moved, leaf by leaf, to a buffer of their
-# own, hung where the tree's arrival lies closest to 15 ps before the
-# domain's mean.
+# own. These buffers share one branch buffer, hung where the tree's arrival
+# lies closest to 15 ps before the domain's mean, so that the tree takes one
+# load for them rather than one on a trunk net for each (route-6: 17).
 set input_lead 15.0
 set control_ports {core_clk bf_clk scan_clk scan_en test_mode core_rst_n bf_rst_n}
 
@@ -488,41 +551,90 @@ foreach clock {core_clk} {
     dict set domain_mean $clock [mean_arrival $sample]
 }
 set moved 0
+set input_pins {}
+set input_buffers {}
+set input_target 0.0
 dict for {leaf pins} $input_leaves {
     set clock [dict get $domains [get_name [get_property [lindex $pins 0] instance]]]
-    set target [expr {[dict get $domain_mean $clock] - $input_lead}]
-    if {[mid_arrival [lindex $pins 0]] <= $target} continue
+    set input_target [expr {[dict get $domain_mean $clock] - $input_lead}]
+    if {[mid_arrival [lindex $pins 0]] <= $input_target} continue
     set name [string map {\\ {} . _ \[ _ \] _} [$leaf getName]]
     set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_SL \
         -buffer_name ${name}_input -net_name ${name}_input]
-    set input [[$block findInst [get_name $buffer]] findITerm A]
+    set instance [$block findInst [get_name $buffer]]
+    clock_rule [[$instance findITerm Y] getNet] $leaf
+    lappend input_buffers $instance
+    lappend input_pins {*}$pins
+    incr moved [llength $pins]
+}
+
+if {[llength $input_buffers]} {
+    # every input buffer onto the first one's leaf, then the branch ahead of them
+    set start [[[lindex $input_buffers 0] findITerm A] getNet]
+    set x 0
+    set y 0
+    foreach instance $input_buffers {
+        set term [$instance findITerm A]
+        $term disconnect
+        $term connect $start
+        lassign [$instance getLocation] bx by
+        incr x $bx
+        incr y $by
+    }
+    set location [list [expr {$x / double([llength $input_buffers]) / $dbu}] \
+        [expr {$y / double([llength $input_buffers]) / $dbu}]]
+    set branch [insert_buffer -load_pins [lmap instance $input_buffers { term_pin [$instance findITerm A] }] \
+        -buffer_cell BUFx12f_ASAP7_75t_SL -location $location -buffer_name input_branch -net_name input_branch]
+    set branch [$block findInst [get_name $branch]]
+    set input [$branch findITerm A]
+    set moved_names {}
+    foreach pin $input_pins {
+        dict set moved_names [get_full_name $pin] 1
+    }
+    set others [lmap pin $core_registers { if {[dict exists $moved_names [get_full_name $pin]]} continue; set pin }]
+    set sample [lmap pin $input_pins { get_full_name $pin }]
+
     set best ""
     set best_gap 1e9
-    set net $leaf
+    set least ""
+    set least_latest 1e9
+    set net $start
     while {$net ne ""} {
         $input connect $net
+        beside_driver $branch $net
         estimate_parasitics -placement
-        set arrival [mid_arrival [lindex $pins 0]]
-        if {abs($arrival - $target) < $best_gap} {
-            set best $net
-            set best_gap [expr {abs($arrival - $target)}]
+        set arrival [mean_arrival $sample]
+        set latest [latest_register $others]
+        if {$latest < $least_latest} {
+            set least $net
+            set least_latest $latest
         }
-        if {$arrival < $target} break
+        if {$latest <= $core_latest + $hang_tolerance && abs($arrival - $input_target) < $best_gap} {
+            set best $net
+            set best_gap [expr {abs($arrival - $input_target)}]
+        }
+        puts [format "input branch on %-32s inputs %6.1f ps, other registers' latest %6.1f ps" \
+            [$net getName] $arrival $latest]
+        if {$arrival < $input_target} break
         set driver [[driver_term $net] getInst]
         set net ""
         if {[string match BUF* [[$driver getMaster] getName]]} {
             set net [[$driver findITerm A] getNet]
         }
     }
+    if {$best eq ""} {
+        set best $least
+    }
     $input connect $best
+    beside_driver $branch $best
+    clock_rule [[$branch findITerm Y] getNet] $best
     estimate_parasitics -placement
-    puts [format "%-40s %3d registers %6.1f ps, aim %6.1f ps" [$leaf getName] [llength $pins] \
-        [mid_arrival [lindex $pins 0]] $target]
-    incr moved [llength $pins]
+    puts [format "input branch on %s: inputs %6.1f ps against an aim of %6.1f ps" [$best getName] \
+        [mean_arrival $sample] $input_target]
 }
 estimate_parasitics -placement
-puts [format "input registers moved: %d on %d leaves, core mean %.1f ps" $moved \
-    [dict size $input_leaves] [dict get $domain_mean core_clk]]
+puts [format "input registers moved: %d on %d leaves, core mean %.1f ps, latest register %.1f ps late" $moved \
+    [llength $input_buffers] [dict get $domain_mean core_clk] [latest_register $core_registers]]
 
 # A leaf whose every register was moved is left driving nothing. Such tree
 # buffers, and any that only fed them, are removed.
@@ -751,5 +863,18 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 report_scenes $flow_dir/reports/cts $domains
+
+# The tree's estimate in the clock report's terms: the late arrival over
+# every scene at every core register and macro clock pin.
+set earliest {1e9 {}}
+set latest {0.0 {}}
+foreach pin [concat $core_registers $macro_pins] {
+    set arrival [late_arrival $pin]
+    if {![string is double -strict $arrival] || $arrival > 1e9} continue
+    if {$arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+    if {$arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+}
+puts [format "tree estimate core_clk: earliest %.1f ps at %s, latest %.1f ps at %s, skew %.1f ps" \
+    {*}$earliest {*}$latest [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 
 save_stage 7_cts
