@@ -226,8 +226,22 @@ from the layer's previous-entry register it asks for the vector and pushes the I
 the weight FIFO. Every drain starts with each previous-entry register at NO_ENTRY, so a reused entry index still
 loads its vector (R2). A crossing reset abandons the drain.
 
+While openers of the current PRB still wait for vectors, the reader reads the next PRB early for its flags only,
+so that its vectors are asked for behind theirs, and reads it again for its words. A read for words is issued only
+when the current PRB will have left by the time they return, that is, when at most three of its items remain after
+this cycle's push and every opener among them has its vector, counting one pushed into the weight FIFO in that
+cycle. A vector still in the loader is not counted, because weight writes take the table's port first and can
+hold it back, and words that return early are dropped and read again three cycles later.
+
 Weight loader (core_clk): weight_write_valid, beam and vector from the parser take the table's port first, and a
 vector request waits. It pushes weight_item_t items into the weight FIFO.
+
+A vector read takes three cycles from the port to the holding registers, and the macro's output is valid for one
+cycle, so a read starts only when a holding register is sure to be free for it. With three holding registers a
+read can start in every cycle that no write takes. With two, reads started at most twice in three cycles, and
+packets of two weight writes 3 and 4 cycles apart then cost drains with four opening layers a PRB six or seven
+bf_clk cycles (read-side unit test, read-side-2). The rule for the IQ output is that weight writes cost it no
+throughput at any rate, in packets or alone, with any section pattern.
 
 Registers and responses (core_clk): prbx_regs executes commands, keeps SYMBOL and the counters, and hands each
 response (64 bits) to prbx_response, which holds a queue of eight, drives the rsp port and reports a dropped

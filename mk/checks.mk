@@ -77,9 +77,10 @@ section-forward:
 # READ SIDE
 # Reader, weight loader, crossing FIFOs, expander and east outputs behind a
 # model of the gather's read port: every transfer and vector of each drain,
-# their order, consecutive transfers with both readies high (also with three
-# or four layers opening in every PRB while weight writes come back to back),
-# and resets in mid-drain.
+# their order, consecutive transfers with both readies high, and resets in
+# mid-drain. Consecutive transfers are also required while weight writes come
+# at every interval of 3 to 16 core cycles and every offset, or in packets,
+# with dense section openings, at nine phases between the clocks.
 READ_SIDE_RUN = $(subst {top},prbx_readside_tb,$(RTL_SIMULATE))
 
 read-side:
@@ -204,15 +205,15 @@ checks-fail:
 	grep -q 'looked up as .*, written' $(FAIL_DIR)/section_forward.txt \
 	    || { cat $(FAIL_DIR)/section_forward.txt; echo "section_forward: failed for another reason"; exit 1; }; \
 	echo "section_forward: detected"; grep -m2 'looked up as' $(FAIL_DIR)/section_forward.txt
-	@sed "s/<= vectors_left + 1'b1)/<= ((vectors_left + 1'b1) | 4'b0100))/" rtl/prbx_reader.sv > $(FAIL_DIR)/prbx_reader.sv
+	@sed "s/<= vectors_left + 4'(vector_done))/<= ((vectors_left + 4'(vector_done)) | 4'b0100))/" rtl/prbx_reader.sv > $(FAIL_DIR)/prbx_reader.sv
 	@test "$$(diff rtl/prbx_reader.sv $(FAIL_DIR)/prbx_reader.sv | grep -c '^>')" = 1 \
 	    || { echo "read_side: the change matches no line of rtl/prbx_reader.sv"; exit 1; }
 	@sed 's#^rtl/prbx_reader.sv$$#$(FAIL_DIR)/prbx_reader.sv#' tests/unit/prbx_readside_tb.f > $(FAIL_DIR)/read_side.f
 	@if $(PIN) $(subst {files},$(FAIL_DIR)/read_side.f,$(READ_SIDE_RUN)) > $(FAIL_DIR)/read_side.txt 2>&1 \
-	    && grep -q '^BENCH PASS' $(FAIL_DIR)/read_side.txt; then cat $(FAIL_DIR)/read_side.txt; echo "read_side: not detected"; exit 1; fi; \
+	    && grep -q '^BENCH PASS' $(FAIL_DIR)/read_side.txt; then tail -60 $(FAIL_DIR)/read_side.txt; echo "read_side: not detected"; exit 1; fi; \
 	grep -q 'weight writes back to back: transfers not in consecutive' $(FAIL_DIR)/read_side.txt \
-	    || { cat $(FAIL_DIR)/read_side.txt; echo "read_side: failed for another reason"; exit 1; }; \
-	echo "read_side: detected"; grep '^prbx_readside_tb: layers' $(FAIL_DIR)/read_side.txt | grep -v ' in 868 bf cycles'
+	    || { grep -m20 -E '^(ERROR|prbx_readside_tb)' $(FAIL_DIR)/read_side.txt; echo "read_side: failed for another reason"; exit 1; }; \
+	echo "read_side: detected"; grep '^prbx_readside_tb: weight writes' $(FAIL_DIR)/read_side.txt | grep -v ': 0 of '
 	@$(call expect_failure,$(IDLE_READ_X) --replace tests/cases/idle_read_x/prbx_weight_loader.sv --tests workload \
 	    --work $(FAIL_DIR)/idle_read_x,idle_read_x,FAIL workload: .*vector ...xxxxxxxx)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)

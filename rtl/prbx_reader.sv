@@ -274,9 +274,9 @@ module prbx_reader
   end
 
   // READ REQUESTS
-  // A read is issued when the current PRB should be gone by the time its words return. That allows
-  // one opener still waiting for its vector, which is then normally in flight. While more openers wait,
-  // the next PRB is read early instead, so that its vectors are asked for behind theirs.
+  // A read is issued only when the current PRB will be gone by the time its words return, so every opener
+  // left must have its vector, one of which may arrive in this cycle. A vector still in the loader can be held
+  // up by weight writes. While openers wait, the next PRB is read early instead, for its flags.
   logic [3:0] remaining;
   logic [2:0] openers_left;
   logic [3:0] vectors_left;
@@ -294,7 +294,7 @@ module prbx_reader
   end
 
   assign vectors_left = vectors_ready;
-  assign read_in_time = (count_after_push <= 3'(READ_LATENCY + 1)) && (4'(openers_left) <= vectors_left + 1'b1);
+  assign read_in_time = (count_after_push <= 3'(READ_LATENCY + 1)) && (4'(openers_left) <= vectors_left + 4'(vector_done));
   assign read_ahead = !next_valid && (4'(openers_left) > vectors_left);
   assign read_issue = running && !read_pending && (fetch_prb != 8'(PRBS)) && !clear && (read_in_time || read_ahead);
 

@@ -60,8 +60,11 @@ module prbx_weight_loader
   end
 
   // TABLE PORT
-  // Configuration writes take the port first. A read starts only when the two holding registers are sure
-  // to have room for its data, because the macro output is valid for one cycle only.
+  // Configuration writes take the port first. A read starts only when the holding registers are sure to have
+  // room for its data, because the macro output is valid for one cycle only. A read takes three cycles to reach
+  // them, so three registers let one read start in every cycle that no write takes.
+  localparam int HOLDS = 3;
+
   logic         ram_enable;
   logic         ram_write;
   logic [7:0]   ram_address;
@@ -71,18 +74,17 @@ module prbx_weight_loader
   logic [1:0]   issued_layer;
   logic         returned_valid;              // read data on the macro outputs
   logic [1:0]   returned_layer;
-  logic [1:0]   hold_valid;
-  logic [255:0] hold_vector [2];
-  logic [1:0]   hold_layer [2];
+  logic [HOLDS-1:0] hold_valid;              // filled from entry 0 up
+  logic [255:0] hold_vector [HOLDS];
+  logic [1:0]   hold_layer [HOLDS];
   logic [2:0]   committed;
 
-  assign committed = 3'(hold_valid[0]) + 3'(hold_valid[1]) + 3'(issued_valid) + 3'(returned_valid)
-                   - 3'(weight_push);
+  assign committed = 3'(hold_valid[0]) + 3'(hold_valid[1]) + 3'(hold_valid[2]) + 3'(issued_valid) + 3'(returned_valid) - 3'(weight_push);
   // An idle queue passes a request straight to the table.
   assign request_bypass = (request_count == '0);
   assign read_layer = request_bypass ? vector_layer : request_layer[request_head];
   assign read_beam = request_bypass ? vector_beam : request_beam[request_head];
-  assign read_start = !weight_write_valid && (!request_bypass || vector_request) && (committed < 3'd2)
+  assign read_start = !weight_write_valid && (!request_bypass || vector_request) && (committed < 3'(HOLDS))
                    && !crossing_rst;
 
   always_ff @(posedge clk) begin
@@ -127,26 +129,35 @@ module prbx_weight_loader
   end
 
   // HOLDING REGISTERS
-  logic hold_shift;
-  logic capture_first;
-  logic capture_second;
+  // Entry 0 is pushed. A push moves the others down one, and returned data goes to the lowest entry left empty.
+  logic [HOLDS-1:0] kept_valid;
+  logic [HOLDS-1:0] capture;
 
   assign weight_push = hold_valid[0] && !weight_full && !crossing_rst;
-  assign hold_shift = weight_push && hold_valid[1];
-  assign capture_first = returned_valid && (!hold_valid[0] || (weight_push && !hold_valid[1]));
-  assign capture_second = returned_valid && !capture_first;
+
+  assign kept_valid = weight_push ? {1'b0, hold_valid[2:1]} : hold_valid;
+  assign capture[0] = returned_valid && !kept_valid[0];
+  assign capture[1] = returned_valid && kept_valid[0] && !kept_valid[1];
+  assign capture[2] = returned_valid && kept_valid[1] && !kept_valid[2];
 
   always_ff @(posedge clk) begin
-    if (capture_first) begin
+    if (capture[0]) begin
       hold_vector[0] <= ram_read_data;
       hold_layer[0] <= returned_layer;
-    end else if (hold_shift) begin
+    end else if (weight_push) begin
       hold_vector[0] <= hold_vector[1];
       hold_layer[0] <= hold_layer[1];
     end
-    if (capture_second) begin
+    if (capture[1]) begin
       hold_vector[1] <= ram_read_data;
       hold_layer[1] <= returned_layer;
+    end else if (weight_push) begin
+      hold_vector[1] <= hold_vector[2];
+      hold_layer[1] <= hold_layer[2];
+    end
+    if (capture[2]) begin
+      hold_vector[2] <= ram_read_data;
+      hold_layer[2] <= returned_layer;
     end
   end
 
@@ -154,8 +165,7 @@ module prbx_weight_loader
     if (rst || crossing_rst) begin
       hold_valid <= '0;
     end else begin
-      hold_valid[0] <= capture_first || hold_shift || (hold_valid[0] && !weight_push);
-      hold_valid[1] <= capture_second || (hold_valid[1] && !weight_push);
+      hold_valid <= kept_valid | capture;
     end
   end
 
