@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was put through five reviews. Each worked from the requirements and the plan only, took concrete cases
-through it and reported the faults that it could show. Each row gives the failing case,
+The plan was put through six reviews. The first four and the sixth worked from the requirements and the plan
+only. The fifth also read the change's own RTL and ran simulations of its own, as its section says. Each took
+concrete cases through the design and reported the faults that it could show. Each row gives the failing case,
 its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
 the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
 
