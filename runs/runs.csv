@@ -67,4 +67,8 @@ signoff-4,b853e52,sign-off,func,all,49.1,0.0,8.6,0,0,60177,10980.0,"SIGNOFF FAIL
 signoff-4,b853e52,sign-off,shift,all,3139.3,0.0,8.6,0,0,60177,10980.0,clock report core 330.3 ps
 release-2,0b122f4,sign-off --release,all,all,49.1,0.0,8.6,0,0,60177,10980.0,"SIGNOFF PASS: 29 passed, record 19 of 19"
 ctl-2,f73ded9,sign-off --only timing,func,all,12.3,0.0,-1.7,0,0,,,"first layout of the second controller form's RTL before the gate placement; hold miss at a scan input; clock report core 368.9 ps"
-route-6,61a7060,sign-off,func,all,,,,0,0,,,"signoff-6 partial: 23 checks passed when written; clock report core 354.9 ps, skew 83.7 ps (misses); occ-timed passes at SS and FF; 3,544 hold buffers"
+route-6,61a7060,sign-off,func,all,8.6,0.0,11.3,0,0,60422,10979.7,"signoff-6: SIGNOFF PASS, 28 passed; clock report core 354.9 ps, skew 83.7 ps (misses, by hand); occ-timed passes at SS and FF (by hand); 3,546 hold buffers"
+read-side-1,f17fe5f,unit test,,,,,,,,,,"weight write sweep on the reader of 61a7060: 207 of 27,540 drains fail, longest 898 bf cycles for 868 transfers"
+route-7,5c64a19,detailed route,func,all,60.8,0.0,12.2,0,0,,,"tree stage in the clock report's terms on route-6's placement; clock report on a hand extraction: core 328.8 ps, skew 61.1 ps; 2,383 hold buffers"
+route-8,5c64a19,detailed route,func,all,64.9,0.0,11.9,0,0,,,"route-7 with one mode per corner: 2,815 hold buffers (116 at output ports); not taken"
+read-side-2,cb41dbe,unit test,,,,,,,,,,"reader words read with every vector and three holding registers in the loader: 0 of 27,540 drains fail"
