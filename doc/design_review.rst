@@ -466,3 +466,68 @@ period, the glitch, test_mode, stopped-clock and unload parts) and the routed-de
        capture_seen reloads 0 from the second stage, and the two pulses follow as from 00000.
      - occ-unit (stages-only load part, seen to fail on f73ded9 with 0 capture pulses), sign-off gatesim capture
        on the routed netlist (ctl-4 failed it; signoff-6)
+
+Sixth review: reader read timing and the weight loader's holding registers
+--------------------------------------------------------------------------
+
+The read-side unit test found drains that lost bf_clk cycles under weight writes (read-side-1). The reader now
+issues the read for a PRB's words only when every opener left in the current PRB has its vector, and the weight
+loader has three holding registers instead of two (read-side-2). The review worked from the requirements and the
+changed plan only, with a cycle model of the plan's rules of its own. It recomputed the budgets: a PRB has
+8.65 core cycles (four bf_clk transfers), a weight write takes three beats, so at most one comes every third
+cycle, and the table's port then carries at most 2.9 writes and 4 vector reads a PRB. The three faults it showed
+were omissions of the plan, which the RTL already handled; the plan now states each rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Every PRB opens four layers and bw_tready is held low from the strobe. The weight FIFO and the three
+       holding registers fill, and the early flags read of the next PRB asks for four more vectors. As the plan
+       read, five requests could then wait in the loader's queue of four, one would be lost and the drain would
+       never end.
+     - high (plan)
+     - The reader has at most four requests outstanding from request to push, so the queue cannot overflow. The
+       plan now states the bound.
+     - the loader's request_room assertion, live in every bench and read-side run; no run fails it
+   * - W2
+     - A bf reset in mid-drain with bw_tready low and all three holding registers full. As the plan read, the
+       loader kept them and pushed three stale vectors into the emptied weight FIFO, ahead of the next drain's
+       first opening.
+     - medium (plan)
+     - The core side's crossing reset clears the loader's queue and holding registers and discards a read in
+       flight. The plan now says so.
+     - read-side unit test, resets in mid-drain; a reset with all three registers full is not arranged there
+   * - W3
+     - iq_tready falls while a PRB's first read, for its words, is out. The words return before the current PRB
+       has left and are read again, and the second read returns cleared presence bits, so the PRB would go out
+       zero-filled.
+     - medium (plan)
+     - The reader keeps the flags, entry indexes and beam IDs of a PRB's first read and takes only the words from
+       the second. The plan now says so.
+     - bench run backpressure (random iq_tready), read-side unit test (ready patterns), mutant proof
+       reader_repeat_read
+   * - W4
+     - Throughput: four, three, one or alternating opening layers, writes every 3 to 8 cycles at every offset,
+       packets of two 3 and 4 cycles apart.
+     - none
+     - Holds. The worst case in the review's model takes 8.27 core cycles a PRB against 8.65, a margin of about
+       4%, so one more cycle in the request or return path would use it up.
+     - read-side unit test (read-side-2: 0 of 27,540 drains failing)
+   * - W5
+     - A weight write to the beam being read, a core reset, the first access after reset.
+     - none
+     - Holds. The write takes the port first and the read waits a cycle, and the interface leaves that order free.
+     - bench reset runs, read-side unit test
+   * - W6
+     - Area and power of the third holding register (258 flops).
+     - none
+     - About 120 um2, utilization about 0.2 points higher, well under the floorplan's stop. The register loads only
+       when a vector lands.
+     - floorplan check; signoff-7 power

@@ -231,10 +231,16 @@ so that its vectors are asked for behind theirs, and reads it again for its word
 when the current PRB will have left by the time they return, that is, when at most three of its items remain after
 this cycle's push and every opener among them has its vector, counting one pushed into the weight FIFO in that
 cycle. A vector still in the loader is not counted, because weight writes take the table's port first and can
-hold it back, and words that return early are dropped and read again three cycles later.
+hold it back. Words that still return early, for example while iq_full holds the current PRB, are dropped and
+read again three cycles later. The first read of a PRB clears its presence bits in the gather, so the reader keeps
+that read's flags, entry indexes and beam IDs and takes only the words from the second read. The reader has at
+most four vector requests outstanding, counted from request to push, so the loader's queue of four never
+overflows, whatever the weight FIFO and the holding registers hold.
 
 Weight loader (core_clk): weight_write_valid, beam and vector from the parser take the table's port first, and a
-vector request waits. It pushes weight_item_t items into the weight FIFO.
+vector request waits. It pushes weight_item_t items into the weight FIFO. A crossing reset on the core side
+clears its request queue and holding registers and discards any read in flight, so no vector of an abandoned
+drain reaches the weight FIFO after it.
 
 A vector read takes three cycles from the port to the holding registers, and the macro's output is valid for one
 cycle, so a read starts only when a holding register is sure to be free for it. With three holding registers a
