@@ -75,6 +75,18 @@ On signoff-7's parasitics (``make clock-report`` in the same ``make signoff``)::
     shift    both          18050      303.6    75.7
     PASS: insertion within 350 ps and skew within 80 ps in every mode
 
+The stage's figures against the report, split as in route-6 (late arrival at SS in func; the route stage's
+extraction re-run on 8_route with the platform's rules)::
+
+    part                                              latest register    section table macro
+    tree stage, before repair (every register, late)       323.8              269.4
+    repair and detailed placement                           +0.3               +0.3
+    route extraction against the placement estimate         -8.8              -30.2
+    sign-off extraction against the route stage's           +3.1               +3.2
+    clock report                                           318.4              242.7
+
+The stage now reads every register late, so the sample and the derate no longer add anything.
+
 The insertion aim (335 ps) is met by 16.6 ps. The skew aim (70 ps) is missed by 5.7 ps, and the stage's earliest
 sink lay 27.0 ps after the report's (latest: 5.8 ps), against the 10 ps aimed. The section table's macro buffer
 hangs beside the root buffer at the south edge and drives a 260 um wire to the macro's gate in the west band, and
