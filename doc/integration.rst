@@ -7,18 +7,16 @@ fronthaul on its west edge, drives the beamformer on its east edge, and has its 
 test pins on its south edge. The SoC routes over it on M8 and M9 and brings its supply down to the block's M7
 straps.
 
-Figures below come from the runs named with them, recorded in runs/. The final layout is route-6, built by the
-flow at commit 61a7060. views-5 is ``make views`` on that layout, read back with the arguments of
-``make views-check``. The clock trees of route-6 are timed by the clock report of its sign-off run (signoff-6),
-so the insertion delays and skews below are still those of earlier layouts, as labelled. signoff-6 had not
-finished when this note was written, so the sign-off figures (IR drop, the extraction comparison) are still those
-of signoff-1 on route-1.
+Figures below come from the runs named with them, recorded in runs/. The final layout is route-9 (release 1.1.1),
+built by the flow at commit fd46f2f. views-6 is ``make views`` on that layout, read back with the arguments of
+``make views-check``, and both ran within the layout's sign-off run (signoff-7). The clock trees, the timing of
+scan_en's fall, the IR drop and the sign-off extraction below are therefore signoff-7's on route-9.
 
 Outline and pins
 ----------------
 
 The die is 330.804 x 208.440 um. The core lies 2.16 um inside every edge, so no cell stands in that margin.
-Pins are 24 nm wide and reach 84 nm into the die from its edge (views-5, prbx.lef against the final DEF).
+Pins are 24 nm wide and reach 84 nm into the die from its edge (views-6, prbx.lef against the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +28,14 @@ Pins are 24 nm wide and reach 84 nm into the die from its edge (views-5, prbx.le
    * - west (x = 0)
      - M4
      - fh_tdata, fh_tkeep, fh_tlast, fh_tvalid, rsp_t* (221 pins)
-     - y 110.2 to 139.6
+     - y 110.1 to 144.0
    * - east (x = 330.804)
      - M4
      - iq_t*, bw_t* (652 pins)
-     - y 83.4 to 202.4
+     - y 82.8 to 202.1
    * - south (y = 0)
      - M5
-     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (179.6), bf_rst_n (210.1), sym_strobe
+     - core_clk (x 181.4), scan_clk (183.4), bf_clk (324.8), core_rst_n (177.0), bf_rst_n (210.1), sym_strobe
        (300.7), test_mode, scan_en, scan_in[15:0], scan_out[15:0]
      - x 152.8 to 324.8
    * - north
@@ -55,7 +53,7 @@ M2 are blocked over nearly the whole die, while M3 to M7 keep free tracks betwee
 route over the block on M8 and M9 only, because the free tracks on M3 to M7 follow this layout and change with
 every new routing of the block.
 
-.. list-table:: Blocked share of the die in prbx.lef (views-5)
+.. list-table:: Blocked share of the die in prbx.lef (views-6)
    :header-rows: 1
 
    * - M1
@@ -66,12 +64,12 @@ every new routing of the block.
      - M6
      - M7
    * - 90.9%
-     - 92.5%
-     - 68.2%
-     - 74.3%
-     - 34.1%
-     - 56.9%
-     - 29.8%
+     - 92.8%
+     - 68.4%
+     - 74.5%
+     - 35.7%
+     - 57.5%
+     - 31.7%
 
 No keep-out around the die is needed by the block itself. The SoC's wires reach the west and east pins on M4 and the
 south pins on M5, so the channels beside those edges must leave room for them.
@@ -83,12 +81,11 @@ VDD and VSS are pins on M7 only. Each is a set of vertical straps, 0.544 um wide
 to 206.289 um: 30 VDD straps from x = 4.976 um and 31 VSS straps from x = 3.888 um. The SoC must provide M8 and M9
 straps over the block that cross every one of them, with V7 vias at each crossing, and feed them from its bumps.
 
-The specification allows 3% static drop per rail. In signoff-1 (route-1) every M7 strap was taken as an ideal source
-over its whole length, and the block alone dropped 2.07% (14.5 mV of 0.7 V) at 77.4 mW. The final layout has the
-same grid, and its own drop will come from its sign-off run. That leaves 0.93% (6.5 mV) for the
-SoC, from its bumps through M9 and M8 down to the M7 straps, and the M7 strap length between two M8 straps counts
-against the SoC's share. The platform's M8 and M9 carry no resistance, so the SoC's own drop analysis must give them
-one.
+The specification allows 3% static drop per rail. In signoff-7 (route-9) every M7 strap was taken as an ideal source
+over its whole length, and the block alone dropped 0.90% (6.3 mV of 0.7 V) at 44.4 mW. That leaves 2.10% (14.7 mV)
+for the SoC, from its bumps through M9 and M8 down to the M7 straps, and the M7 strap length between two M8 straps
+counts against the SoC's share. The platform's M8 and M9 carry no resistance, so the SoC's own drop analysis must
+give them one.
 
 Clocks
 ------
@@ -125,7 +122,7 @@ core_clk and bf_clk are asynchronous to each other, and the block bounds every p
 period. The port budgets count from the mean clock arrival at the block's registers, so the SoC's own registers
 that talk to the block should be clocked at that arrival.
 
-.. list-table:: Mean clock arrival from the pin, ps (views-5, prbx_MODE_clocks.txt)
+.. list-table:: Mean clock arrival from the pin, ps (views-6, prbx_MODE_clocks.txt)
    :header-rows: 1
 
    * - Mode
@@ -134,36 +131,33 @@ that talk to the block should be clocked at that arrival.
      - FF
    * - func
      - core_clk
-     - 290.0
-     - 194.4
+     - 271.3
+     - 181.3
    * - func
      - bf_clk
-     - 188.0
-     - 124.6
+     - 207.2
+     - 138.3
    * - capture
      - core_clk
-     - 290.0
-     - 194.4
+     - 271.3
+     - 181.3
    * - capture
      - bf_clk
-     - 188.0
-     - 124.6
+     - 207.2
+     - 138.3
    * - shift
      - scan_clk
-     - 277.4
-     - 185.4
+     - 257.9
+     - 173.4
 
 Capture takes the same clock path as func, so its arrivals are those of func.
 
 The specification allows each domain 350 ps of insertion delay and 80 ps of skew, measured at SS from the clock pin
-through the controller. On the release 1.1 layout (route-5) the project's clock report on the sign-off parasitics
-(signoff-4) reads core_clk 344.3 ps in func and capture and 330.3 ps in shift with 68.7 ps of skew, and bf_clk 228.2
-and 289.1 ps. On route-6 (signoff-6) it reads [signoff-6]. The table below is release 1.0's (route-4), on the flow's
-extraction as labelled. The flow's clock report read them on route-4 with the flow's extraction. That run timed func
-and shift only. The capture row comes from the per-stage breakdown on the same extraction, which gives the report's
-figures in func and shift.
+through the controller. The table below is the project's clock report on route-9 with the sign-off parasitics of
+signoff-7, which times func, capture and shift. On the release 1.1 layout (route-5) the same report (signoff-4) read
+core_clk 344.3 ps in func and capture and 330.3 ps in shift with 68.7 ps of skew, and bf_clk 228.2 and 289.1 ps.
 
-.. list-table:: Insertion delay and skew at SS, ps (route-4, flow extraction)
+.. list-table:: Insertion delay and skew at SS, ps (route-9, signoff-7 parasitics)
    :header-rows: 1
 
    * - Mode
@@ -172,25 +166,24 @@ figures in func and shift.
      - bf_clk insertion
      - bf_clk skew
    * - func
-     - 318.6
-     - 63.4
-     - 221.1
-     - 26.8
+     - 318.4
+     - 75.7
+     - 237.7
+     - 23.9
    * - capture
-     - 318.6
-     - 63.4
-     - 221.1
-     - 26.8
+     - 318.4
+     - 75.7
+     - 237.7
+     - 23.9
    * - shift
-     - 304.0
-     - 63.4
-     - 256.7
-     - 10.6
+     - 303.6
+     - 75.7
+     - 273.5
+     - 13.5
 
-Both domains are inside both limits in every mode, and in shift the two trees together have 63.4 ps of skew. About
-3 ps of each insertion is the pin's modelled driver and its wire (3.1 ps at core_clk and scan_clk, 2.9 ps at
-bf_clk), which the SoC's own driver replaces. signoff-3 runs the same report on the sign-off parasitics, and its
-figures are in the block's README, section Targets and results.
+Both domains are inside both limits in every mode, and in shift the two trees together have 75.7 ps of skew. About
+3 ps of each insertion is the pin's modelled driver and its wire (3.0 ps at core_clk and scan_clk, 2.9 ps at
+bf_clk), which the SoC's own driver replaces.
 
 Test mode and the clock controllers
 -----------------------------------
@@ -246,10 +239,37 @@ them. These ten flops take scan_en from a buffer of their own beside the scan_en
 control flops took scan_en from the scan enable tree and missed by 215.3 ps (core_clk) and 38.2 ps (bf_clk) at SS,
 and their own buffer closed that.
 
-The flow's clock report on route-4 timed the clock trees only. This note therefore gives no route-4 figure for the
-slack of scan_en's fall, the time of the control select's fall or the earliest first capture edge. signoff-3's clock
-report times all three with the sign-off parasitics at SS and FF, and its figures are in the block's README,
-section Targets and results. On route-6 signoff-6's clock report gives [signoff-6].
+signoff-7's clock report times scan_en's fall on route-9 with the sign-off parasitics at SS and FF. The slack is the
+worst of each controller's five control flops, and the other two columns count from scan_en's fall at the pin.
+
+.. list-table:: scan_en's fall, ps (route-9, signoff-7)
+   :header-rows: 1
+
+   * - Corner
+     - Controller
+     - Slack at the control flops
+     - Control select falls
+     - First capture edge, no sooner than
+   * - SS
+     - core
+     - +347.7
+     - 350.0
+     - 3,147.9
+   * - SS
+     - bf
+     - +305.4
+     - 449.4
+     - 6,526.8
+   * - FF
+     - core
+     - +173.4
+     - 162.4
+     - 2,970.8
+   * - FF
+     - bf
+     - +128.3
+     - 224.0
+     - 6,311.9
 
 Resets
 ------
@@ -342,40 +362,40 @@ these inputs in shift, because it is timed to every scan enable pin. The beamfor
 its bf_clk pin, so the block's bf tree is part of their budget. Every output port carries a load of 10 fF, the east
 outputs 20 fF, and every input is driven by BUFx2_ASAP7_75t_R (the clocks by BUFx4).
 
-For timing against the pins, the block's own timing with zero delay at the pin in views-5 is given below, as the
+For timing against the pins, the block's own timing with zero delay at the pin in views-6 is given below, as the
 worst of the ports that the check samples and with the clock uncertainty included.
 
-.. list-table:: func, from the clock pin, ps (views-5, block with parasitics)
+.. list-table:: func, from the clock pin, ps (views-6, block with parasitics)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - west inputs: setup before the edge, hold after it
-     - 143.0, 155.2
-     - 23.9, 143.3
+     - 107.8, 185.4
+     - 36.1, 148.6
    * - rsp outputs: clock-to-output, max and min
-     - 593.1, 433.0
-     - 362.9, 264.4
+     - 542.4, 361.1
+     - 324.1, 219.6
    * - east outputs: clock-to-output, max and min
-     - 542.9, 353.8
-     - 320.9, 193.7
+     - 526.9, 329.5
+     - 319.0, 190.8
    * - ready inputs: setup, hold
-     - 336.4, 80.1
-     - 178.2, 80.0
+     - 343.5, 84.7
+     - 196.0, 87.0
    * - sym_strobe: setup, hold
-     - 55.0, 91.0
-     - 35.9, 79.3
+     - 60.2, 105.1
+     - 25.0, 96.7
 
-On route-6 capture takes the same clock path as func, and the block gives the same figures in capture (views-5).
+On route-9 capture takes the same clock path as func, and the block gives the same figures in capture (views-6).
 
 Views
 -----
 
 ``make views`` writes every view from the final routed database into build/views, and ``make views-check`` reads
 them back: the abstract against the DEF, each SDC on the netlist and against the project's SDC as the timer reads
-both, and each model against the block. views-5 took 4 min 14 s on one core, and its read-back 1 min 42 s. The largest
-peak that the timer reported in any of its sessions was 1,069 MB.
+both, and each model against the block. views-6 took 3 min 1 s on eight cores, and its read-back 1 min 23 s. The
+largest peak that the timer reported in any of its sessions was 1,065 MB.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +432,16 @@ peak that the timer reported in any of its sessions was 1,069 MB.
      - SS and FF, one a mode
 
 The SPEF comes from the flow's extraction of the routed database with the platform's RC rules (rcx_patterns.rules)
-and via resistances (setRC.tcl). It covers 62,856 nets with 111.4 pF in views-5. The rules hold one model, so the SS
+and via resistances (setRC.tcl). It covers 63,122 nets with 114.8 pF in views-6. The rules hold one model, so the SS
 and FF files are the same extraction. Each model was written in a session of its own with one corner's libraries,
 the SPEF, and the mode's SDC without its driving cells, because the model would count a driving cell into every arc.
 
 The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold checks. Their clock-to-output arcs
 are nominal and take the derate that the SoC sets on the instance, as the block's own timing does. With the SoC's 5%
-derate on the instance, each model was within 5.9 ps of the block's own slack on every sampled port (fronthaul,
+derate on the instance, each model was within 0.8 ps of the block's own slack on every sampled port (fronthaul,
 responses, IQ and weight outputs, ready inputs, strobe) in every mode and corner, against a tolerance of 10 ps
-(views-5). The largest deviation was rsp_tready's setup at SS in every mode, and every FF model was within
-0.9 ps. The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are
+(views-6). The largest deviation was rsp_tdata[0]'s hold at SS in every mode, and every FF model was within
+0.5 ps. The timer leaves out exceptions with -through or -to when it writes a model. The block's crossing bounds are
 such exceptions. They lie between the two clocks' registers, and the sampled ports matched without them. The ten
 outputs that are always 1 (rsp_tkeep, rsp_tlast and bw_tlast) have no arc in any model.
 
@@ -430,10 +450,6 @@ Caveats
 
 - The SRAM macros have only a typical timing view, which stands in at SS and FF. Every figure through a macro,
   insertion delays and the timing of the registers beside them included, is an estimate.
-- The flow's extraction gave 7.6% more total capacitance than the sign-off extraction on route-1 (113.7 against
-  105.6 pF). The views' delays are therefore somewhat longer than the sign-off's, which is pessimistic for setup
-  and optimistic for hold. Hold at the SoC's ports should keep a margin for it.
-- The whole sign-off run of route-6 (signoff-6) was still running when this note was written. Its extraction,
-  timing, clock report and IR drop were not read here, so the figures above that name signoff-1 are route-1's, and
-  the insertion delays and skews are those of route-5 (signoff-4) and route-4 (flow extraction).
-- scan_en's fall was not timed on route-6 for this note. Its slack comes from signoff-6's clock report.
+- The flow's extraction gave 7.5% more total capacitance than the sign-off extraction on route-9 (114.8 pF in
+  views-6 against 106.8 pF in signoff-7). The views' delays are therefore somewhat longer than the sign-off's, which
+  is pessimistic for setup and optimistic for hold. Hold at the SoC's ports should keep a margin for it.
