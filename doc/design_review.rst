@@ -495,7 +495,8 @@ were omissions of the plan, which the RTL already handled; the plan now states e
      - high (plan)
      - The reader has at most four requests outstanding from request to push, so the queue cannot overflow. The
        plan now states the bound.
-     - the loader's request_room assertion, live in every bench and read-side run; no run fails it
+     - the loader's request_room assertion, compiled into the read-side unit test's simulations, which do not
+       fire it (read-side-2)
    * - W2
      - A bf reset in mid-drain with bw_tready low and all three holding registers full. As the plan read, the
        loader kept them and pushed three stale vectors into the emptied weight FIFO, ahead of the next drain's
