@@ -59,4 +59,14 @@ checks-fail                   every failing case detected for its reason
 views-check                   pass: 13 of 13 read-back checks (views-6)
 ============================  ================================================================================
 
-The clock report's lines are in route-9. The release run on the same build is release-3.
+The clock report's lines are in route-9.
+
+Release run
+-----------
+
+release-3 is ``signoff run signoff/prbx.toml --release`` on the same build, started once the sign-off command had
+written runs/signoff.csv, in an output folder of its own while the own checks ran::
+
+    PASS  goals        6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS prbx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
