@@ -40,8 +40,10 @@ set_design_rules -same_polarity
 # CLOCK GATES
 # Register banks of eight bits or more that load under one enable get an
 # ICGx2 in place of their hold multiplexers. The gates' SE pins are tied low
-# here and joined to scan_en by the layout's scan stage.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+# here and joined to scan_en by the layout's scan stage. The counters keep
+# their multiplexers, so that a change to their update rule reaches them
+# through D alone and a spare-cell ECO need not rework a gate's enable.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -except {u_regs.counter*}
 
 # DESIGN
 read_rtl -top prbx {*}$sources

@@ -22,3 +22,7 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck signoff; do \
 	    command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# ECO PATCH MAPPING
+# Maps the ECO's patch module onto the spare cells alone.
+ECO_MAP = tools/eco_map.sh
