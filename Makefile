@@ -38,7 +38,9 @@ $(FLOW_DIR)/4_global.stamp: $(FLOW_DIR)/3_scan.def $(PLATFORM) flow/global_place
 	$(stamp)
 $(FLOW_DIR)/5_chains.stamp: $(FLOW_DIR)/4_global.def $(PLATFORM) flow/scan_stitch.tcl FORCE
 	$(stamp)
-$(FLOW_DIR)/6_placed.stamp: $(FLOW_DIR)/5_chains.def $(PLATFORM) flow/detail_place.tcl FORCE
+$(FLOW_DIR)/5_spares.stamp: $(FLOW_DIR)/5_chains.def $(PLATFORM) flow/spares.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/6_placed.stamp: $(FLOW_DIR)/5_spares.def $(PLATFORM) flow/detail_place.tcl FORCE
 	$(stamp)
 $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/6_placed.def $(PLATFORM) flow/timing.tcl $(SDC) FORCE
 	$(stamp)
@@ -66,6 +68,8 @@ $(FLOW_DIR)/4_global.def: $(FLOW_DIR)/4_global.stamp
 	$(call layout_stage,global_place)
 $(FLOW_DIR)/5_chains.def: $(FLOW_DIR)/5_chains.stamp
 	$(call layout_stage,scan_stitch)
+$(FLOW_DIR)/5_spares.def: $(FLOW_DIR)/5_spares.stamp
+	$(call layout_stage,spares)
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.stamp
 	$(call layout_stage,detail_place)
 
@@ -113,19 +117,25 @@ equivalence: $(FLOW_DIR)/$(NETLIST_STAGE).def
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
 check-floorplan: $(FLOW_DIR)/6_placed.def
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/6_placed.def --floorplan $(FLOW_DIR)/3_scan.def \
-	    --chains $(FLOW_DIR)/scan_chains.txt --flow flow
+	    --chains $(FLOW_DIR)/scan_chains.txt --flow flow --spares $(FLOW_DIR)/spares.txt
 
 # The check must reject a layout that breaks its rules, for the right reasons.
 BAD_FLOORPLAN = tests/cases/bad_floorplan
 check-floorplan-fails:
 	@mkdir -p $(FLOW_DIR)/logs
 	@$(FLOORPLAN_CHECK) --def $(BAD_FLOORPLAN)/placed.def --floorplan $(BAD_FLOORPLAN)/placed.def \
-	    --chains $(BAD_FLOORPLAN)/scan_chains.txt --flow flow > $(FLOW_DIR)/logs/bad_floorplan.log; \
+	    --chains $(BAD_FLOORPLAN)/scan_chains.txt --flow flow --spares $(BAD_FLOORPLAN)/spares.txt > $(FLOW_DIR)/logs/bad_floorplan.log; \
 	    status=$$?; cat $(FLOW_DIR)/logs/bad_floorplan.log; test $$status -eq 1 \
 	    && grep -q 'pin fh_tvalid is on the wrong side' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && grep -q 'chain 0 holds flops of' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && grep -q 'cell near_macro lies inside a macro keep-out' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && grep -q 'controller gate u_core_occ.u_source_gate.u_cell has its test enable on scan_en' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'cell near_macro lies .* um from the nearest spare module' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'spare spare_m00_flop_1 is missing' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'spare spare_m00_buf_1 is BUFx2_ASAP7_75t_L, listed as BUFx4_ASAP7_75t_L' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'spare spare_m00_nor2_1 stands at' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'spare spare_m00_nand2_1 input B is on stray, not the tie net' $(FLOW_DIR)/logs/bad_floorplan.log \
+	    && grep -q 'spare spare_m00_inv_1 output Y drives stray' $(FLOW_DIR)/logs/bad_floorplan.log \
 	    && echo "the check rejects the bad layout"
 
 # CONTINUOUS INTEGRATION

@@ -536,3 +536,123 @@ flops must reach them before their first source edge (see Clocks, resets and mod
 short and no repair may lengthen it. In shift the controllers pass scan_clk, and the reset synchronizers and the
 controllers' control flops shift like every other flop (R10). Every load must put 0 in the ten control flops:
 of the 32 values of one controller only 00000, 10000 and 11000 give two pulses.
+
+Spare cells
+-----------
+
+Release 1.2 puts spare-cell modules into the base layers, so that a later functional fix can be made as a
+metal-only ECO. The spares stage adds them after global placement and scan stitching, and no later stage moves,
+sizes, buffers or removes them.
+
+A module holds 18 LVT cells in two adjacent rows (4.5 x 0.54 um). Every input of every cell, the flops' D, SI, SE
+and CLK included, is tied to the module's TIELO output, and every output is left open. The TIEHI output stays
+open as a constant 1 for a fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per module
+     - Serves
+   * - INVx2
+     - 2
+     - polarity, an OR from a NOR2, a mux select
+   * - BUFx4
+     - 1
+     - a long wire to a new load
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decodes and enables
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - set, clear and hold terms
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compares and inversions
+   * - AO22x1
+     - 1
+     - a mux with an INVx2 on the select, or an OR with A2 and B2 on TIEHI
+   * - SDFHx1
+     - 2
+     - state
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - constant 0 for the module's inputs, constant 1 for a fix
+
+A spare is named ``spare_m<module>_<type>_<n>`` (``spare_m07_nand2_1`` is the first NAND2 of module 7), and the
+spares stage lists every spare with its master, place, orientation and module in ``spares.txt`` of the build.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare is only useful where its wires to the changed logic stay short. We require every logic cell to lie within
+30 um of a module, measured Manhattan from the cell's origin to the origin of the nearest spare.
+
+- Modules stand on a checkerboard: rows of modules a step apart, and along each row two steps apart, shifted by
+  one step from row to row. A point then lies at most one step from a module. We keep 5 um of the reach for the
+  snap to free sites beside taps and keep-outs, so the step is at most 25 um. Steps that divide the core evenly
+  give 22.68 um between module rows and 46.64 um between modules along a row, with modules on the core's edges.
+- A grid point inside a macro or its keep-out goes to the nearest free place, which is at the edge of the band or
+  channel beside it. Each 16 um channel thereby gets its own column of four modules.
+- The stage checks every site of every row against the reach and stops if one is out of it, so no later placement
+  or repair can put a cell out of reach.
+
+This gives 75 modules, 1,350 cells, of which 1,200 are logic cells and flops: 2.0% of the 60,700 standard cells
+of the 1.1.1 layout, where 1% would need 38 modules. They take 179 um2 (0.27% of the core) and count in the
+utilization, which rose from 54.1% to 54.3% at detailed placement (spares-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Modules
+   * - West band
+     - 19
+   * - Middle band
+     - 10
+   * - East band
+     - 14
+   * - North channels and gaps (layer 0, layers 0 and 1, layer 1, layer 1 and weights)
+     - 4 each
+   * - South channels (layer 2, layer 3)
+     - 4 each
+   * - South gap between the layer 2 and layer 3 pairs
+     - 8
+
+Two fixes set the mix and the count:
+
+- The counter clear-on-read change takes about 30 gates and no flop: per counter one OR into its clear term, a
+  shared read decode and a queue-full-next term. The 144 flops of the nine counters lie within 25 x 12 um of the
+  west band, and five modules lie within 30 um of them. An OR takes a NOR2 and an INV, or an AO22 with its second
+  inputs on TIEHI, so the five modules hold 15 ORs beside the NAND2s, NOR2s and AOI cells of the decode. The change
+  fits in three of them.
+- A fix of about 30 gates with 4 flops in the densest logic band needs three modules (14 logic cells and two flops
+  each). The middle band is the densest, with 18,887 cells on 45% of its area against 28% in the east band. A cell
+  there has 1 to 4 modules within 30 um (2.0 on average over 2,000 cells) and 4.1 within 45 um. Such a fix takes
+  the modules within reach and its remaining gates from modules up to about 45 um away. Three modules within
+  30 um of every cell would need about three times the count, which we do not spend for one case.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock pin is held low through the module's TIELO, so the flop never switches, timing sees no clock
+at it, and it is no sink of either tree. Spare flops are added after stitching, so they are on no chain; the
+floorplan and scan shift checks leave cells named ``spare_`` out of their chain counts.
+
+To use one, an ECO moves CLK from the tie net to the nearest leaf net of its domain's tree, which adds one sink to
+that tree, and D to the new logic. SE and SI stay tied low, so the flop stays out of the chains and is loaded only
+through its D pin.
+
+Protection and check
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare is FIRM, as the macros are, and under dont_touch, as is each module's tie net. Detailed placement
+legalizes the other cells around the FIRM spares. Repair, hold repair, the tree builder and filler insertion leave
+them as they are, and report the 75 tie nets of 41 pins as constant outputs that they leave unsplit. On spares-1
+no spare had moved or changed its master or connections after routing and fill.
+
+The floorplan check fails when a logic cell (not a filler, tap or spare) lies beyond 30 um of every module, naming
+the cell and its distance, when spare logic cells and flops are fewer than 1% of the other standard cells, and when
+a spare of the list is missing, has another master, place or orientation, is not fixed, or has anything but its
+module's tie net on an input or any net on an output. CI runs it on the placed layout (``make check-floorplan``),
+and sign-off runs the spare rules alone on the routed layout (``make check-spares``).

@@ -382,11 +382,55 @@ proc clock_rule {net parent} {
 
 # MACRO CLOCKS
 # The fakeram macros need 50 ps of hold. Every macro's clock gates get a
-# buffer of their own, hung on the ancestor of its writers' leaf net where the
-# macro clock pin's arrival lies closest to 30 ps before theirs. With a lead
-# of 40 ps the earliest macro set the domain's skew at 83 ps; hold repair
-# covers the rest of the 50 ps.
+# buffer of their own, hung on the tree net where the macro clock pin's
+# arrival lies closest to 30 ps before its writers'. With a lead of 40 ps the
+# earliest macro set the domain's skew at 83 ps; hold repair covers the rest
+# of the 50 ps.
 set macro_lead 30.0
+
+# The candidates are the ancestors of the writers' leaf net and every trunk
+# net of the domain's tree whose driver lies near the macro's gates.
+# A net whose driver is more than 150 um from the gates is not tried, because
+# the placement estimate of the buffer's long wire runs ahead of the routed
+# one: on route-9 the section table's buffer beside the root buffer drove
+# 260 um, estimated at 67.7 ps and routed at 54.9 ps, and the macro arrived
+# 27 ps before the stage's figure.
+set macro_reach 150.0
+
+proc tree_root {net} {
+    while {1} {
+        set driver [driver_term $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc reach {net gates} {
+    lassign [[driver_term $net] getAvgXY] found x y
+    set distance 0
+    foreach gate $gates {
+        set box [$gate getBBox]
+        set distance [expr {max($distance, abs(2 * $x - [$box xMin] - [$box xMax]) / 2
+                                + abs(2 * $y - [$box yMin] - [$box yMax]) / 2)}]
+    }
+    expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc driver_pin {net} {
+    term_pin [driver_term $net]
+}
+
+set core_root [dict get $roots core_clk output]
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_term $net] eq "" || [tree_root $net] ne $core_root} continue
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+            lappend trunk_nets $net
+            break
+        }
+    }
+}
 
 # A macro hung too early sets the domain's skew, so none is hung more than
 # 60 ps ahead of the domain's latest register, both read late, unless its
@@ -427,18 +471,50 @@ dict for {inst terms} $macro_gates {
     set instance [$block findInst [get_name $buffer]]
     set input [$instance findITerm A]
 
+    set gate_cells [lmap term $terms { $term getInst }]
+    set tried {}
+    set net $leaf
+    while {$net ne ""} {
+        if {$net eq $leaf || [reach $net $gate_cells] <= $macro_reach} {
+            $input connect $net
+            beside_driver $instance $net
+            estimate_parasitics -placement
+            set arrival [mid_arrival [lindex $clock_pins 0]]
+            dict set tried $net [list $arrival [late_arrival [lindex $clock_pins 0]] [latest_register $core_registers]]
+            if {$arrival < $target} break
+        }
+        set driver [[driver_term $net] getInst]
+        set net ""
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+                set net [$term getNet]
+            }
+        }
+    }
+
+    # trunk nets near the gates that are clocked before the aim, nearest first
+    set near {}
+    foreach net $trunk_nets {
+        if {[dict exists $tried $net]} continue
+        set distance [reach $net $gate_cells]
+        if {$distance > $macro_reach || [mid_arrival [driver_pin $net]] >= $target} continue
+        lappend near [list $net $distance]
+    }
+    foreach candidate [lsort -real -index 1 $near] {
+        set net [lindex $candidate 0]
+        $input connect $net
+        beside_driver $instance $net
+        estimate_parasitics -placement
+        dict set tried $net [list [mid_arrival [lindex $clock_pins 0]] [late_arrival [lindex $clock_pins 0]] \
+            [latest_register $core_registers]]
+    }
+
     set best ""
     set best_gap 1e9
     set least ""
     set least_latest 1e9
-    set net $leaf
-    while {$net ne ""} {
-        $input connect $net
-        beside_driver $instance $net
-        estimate_parasitics -placement
-        set arrival [mid_arrival [lindex $clock_pins 0]]
-        set late [late_arrival [lindex $clock_pins 0]]
-        set latest [latest_register $core_registers]
+    dict for {net figures} $tried {
+        lassign $figures arrival late latest
         if {$latest < $least_latest} {
             set least $net
             set least_latest $latest
@@ -448,14 +524,8 @@ dict for {inst terms} $macro_gates {
             set best $net
             set best_gap [expr {abs($arrival - $target)}]
         }
-        if {$arrival < $target} break
-        set driver [[driver_term $net] getInst]
-        set net ""
-        foreach term [$driver getITerms] {
-            if {[$term isInputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-                set net [$term getNet]
-            }
-        }
+        puts [format "    on %-32s %6.1f um, %6.1f ps late, %6.1f ps mid, latest register %.1f ps" \
+            [$net getName] [reach $net $gate_cells] $late $arrival $latest]
     }
     if {$best eq ""} {
         set best $least

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
-load_stage 5_chains
+load_stage 5_spares
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ELECTRICAL REPAIR

@@ -5,9 +5,10 @@ MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util checks-fail
+.PHONY: checks scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares reader-unit section-queue checks-fail
 
-checks: scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util
+checks: scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares \
+        reader-unit section-queue
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -15,6 +16,7 @@ checks: scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ
 ROUTED_NETLIST ?= $(FLOW_DIR)/9_final.v
 ROUTED_DEF ?= $(FLOW_DIR)/9_final.def
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SPARES ?= $(FLOW_DIR)/spares.txt
 PARASITICS_DIR ?= $(SIGNOFF_DIR)/parasitics
 
 # SCAN SHIFT
@@ -164,6 +166,14 @@ VT_DEF ?= $(FLOW_DIR)/6_placed.def
 vt-util:
 	python3 scripts/check_vt_utilization.py --def $(VT_DEF)
 
+# SPARE CELLS
+# Every spare of the list where the spares stage put it, inputs tied and
+# outputs open, and every logic cell within reach of a module, after routing.
+SPARES_USED ?=
+check-spares:
+	python3 scripts/check_floorplan.py --spares-only --def $(ROUTED_DEF) --spares $(SPARES) \
+	    $(if $(SPARES_USED),--used $(SPARES_USED))
+
 # FAILING INPUTS
 # Each check must reject its bad case for the stated reason, not merely stop.
 FAIL_DIR = $(CHECKS_DIR)/fail
@@ -171,7 +181,7 @@ expect_failure = if $(1) > $(FAIL_DIR)/$(2).txt 2>&1; then cat $(FAIL_DIR)/$(2).
 	grep -q '$(3)' $(FAIL_DIR)/$(2).txt || { cat $(FAIL_DIR)/$(2).txt; echo "$(2): failed for another reason"; exit 1; }; \
 	echo "$(2): detected"; grep '^FAIL' $(FAIL_DIR)/$(2).txt
 
-checks-fail:
+checks-fail: mutant-tests-fail
 	@mkdir -p $(FAIL_DIR)
 	@$(call expect_failure,$(SCAN_SHIFT) --netlist tests/cases/scan_shift/netlist.v \
 	    --chains tests/cases/scan_shift/scan_chains.txt --expect-chains 2 --work $(FAIL_DIR)/scan_shift,scan_shift,bits wrong)

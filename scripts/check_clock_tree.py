@@ -150,6 +150,8 @@ def main():
         for line in lines:
             if line[1] == "PIN":
                 print(f"{name}: {line[3]} ps of the insertion come from the {line[2]} pin's modelled driver and wire")
+            if line[1] == "TIED" and line[2] != "0":
+                print(f"{name}: {line[2]} clock pins held by a tie cell (spare flops) are no sinks")
         domains = [line for line in lines if line[1] == "DOMAIN"]
         if not domains:
             fail(f"{name}: no clock domain in the report ({log})")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed layout and the flow's settings to the floorplan and scan targets."""
+"""Hold the placed layout and the flow's settings to the floorplan, scan and spare targets."""
 import argparse
 import os
 import re
@@ -20,6 +20,10 @@ TOP_LAYER = 7               # signals and pins end on M7
 WEST = ("fh_", "rsp_")
 EAST = ("iq_", "bw_")
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
+SPARE_REACH_UM = 30.0       # every logic cell this close to a spare module
+SPARE_SHARE = 0.01          # spare cells, ties left out, against the other standard cells
+SPARE = re.compile(r"^spare_(m\d+)_")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 # DEF ORIENTATIONS
 # half 0 of each layer has its pins on its east edge, half 1 on its west edge
@@ -32,6 +36,7 @@ class Layout:
         self.units = 1000
         self.die = None
         self.components = {}     # name: master, x, y, orient (um)
+        self.status = {}         # name: PLACED, FIXED, ...
         self.pins = {}           # name: x, y, layer
         self.nets = {}           # name: [(instance or PIN, pin)]
         self.special_layers = set()
@@ -69,10 +74,11 @@ class Layout:
             raise SystemExit(f"FAIL: {path} has no die or no components")
 
     def read_components(self, text):
-        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
         if match:
-            name, master, x, y, orient = match.groups()
+            name, master, status, x, y, orient = match.groups()
             self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
+            self.status[name] = status
         else:
             name, master = text.split()[1:3]
             self.components[name] = (master, None, None, None)
@@ -90,7 +96,8 @@ class Layout:
 
     def read_nets(self, text):
         name = text.split()[1]
-        self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        # the routed wires follow the first option
+        self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
 
     def box(self, name):
         master, x, y, orient = self.components[name]
@@ -114,6 +121,30 @@ def read_sizes(platform):
             elif master and len(words) >= 4 and words[0] == "SIZE":
                 sizes[master] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_pin_directions(platform):
+    """Signal pins of every standard cell master with their direction."""
+    pins = defaultdict(dict)
+    folder = os.path.join(platform, "lef")
+    for file in os.listdir(folder):
+        if not file.endswith(".lef"):
+            continue
+        master = pin = None
+        for line in open(os.path.join(folder, file)):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[master][pin] = words[1]
+            elif pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[master].pop(pin, None)
+                pin = None
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+    return pins
 
 
 def setting(flow, name):
@@ -152,9 +183,14 @@ def check_outline(layout, floorplan, flow, faults):
     used = sum(w * h for master, *_rest in floorplan.components.values()
                if not master.startswith("TAPCELL")
                for w, h in [floorplan.sizes[master]])
-    utilization = used / area
+    # Spares are added after global placement, so they come from the placed layout.
+    spares = sum(w * h for name, (master, *_rest) in layout.components.items()
+                 if SPARE.match(name) and name not in floorplan.components
+                 for w, h in [layout.sizes[master]])
+    utilization = (used + spares) / area
     aspect = (ux - lx) / (uy - ly)
-    print(f"core {ux - lx:.2f} x {uy - ly:.2f} um, utilization {utilization:.3f}, aspect {aspect:.3f}")
+    print(f"core {ux - lx:.2f} x {uy - ly:.2f} um, utilization {utilization:.3f} with {spares:.1f} um2 of spares, "
+          f"aspect {aspect:.3f}")
     if utilization > MAX_UTILIZATION:
         faults.append(f"floorplan utilization {utilization:.3f}, at most {MAX_UTILIZATION}")
     if abs(ux - lx - CORE_UM[0]) > 1e-3 or abs(uy - ly - CORE_UM[1]) > 1e-3:
@@ -295,7 +331,8 @@ def check_chains(layout, chains_file, faults):
     for net, pins in layout.nets.items():
         for pin in pins:
             net_of[pin] = net
-    scan_flops = {name for name, (master, *_rest) in layout.components.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, (master, *_rest) in layout.components.items()
+                  if master.startswith("SDFH") and not SPARE.match(name)}
     on_chains = set()
     lengths = defaultdict(list)
     for chain in range(CHAINS):
@@ -348,30 +385,185 @@ def check_chains(layout, chains_file, faults):
             faults.append(f"chains on {clock} are not balanced ({min(counts)} to {max(counts)})")
 
 
+def spare_modules(layout):
+    modules = defaultdict(list)
+    for name, (master, x, y, _orient) in layout.components.items():
+        match = SPARE.match(name)
+        if match and x is not None:
+            modules[match.group(1)].append((x, y))
+    return modules
+
+
+def check_spare_reach(layout, faults):
+    """Every logic cell within reach of a spare module, from its origin to the nearest spare's."""
+    modules = spare_modules(layout)
+    logic = [(name, x, y) for name, (master, x, y, _orient) in layout.components.items()
+             if x is not None and not master.startswith(PHYSICAL + ("fake",)) and not SPARE.match(name)]
+    spares = sum(len(origins) for origins in modules.values())
+    ties = sum(1 for name, (master, *_rest) in layout.components.items()
+               if SPARE.match(name) and master.startswith(("TIELO", "TIEHI")))
+    print(f"spares: {len(modules)} modules, {spares} cells, {len(logic)} other standard cells")
+    if not modules:
+        faults.append("the layout holds no spare module")
+        return
+    if spares - ties < SPARE_SHARE * len(logic):
+        faults.append(f"{spares - ties} spare cells, fewer than {100 * SPARE_SHARE:.0f}% of {len(logic)} standard cells")
+
+    # Modules by square of the reach, with their bounding boxes.
+    boxes = {}
+    buckets = defaultdict(list)
+    for module, origins in modules.items():
+        xs = [x for x, _ in origins]
+        ys = [y for _, y in origins]
+        boxes[module] = (min(xs), min(ys), max(xs), max(ys))
+        for column in range(int(min(xs) // SPARE_REACH_UM), int(max(xs) // SPARE_REACH_UM) + 1):
+            for row in range(int(min(ys) // SPARE_REACH_UM), int(max(ys) // SPARE_REACH_UM) + 1):
+                buckets[column, row].append(module)
+
+    def nearest(x, y, candidates, bound):
+        best = None
+        for module in candidates:
+            lx, ly, ux, uy = boxes[module]
+            if max(lx - x, 0, x - ux) + max(ly - y, 0, y - uy) > (bound if best is None else min(best, bound)):
+                continue
+            for sx, sy in modules[module]:
+                distance = abs(sx - x) + abs(sy - y)
+                if best is None or distance < best:
+                    best = distance
+        return best
+
+    far = []
+    worst = (0.0, None)
+    for name, x, y in logic:
+        column, row = int(x // SPARE_REACH_UM), int(y // SPARE_REACH_UM)
+        candidates = {module for dx in (-1, 0, 1) for dy in (-1, 0, 1) for module in buckets.get((column + dx, row + dy), [])}
+        distance = nearest(x, y, candidates, SPARE_REACH_UM)
+        if distance is None or distance > SPARE_REACH_UM:
+            distance = min(abs(sx - x) + abs(sy - y) for origins in modules.values() for sx, sy in origins)
+            far.append((distance, name))
+        elif distance > worst[0]:
+            worst = (distance, name)
+    for distance, name in sorted(far, reverse=True)[:5]:
+        faults.append(f"cell {name} lies {distance:.1f} um from the nearest spare module, beyond {SPARE_REACH_UM:.0f} um")
+    if len(far) > 5:
+        faults.append(f"{len(far)} cells lie beyond {SPARE_REACH_UM:.0f} um of every spare module in all")
+    if not far and worst[1]:
+        print(f"farthest logic cell from a spare: {worst[1]}, {worst[0]:.1f} um")
+
+
+def read_spare_list(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL: {path} does not exist")
+    spares = {}
+    header = None
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            if header != ["name", "master", "x", "y", "orientation", "module"]:
+                raise SystemExit(f"FAIL: {path}:{number} is not the header name, master, x, y, orientation, module")
+            continue
+        if len(fields) != len(header):
+            raise SystemExit(f"FAIL: {path}:{number} has {len(fields)} fields")
+        name, master, x, y, orient, module = fields
+        spares[name] = (master, float(x), float(y), orient, module)
+    if not spares:
+        raise SystemExit(f"FAIL: {path} lists no spare")
+    return spares
+
+
+def check_spares(layout, spares_file, platform, faults, used=()):
+    """Spares where the list puts them, inputs on their module's tie net and outputs open.
+
+    Spares that an ECO connected keep their place and master, and their pins are not judged."""
+    listed = read_spare_list(spares_file)
+    directions = read_pin_directions(platform)
+    net_of = {}
+    for net, pins in layout.nets.items():
+        for pin in pins:
+            net_of[pin] = net
+    ties = {}
+    for name, (master, _x, _y, _orient, module) in listed.items():
+        if master.startswith("TIELO"):
+            ties[module] = net_of.get((name, "L"))
+
+    for name, (master, x, y, orient, module) in sorted(listed.items()):
+        if name not in layout.components:
+            faults.append(f"spare {name} is missing")
+            continue
+        found, fx, fy, forient = layout.components[name]
+        if found != master:
+            faults.append(f"spare {name} is {found}, listed as {master}")
+        if fx is None or abs(fx - x) > 1e-3 or abs(fy - y) > 1e-3 or forient != orient:
+            where = f"({fx:.3f}, {fy:.3f}) {forient}" if fx is not None else "unplaced"
+            faults.append(f"spare {name} stands at {where}, listed at ({x:.3f}, {y:.3f}) {orient}")
+        elif layout.status.get(name) != "FIXED":
+            faults.append(f"spare {name} is {layout.status.get(name)}, not fixed")
+        tie = ties.get(module)
+        if tie is None:
+            faults.append(f"spare {name}: module {module} has no tie net")
+            continue
+        if name in used:
+            continue
+        for pin, direction in sorted(directions.get(found, {}).items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and net != tie:
+                faults.append(f"spare {name} input {pin} is on {net or 'no net'}, not the tie net {tie}")
+            elif direction == "OUTPUT" and net is not None and not (found.startswith("TIELO") and net == tie):
+                faults.append(f"spare {name} output {pin} drives {net}")
+
+    own = {(name, pin) for name, (_m, _x, _y, _o, _module) in listed.items()
+           for pin in directions.get(listed[name][0], {})}
+    for module, tie in sorted(ties.items()):
+        strangers = [f"{instance}/{pin}" for instance, pin in layout.nets.get(tie, [])
+                     if (instance, pin) not in own and instance not in used]
+        if tie is not None and strangers:
+            faults.append(f"tie net {tie} of module {module} also reaches {strangers[0]}")
+    unlisted = sorted(name for name in layout.components if SPARE.match(name) and name not in listed)
+    if unlisted:
+        faults.append(f"{len(unlisted)} spares are not in {spares_file}, such as {unlisted[0]}")
+    print(f"spare list: {len(listed)} cells in {len(ties)} modules")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="placed", required=True, help="placed layout")
-    parser.add_argument("--floorplan", required=True, help="layout after the scan swap, before repair")
-    parser.add_argument("--chains", required=True, help="chain list of the stitching stage")
-    parser.add_argument("--flow", required=True, help="folder of the layout scripts")
+    parser.add_argument("--def", dest="placed", required=True, help="placed or routed layout")
+    parser.add_argument("--spares", required=True, help="spare list of the spares stage")
+    parser.add_argument("--spares-only", action="store_true", help="check the spares alone, as on the routed layout")
+    parser.add_argument("--floorplan", help="layout after the scan swap, before repair")
+    parser.add_argument("--chains", help="chain list of the stitching stage")
+    parser.add_argument("--flow", help="folder of the layout scripts")
+    parser.add_argument("--used", help="the ECO's report, whose spares may be connected")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     options = parser.parse_args()
+    if not options.spares_only and not (options.floorplan and options.chains and options.flow):
+        parser.error("--floorplan, --chains and --flow are needed unless --spares-only is given")
 
     sizes = read_sizes(options.platform)
     layout = Layout(options.placed, sizes)
-    floorplan = Layout(options.floorplan, sizes)
     faults = []
-    core = check_outline(layout, floorplan, options.flow, faults)
-    check_keepouts(layout, faults)
-    check_macros(layout, core, faults)
-    check_pins(layout, faults)
-    check_layers(layout, options.flow, faults)
-    check_chains(layout, options.chains, faults)
+    if not options.spares_only:
+        floorplan = Layout(options.floorplan, sizes)
+        core = check_outline(layout, floorplan, options.flow, faults)
+        check_keepouts(layout, faults)
+        check_macros(layout, core, faults)
+        check_pins(layout, faults)
+        check_layers(layout, options.flow, faults)
+        check_chains(layout, options.chains, faults)
+    check_spare_reach(layout, faults)
+    used = set()
+    if options.used:
+        import json
+        used = set(json.load(open(options.used))["touched_spares"])
+        print(f"spares connected by the ECO: {len(used)}")
+    check_spares(layout, options.spares, options.platform, faults, used)
     for fault in faults:
         print("FAIL:", fault)
     if faults:
         sys.exit(1)
-    print("floorplan and scan targets met")
+    print("spare targets met" if options.spares_only else "floorplan, scan and spare targets met")
 
 
 if __name__ == "__main__":

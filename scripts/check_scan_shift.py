@@ -51,7 +51,9 @@ def read_chains(path):
 
 
 def check_membership(netlist, chains):
-    flops = netlist.sequential()
+    # Spare flops are added after stitching and stay off the chains, SI and SE tied low.
+    everything = netlist.sequential()
+    flops = [(master, name) for master, name in everything if not name.startswith("spare_")]
     names = [name for _, name in flops]
     on_chain = [name for members in chains.values() for name in members]
     latches = [name for master, name in flops if master.startswith(("DHL", "DLL"))]
@@ -70,7 +72,11 @@ def check_membership(netlist, chains):
         problems.append(f"{len(unknown)} chain members not in the netlist, such as {unknown[0]}")
     if twice:
         problems.append(f"{twice} chain members listed twice")
-    print(f"flops: {len(names)} in the netlist, {len(on_chain)} on {len(chains)} chains")
+    spares = sorted(set(name for _, name in everything) - set(names))
+    on_chain_spares = sorted(set(spares) & set(on_chain))
+    if on_chain_spares:
+        problems.append(f"{len(on_chain_spares)} spare flops listed on a chain, such as {on_chain_spares[0]}")
+    print(f"flops: {len(names)} in the netlist, {len(on_chain)} on {len(chains)} chains, {len(spares)} spare flops off the chains")
     return problems
 
 

@@ -49,7 +49,26 @@ proc controller_of {net} {
     return $result
 }
 
-set sinks [all_registers -clock_pins]
+# A spare flop's clock pin stays on its module's tie cell until an ECO
+# clocks it, so such pins are no sinks.
+proc tied {net} {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+    }
+    return 0
+}
+
+set sinks {}
+set tied_pins 0
+foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [tied $net]} {
+        incr tied_pins
+        continue
+    }
+    lappend sinks $pin
+}
+puts "CLOCK TIED $tied_pins"
 set fanout {}
 set domains {}
 foreach pin $sinks {

@@ -12,6 +12,7 @@ STEPS = [
     ("port buffers", re.compile(r"_port_buffer$|_scan_enable_buffer$")),
     ("repair", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|gate_clone|place)\d+$|^(input|output)\d+$")),
     ("taps and fill", re.compile(r"^(TAP_|FILLER_|PHY_|DECAP_|WELLTAP)")),
+    ("spares", re.compile(r"^spare_")),
 ]
 
 
@@ -36,7 +37,7 @@ def main():
     if not cells:
         print(f"FAIL: no instance read from {args.netlist}")
         sys.exit(1)
-    for step in ("synthesis", "clock tree", "hold buffers", "port buffers", "repair"):
+    for step in ("synthesis", "clock tree", "hold buffers", "port buffers", "repair", "spares"):
         print(f"{step:<14} {counts[step]:>7}")
     routed = cells - counts["taps and fill"]
     print(f"{'routed':<14} {routed:>7}  (taps and fill left out: {counts['taps and fill']})")

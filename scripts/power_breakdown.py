@@ -139,7 +139,8 @@ def main():
     if len(roots) != 3:
         fail(f"clock ports found: {roots}")
     tree, sinks = clock_network(cells, renamed, roots)
-    registers = {name for name, cell in cells.items() if cell.startswith(("SDF", "DFF"))}
+    # Spare flops keep their clock pin on a tie cell until an ECO uses them.
+    registers = {name for name, cell in cells.items() if cell.startswith(("SDF", "DFF")) and not name.startswith("spare_")}
     unclocked = registers - sinks.keys()
     if unclocked:
         fail(f"{len(unclocked)} registers reached by no clock, such as {sorted(unclocked)[0]}")
@@ -160,6 +161,8 @@ def main():
         if cell.startswith("fake"):
             group = "macros"
             total += args.macro_mw * 1e-3
+        elif name.startswith("spare_"):
+            group = "spares"
         elif name in registers:
             group = "registers, gated" if sinks[name] else "registers, free"
             base = re.sub(r"(\[\d+\])*(\$_\w+)?$", "", name)
@@ -181,7 +184,7 @@ def main():
 
     total = sum(groups.values())
     print(f"{'group':<20} {'cells':>7} {'mW':>8}")
-    for group in ("macros", "registers, free", "registers, gated", "clock tree", "hold buffers", "logic"):
+    for group in ("macros", "registers, free", "registers, gated", "clock tree", "hold buffers", "logic", "spares"):
         print(f"{group:<20} {counts[group]:>7} {groups[group] * 1e3:>8.2f}")
     print(f"{'total':<20} {sum(counts.values()):>7} {total * 1e3:>8.2f}")
     gated = sum(1 for name in registers if sinks[name])
