@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was put through six reviews. The first four and the sixth worked from the requirements and the plan
-only. The fifth also read the change's own RTL and ran simulations of its own, as its section says. Each took
-concrete cases through the design and reported the faults that it could show. Each row gives the failing case,
-its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are those of
-the top-level testbench (see the test plan in tb/README.rst); timing runs are in runs/.
+The plan was put through seven reviews. The first four and the sixth worked from the requirements and the plan
+only. The fifth and the seventh also read the change's own RTL and ran checks of their own, as their sections
+say. Each took concrete cases through the design and reported the faults that it could show. Each row gives the
+failing case, its severity, the fix that is now in the specification (or marked open where it is not yet), and
+the test or run that covers it. Bench runs are those of the top-level testbench (see the test plan in
+tb/README.rst); timing runs are in runs/.
 
 First review
 ------------
@@ -532,3 +533,94 @@ were omissions of the plan, which the RTL already handled; the plan now states e
      - About 120 um2, utilization about 0.2 points higher, well under the floorplan's stop. The register loads only
        when a vector lands.
      - floorplan check; signoff-7 power
+
+Seventh review: clear on read (release 1.2.1 ECO)
+-------------------------------------------------
+
+Release 1.2.1 clears a counter on a read whose response the queue takes. prbx_response tells the register block
+in the read's own cycle whether the response will be dropped (queue_full_next), and the change goes into the
+release 1.2 layers as a metal-only ECO on the spare modules. The review worked from the requirements, the plan,
+the interface's Counters part, the RTL change and the ECO plan. We took layout figures from spares-1 (netlist,
+DEF and sign-off parasitics) and from a full rebuild of the release 1.2 base with the current synthesis script,
+which has no record in runs/ yet. On both we ran our own setup analysis at SS (sign-off parasitics on spares-1,
+placement estimates on the rebuild) and a cell-level simulation of each counter's next-state logic, which
+matched the RTL on 4,096 random vectors. The queue was checked in every reachable state by a small model of
+prbx_response. The patched RTL was not simulated by the review, and the ECO stage was not run. The clearing rule
+held in every case we worked (E4 to E6). The faults are in the ECO plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - spares-1, on which the Spare cells section rests, still has route-9's synthesis. Seven counters (all but
+       CPLANE_FULL and CPLANE_LATE) sit behind 14 clock gates whose enables carry the clear, so a clearing read
+       with no event would leave the gate shut whatever D does. Four counters also lack a single mending net.
+       UPLANE_NO_MATCH at 16'h00BD, read with the response taken and no event, must become 0. Its clear enters
+       through three AO21 cells, merged with the reset, with bit 0 and with bit 15, and replacing the first alone
+       gives 16'h0001. UPLANE_WINDOW, UPLANE_UNALIGNED and RSP_DROPPED are alike. The only net that carries
+       every clear is the shared write decode, which also drives SYMBOL and position_valid.
+     - high
+     - Open. The ECO base must be a layout rebuilt with the current synthesis script and signed off as release
+       1.2, and the plan's spare figures must be measured on it. On our rebuild no counter is gated and eight
+       counters each have one net of their own (an OR2 or AND2 into all 16 bits) that mends them. UPLANE_WINDOW
+       needs two, because bit 0 takes the clear through an AO21 of its own, so the plan should expect ten nets.
+     - the ECO stage's point-by-point proof (registers and clock-gate enables)
+   * - E2
+     - The plan gives no budget for the new path from rsp_tready through queue_full_next to the clear nets. On
+       spares-1 rsp_tready leaves its port buffer at 908.5 ps behind two hold buffers, and the MALFORMED clear
+       net is required at 939.7 ps, which leaves 31 ps for at least three gates and about 40 um of wire. Stages
+       on the existing rsp_tready paths take 24 to 49 ps each at SS. On the rebuild the port buffer output is at
+       839.7 ps and the ten nets are required at 1,002.3 ps (STROBE_DROPPED) to 1,124.5 ps, which leaves
+       162.6 ps for the gates, a buffer for ten loads and 23 to 33 um of wire. The rsp_tready paths into
+       prbx_response have little slack already (14.1 ps on the rebuild, the worst of the layout in our estimate,
+       and 60.7 ps at sign-off on spares-1).
+     - medium
+     - Open. The plan must give the path's budget on the base, and the patch should enter rsp_tready at its last
+       gate, with the part of queue_full_next that comes from flops built ahead of it, as prbx_response does.
+     - sign-off timing of the ECO at SS and FF
+   * - E3
+     - On the rebuild the 144 counter flops lie in 18.5 x 16.7 um. Four modules lie within 30 um of some of them
+       (38, 30, 23 and 31 reach 144, 75, 35 and 24 flops), but only module 38 lies within 30 um of all ten nets
+       to be replaced (7.3 to 13.3 um), and module 30 of one. Each net needs one or two cells, queue_full_next
+       about five and the read term one or two, so about 25 cells by our count against the 14 logic cells of
+       module 38, which hold one AO22 and two INVx2. The rest go to modules 30, 23 and 31, 31 to 33 um from the
+       middle of the counter logic, where the plan assumes 30 um at most.
+     - low
+     - No change to the method. The plan should count the change per replaced net, name the modules it uses and
+       take wires of up to 35 um into the timing of E2.
+     - the ECO stage's spare assignment, sign-off timing of the ECO
+   * - E4
+     - Counter races. Increments in the cycle of a clearing read, in the cycle before and after, steps of 2 from
+       CPLANE_FULL and CPLANE_LATE, a read then a write and a write then a read of one counter in successive
+       cycles, two reads back to back, and saturation (16'hFFFE plus 2, 16'hFFFF plus events, a clear with a
+       step of 2).
+     - none
+     - Holds. A read returns the value at the start of its cycle and the counter keeps only that cycle's step,
+       so each event is returned once. A write after a read drops the events of the read's cycle, which the
+       rule allows because software wrote. A saturated counter returns 16'hFFFF once and then counts from the
+       read's step.
+     - the patched bench's counter tests in the config run (running totals, a read in the increment cycle,
+       read and write in successive cycles, saturation)
+   * - E5
+     - queue_full_next against the drop one cycle later, in all 9 reachable states (count 0 to 7 held behind the
+       port, or empty), with response_valid and rsp_tready each 0 and 1, a response leaving in the same cycle,
+       and reset.
+     - none
+     - Holds in all 36 cases. A free port leaves at most six waiting in the next cycle, and a held port drops
+       exactly when the count with the arriving response reaches seven. In the first reset cycle the flag may
+       come from the old state, but the counters are reset in that cycle.
+     - the patched bench's counter tests (random rsp_tready in running totals, dropped reads), the ECO stage's
+       point-by-point proof
+   * - E6
+     - A read of RSP_DROPPED whose own response is dropped.
+     - none
+     - Holds. The counter is not cleared, and the drop is counted two cycles later, so the next read that the
+       queue takes returns the old value, this drop and any later ones.
+     - the patched bench's dropped-read test and its RSP_DROPPED read into a full queue with rsp_tready rising 0
+       to 19 cycles later

@@ -323,8 +323,9 @@ Every command is answered by one 64-bit response beat, in command order:
    * - 63:32
      - read data for a register read, zero otherwise
 
-Responses wait in a queue of eight. A response that finds the queue full is dropped and increments RSP_DROPPED; the
-command itself still takes effect. With rsp_tready held high the response of a command leaves within eight core_clk
+Responses wait in a queue of eight. A response that finds the queue full is dropped and increments RSP_DROPPED. The
+command itself still takes effect, except that from release 1.2.1 a counter read whose response is dropped does not
+clear the counter (see Counters). With rsp_tready held high the response of a command leaves within eight core_clk
 cycles of the command's last beat.
 
 A weight write replaces the 256-bit vector of its beam ID. It takes the weight table's port ahead of the reader,
@@ -337,8 +338,7 @@ Registers
 ---------
 
 Registers are 32 bits wide, at byte addresses. Reads of an undefined address return zero, and writes to it are
-ignored. Counters are 16-bit, saturate at 16'hFFFF, and are cleared by a write of any value. When a counter is read
-in the cycle that it increments, either value can be returned.
+ignored. Counters are 16-bit and saturate at 16'hFFFF. How they are cleared depends on the release (see Counters).
 
 .. list-table::
    :header-rows: 1
@@ -397,14 +397,44 @@ in the cycle that it increments, either value can be returned.
      - read, clear
      - strobes that arrived during a drain or while SYMBOL is invalid
 
-A counter that is cleared and incremented in the same cycle keeps the increment. A response that finds eight
-responses held is dropped, even if one leaves in that cycle.
+A response that finds eight responses held is dropped, even if one leaves in that cycle.
 
 A write to SYMBOL with a symbol above 13, a slot ID above 1 or a subframe above 9 leaves the register unchanged.
 Any other write sets the position and marks it valid, and also empties the section table and clears every buffered
 PRB. A drain that is running then continues and sends zero-filled PRBs for the rest of its symbol. SYMBOL becomes
 invalid after a core reset and after every reset of the crossing, from either domain. A SYMBOL write during a
 crossing reset is answered but not applied, and a SYMBOL write wins over a drain start in the same cycle.
+
+Counters
+~~~~~~~~
+
+The nine counters from UPLANE_NO_MATCH to STROBE_DROPPED are cleared as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Releases
+     - Cleared by
+     - Counter read in the cycle that it increments
+   * - 1.0 to 1.2
+     - a write of any value
+     - either value can be returned
+   * - 1.2.1
+     - a write of any value, and a read whose response the queue takes
+     - the value before the increment is returned
+
+In every release a counter that is cleared and incremented in the same cycle keeps the increment.
+
+From release 1.2.1, while software does not write a counter, every event that it counts is returned by exactly one
+read response. The register block handles a read command in one core_clk cycle and returns the counter's value at
+the start of that cycle. An increment in that cycle is not in the returned value and stays in the counter for the
+next read. If the response queue takes the response, the counter is cleared in that cycle. If the response is
+dropped because the queue is full, the counter is not cleared and goes on counting as if no read had come. That
+cycle is not visible at the ports, so an event counted close to a read's command can be returned by that read or by
+the next one, but never by both.
+
+Software on releases 1.0 to 1.2 reads a counter and then writes it to clear it, and an event counted between the
+two is lost. From release 1.2.1 it only reads.
 
 Symbols and drains
 ------------------
