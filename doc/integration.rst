@@ -12,6 +12,24 @@ built by the flow at commit fd46f2f. views-6 is ``make views`` on that layout, r
 ``make views-check``, and both ran within the layout's sign-off run (signoff-7). The clock trees, the timing of
 scan_en's fall, the IR drop and the sign-off extraction below are therefore signoff-7's on route-9.
 
+Releases 1.2 and 1.2.1
+----------------------
+
+Release 1.2 adds 75 spare-cell modules to the base layers (PRBX plan, Spare cells) and gives the counters no clock
+gates. Its ports, pins, outline, supply and modes are those of release 1.1.1. Release 1.2.1 is a metal-only ECO on
+release 1.2's layout (PRBX plan, Metal-only ECO): the same cells in the same places, with spares connected and the
+touched nets routed again, so an SoC that has placed 1.2 takes 1.2.1 without a change to its floorplan.
+
+Software sees one change in 1.2.1. A read of any of the nine counters (UPLANE_NO_MATCH to STROBE_DROPPED) returns
+the count and clears it, unless the response is dropped because the response queue is full, and a write still
+clears it. Every counted event is then returned by exactly one read response, so a driver reads a counter and adds
+the value to its own total, and no longer writes the counter after reading it. On releases 1.0 to 1.2 a read
+leaves the count in place and a write clears it (PRBX interface, Counters). A driver that must serve both can
+tell them apart only by the release, since the ID register is the same.
+
+The figures in the rest of these notes are release 1.1.1's (route-9, signoff-7). The README gives release 1.2's
+and 1.2.1's sign-off figures beside them, and the views of 1.2.1 are written and read back by its sign-off run.
+
 Outline and pins
 ----------------
 

@@ -621,11 +621,12 @@ utilization, which rose from 54.1% to 54.3% at detailed placement (spares-1).
 
 Two fixes set the mix and the count:
 
-- The counter clear-on-read change takes about 30 gates and no flop: per counter one OR into its clear term, a
-  shared read decode and a queue-full-next term. The 144 flops of the nine counters lie within 25 x 12 um of the
-  west band, and five modules lie within 30 um of them. An OR takes a NOR2 and an INV, or an AO22 with its second
-  inputs on TIEHI, so the five modules hold 15 ORs beside the NAND2s, NOR2s and AOI cells of the decode. The change
-  fits in three of them.
+- The counter clear-on-read change takes about 25 to 30 gates and no flop: per counter one or two gates into its
+  clear term, a shared read decode and a queue-full-next term of about five gates. On the release 1.2 layout the
+  144 counter flops lie within 18.5 x 16.7 um of the west band. Four modules lie within 30 um of some of them
+  (modules 38, 30, 23 and 31), and module 38 lies within 30 um of every counter's clear net, so the change takes
+  module 38 and spills into the other three, 31 to 33 um from the middle of the counter logic (seventh design
+  review).
 - A fix of about 30 gates with 4 flops in the densest logic band needs three modules (14 logic cells and two flops
   each). The middle band is the densest, with 18,887 cells on 45% of its area against 28% in the east band. A cell
   there has 1 to 4 modules within 30 um (2.0 on average over 2,000 cells) and 4.1 within 45 um. Such a fix takes
@@ -656,3 +657,41 @@ the cell and its distance, when spare logic cells and flops are fewer than 1% of
 a spare of the list is missing, has another master, place or orientation, is not fixed, or has anything but its
 module's tie net on an input or any net on an output. CI runs it on the placed layout (``make check-floorplan``),
 and sign-off runs the spare rules alone on the routed layout (``make check-spares``).
+
+Metal-only ECO
+--------------
+
+Release 1.2.1 changes the counters to clear on read (PRBX interface, Counters) as a metal-only ECO on release
+1.2's routed database. Release 1.2's RTL, scripts and testbench stay as they are, so that make still builds its
+database. The change stands in ``eco/`` as patches to the RTL, the reference model and the testbench, which make
+applies to a copy (``make eco-sources``), and the copy is synthesized with the release's own script
+(``make eco-synth``).
+
+The RTL change is small: the response queue says whether it will be full in the next cycle, which is exactly when a
+response offered then is dropped, and the register block clears counter c in a cycle with
+``(is_write || (is_read && !queue_full_next)) && counter_selected[c]``. Synthesis gives the counters no clock
+gates (tools/synth.tcl), so a change of their update rule reaches their registers through D alone.
+
+The ECO stage (``make eco``) works on the netlist of the routed database and the patched netlist, by register name:
+
+- Every compared point, a register's next state (through its clock gate, if it has one), a clock gate's enable, a
+  macro input or an output, is simulated in both netlists on random values of the registers and inputs. Those that
+  simulate alike are then proved alike by a SAT solver, so the changed points are exactly known. Random values
+  almost never reach a counter read (a 24-bit command match), which is why the proof is needed.
+- For the changed points, the stage looks for one net of the base whose replacement mends a group of them, trying
+  the nets within eight levels of the changed registers. The replacement is a net of the patched netlist, built
+  from nets that the base already has wherever their values agree, or the base net itself taken with one such net
+  through one gate. Each choice is proved by the solver over every point that the net reaches before it is kept;
+  a counterexample becomes a new simulation pattern.
+- The replacement logic is mapped by synthesis onto the spare types alone, and each gate takes the nearest free
+  spare of its type to the cells that it joins.
+- The edits are applied to a copy of the released database: spare inputs move from their tie net to the new nets,
+  and the loads of each replaced net move to its replacement. Only the nets whose pins changed lose their wires,
+  and they are routed again by incremental global routing and detailed routing. No cell is added, moved, sized or
+  removed, and the stage stops if one is.
+- ``make eco-check`` compares the ECO's netlist with the patched netlist point by point again, with the same proof,
+  and passes only if nothing differs.
+
+The ECO has its own sign-off configuration (``signoff/prbx_eco.toml``, prbx-eco) with the same locked limits, the
+patched netlist as the synthesized netlist for equivalence, a [frozen] table whose start is release 1.2's routed
+layout, and goals of no added, removed, moved or resized cell and at least one net routed again.

@@ -8,11 +8,27 @@ SIGNOFF_DIR ?= build/signoff/prbx
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff
-signoff: $(FLOW_DIR)/9_final.gds
+.PHONY: signoff signoff-base signoff-eco
+signoff: signoff-base signoff-eco
+
+signoff-base: $(FLOW_DIR)/9_final.gds
 	$(PIN) signoff run signoff/prbx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	$(MAKE) -k checks CLOCK_DEF=$(FLOW_DIR)/8_route.def CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
 	    VT_DEF=$(FLOW_DIR)/9_final.def || status=1; \
 	$(MAKE) checks-fail || status=1; \
 	$(MAKE) views-check || status=1; \
+	exit $$status
+
+# RELEASE 1.2.1
+# The ECO on release 1.2's routed layout, its own configuration, the proof
+# that its netlist equals the patched synthesis, the spares that it left
+# alone, and its hand-off views.
+ECO_SIGNOFF_DIR ?= build/signoff/prbx-eco
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+
+signoff-eco: $(ECO_FLOW)/9_final.gds
+	$(PIN) signoff run signoff/prbx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); status=$$?; \
+	$(MAKE) eco-check || status=1; \
+	$(MAKE) check-spares ROUTED_DEF=$(ECO_FLOW)/9_final.def SPARES_USED=$(ECO_DIR)/patch/eco.json || status=1; \
+	$(MAKE) views-check FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS_DIR) || status=1; \
 	exit $$status

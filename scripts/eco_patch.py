@@ -1,0 +1,439 @@
+#!/usr/bin/env python3
+"""Functional ECO on spare cells: find the changed logic, map it onto free spares and write the edits."""
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import Netlist, Simulator, read_liberty, verilog_expression, parse_function  # noqa: E402
+from eco_logic import Points, changed_points, rectify  # noqa: E402
+
+SPARE_KINDS = {
+    "INVx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
+    "AOI21x1_ASAP7_75t_L", "OAI21x1_ASAP7_75t_L", "AOI22x1_ASAP7_75t_L", "OAI22x1_ASAP7_75t_L",
+    "XOR2x1_ASAP7_75t_L", "XNOR2x1_ASAP7_75t_L", "AO22x1_ASAP7_75t_L",
+}
+CONSTANTS = {"scan_en": 0}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="netlist of the routed layout")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--def", dest="def_file", required=False, help="routed layout, for places")
+    parser.add_argument("--spares", required=False, help="the spare list of the base layout")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--map", required=False, help="command that maps the patch: MAP OUTPUT INPUT LIBLIST DONTUSE")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--edits", required=False, help="Tcl edits for the router")
+    parser.add_argument("--words", type=int, default=48)
+    parser.add_argument("--check", action="store_true", help="only require that no point differs")
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    start = time.time()
+
+    def log(message):
+        print(f"{time.time() - start:7.1f} s  {message}", flush=True)
+
+    library = read_liberty(args.lib)
+    base = Netlist(args.base, library)
+    new = Netlist(args.new, library)
+    base_simulator = Simulator(base, args.words, CONSTANTS)
+    new_simulator = Simulator(new, args.words, CONSTANTS)
+    base_points = Points(base_simulator)
+    new_points = Points(new_simulator)
+    log(f"base {len(base.cells)} cells, new {len(new.cells)} cells")
+
+    # CHANGED LOGIC
+    only_new = sorted(set(new_points.points) - set(base_points.points), key=repr)
+    registers_new = [key for key in only_new if key[0] == "D"]
+    if registers_new:
+        raise SystemExit(f"FAIL: registers that the base lacks: {registers_new[:5]}")
+    # The comparison is kept beside the work, keyed by both netlists' content.
+    digest = hashlib.sha256(open(args.base, "rb").read() + open(args.new, "rb").read()).hexdigest()
+    saved = os.path.join(args.work, "changed.json")
+    if os.path.exists(saved) and json.load(open(saved))["digest"] == digest:
+        record = json.load(open(saved))
+        changed = [tuple(key) for key in record["changed"]]
+        undecided = [tuple(key) for key in record["undecided"]]
+        log(f"points: comparison of these netlists read from {saved}")
+    else:
+        changed, undecided = changed_points(base_simulator, new_simulator, base_points, new_points, CONSTANTS, log)
+        with open(saved, "w") as handle:
+            json.dump({"digest": digest, "changed": changed, "undecided": undecided}, handle)
+    if args.check:
+        compared = len(set(base_points.points) & set(new_points.points))
+        if changed or undecided or only_new:
+            print(f"FAIL: {len(changed)} points differ, {len(undecided)} undecided, {len(only_new)} missing, "
+                  f"e.g. {(changed + undecided + only_new)[:3]}")
+            sys.exit(1)
+        print(f"PASS: {compared} points equal, proved")
+        return
+    if undecided:
+        raise SystemExit(f"FAIL: {len(undecided)} points undecided, e.g. {undecided[:3]}")
+    if not changed:
+        raise SystemExit("FAIL: the two netlists are equal; there is nothing to change")
+    registers = sorted({key[1] for key in changed if key[0] == "D"})
+    log(f"changed: {len(changed)} points, registers {compress(registers)}, "
+        f"enables {[key[1] for key in changed if key[0] == 'ENA']}")
+
+    # The fixes are kept beside the work too, keyed by the same digest.
+    saved_fixes = os.path.join(args.work, "fixes.json")
+    if os.path.exists(saved_fixes) and json.load(open(saved_fixes))["digest"] == digest:
+        record = json.load(open(saved_fixes))
+        fixes = [(f[0], f[1], f[2], {k: tuple(v) for k, v in f[3].items()}) for f in record["fixes"]]
+        opened_gates = record["opened_gates"]
+        log(f"fixes: {len(fixes)} read from {saved_fixes}")
+    else:
+        fixes, rectifier = rectify(base_simulator, new_simulator, base_points, new_points, CONSTANTS, changed, log)
+        opened_gates = rectifier.opened_gates
+        with open(saved_fixes, "w") as handle:
+            json.dump({"digest": digest, "fixes": fixes, "opened_gates": opened_gates}, handle)
+
+    # PATCH MODULE
+    patch_file = os.path.join(args.work, "patch.v")
+    ports = write_patch(patch_file, new, library, fixes)
+    mapped_file = os.path.join(args.work, "patch_mapped.v")
+    lib_list = os.path.join(args.work, "libraries.txt")
+    dont_use = os.path.join(args.work, "dont_use.txt")
+    spare_libs = [path for path in args.lib if "_LVT_" in path and "SEQ" not in path]
+    with open(lib_list, "w") as handle:
+        handle.write("\n".join(spare_libs) + "\n")
+    with open(dont_use, "w") as handle:
+        names = sorted(set(read_liberty(spare_libs)) - SPARE_KINDS)
+        handle.write("\n".join(names) + "\n")
+    command = args.map.split() + [mapped_file, patch_file, lib_list, dont_use]
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(os.path.join(args.work, "map.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise SystemExit(f"FAIL: mapping the patch failed, see {args.work}/map.log")
+    mapped = Netlist(mapped_file, library)
+    kinds = {}
+    for name, (master, pins) in mapped.cells.items():
+        if master not in SPARE_KINDS:
+            raise SystemExit(f"FAIL: the mapped patch uses {master}, which no spare module holds")
+        kinds[master] = kinds.get(master, 0) + 1
+    log(f"patch: {sum(len(fix[2]) for fix in fixes)} gates of the new netlist, mapped to "
+        f"{len(mapped.cells)} spare gates {kinds}")
+
+    # SPARES
+    places, spares = read_places(args.def_file, args.spares, base, fixes, ports, opened_gates)
+    used = assign(mapped, spares, places, base, ports, None, log)
+    report = write_edits(args.edits, mapped, used, base, ports, fixes, spares, opened_gates, places)
+    report["changed_points"] = len(changed)
+    report["changed_registers"] = registers
+    report["new_gates"] = sum(len(fix[2]) for fix in fixes)
+    report["fixes"] = [{"net": fix[0], "loads": len(base.loads.get(fix[0], []))} for fix in fixes]
+    with open(os.path.join(args.work, "eco.json"), "w") as handle:
+        json.dump(report, handle, indent=1)
+    log(f"spares used {report['spares_used']} {report['spares_by_type']}, farthest "
+        f"{report['farthest_um']:.1f} um from the logic it joins, {len(report['touched_nets'])} nets to route")
+
+
+def compress(names):
+    groups = {}
+    for name in names:
+        stem = re.sub(r"\[\d+\]$", "", name)
+        groups[stem] = groups.get(stem, 0) + 1
+    return ", ".join(f"{stem} ({count})" for stem, count in sorted(groups.items()))
+
+
+# PATCH MODULE
+# Inputs are the base nets that the patch reads (one port for each group of
+# equal nets), outputs replace the mended nets.
+
+def write_patch(path, new, library, fixes):
+    ports = {"inputs": {}, "outputs": {}, "constants": set()}
+    wires = {}
+
+    def wire(net):
+        if net not in wires:
+            wires[net] = f"w{len(wires)}"
+        return wires[net]
+
+    lines = []
+    gates = []
+    for net, root, fix_gates, leaves in fixes:
+        for gate in fix_gates:
+            if gate not in gates:
+                gates.append(gate)
+    leaves_all = {}
+    for fix in fixes:
+        leaves_all.update(fix[3])
+    names = {}
+    for leaf, description in leaves_all.items():
+        if description[0] == "const":
+            names[leaf] = "1'b1" if description[1] else "1'b0"
+        elif description[0] == "net":
+            group = tuple(description[1])
+            if group not in ports["inputs"]:
+                ports["inputs"][group] = f"in{len(ports['inputs'])}"
+            names[leaf] = ("~" if description[2] else "") + ports["inputs"][group]
+    for gate in reversed(gates):
+        master, pins = new.cells[gate]
+        inputs = {}
+        for pin in library[master]["inputs"]:
+            net = pins.get(pin, [None])[0] or "1'b0"
+            if net in names and net not in [n for g in gates for n in output_nets(new, library, g)]:
+                inputs[pin] = names[net]
+            elif net.startswith("1'b"):
+                inputs[pin] = net
+            else:
+                inputs[pin] = wire(net)
+        for pin, function in library[master]["outputs"].items():
+            output = pins.get(pin, [None])[0]
+            if output:
+                lines.append(f"  assign {wire(output)} = {verilog_expression(parse_function(function), inputs)};")
+    operators = {"and": "{x} & {s}", "andn": "{x} & ~{s}", "or": "{x} | {s}", "orn": "{x} | ~{s}", "xor": "{x} ^ {s}"}
+    for index, (net, root, fix_gates, leaves) in enumerate(fixes):
+        name = f"out{index}"
+        ports["outputs"][net] = name
+        if root.startswith("RESUB2:"):
+            _, outer, inner, first, second = root.split(":", 4)
+            if (net,) not in ports["inputs"]:
+                ports["inputs"][(net,)] = f"in{len(ports['inputs'])}"
+            sources = []
+            for term_name in (first, second):
+                kind, other = term_name.split("/", 1)
+                if kind == "b":
+                    if (other,) not in ports["inputs"]:
+                        ports["inputs"][(other,)] = f"in{len(ports['inputs'])}"
+                    sources.append(ports["inputs"][(other,)])
+                else:
+                    sources.append(wire(other) if other in wires else names.get(other, wire(other)))
+            term = "(" + operators[inner].format(x=sources[0], s=sources[1]) + ")"
+            lines.append(f"  assign {name} = " + operators[outer].format(x=ports["inputs"][(net,)], s=term) + ";")
+            continue
+        if root.startswith("RESUB:"):
+            _, operation, other = root.split(":", 2)
+            group = (net,)
+            if group not in ports["inputs"]:
+                ports["inputs"][group] = f"in{len(ports['inputs'])}"
+            source = wire(other) if other in wires else names.get(other, wire(other))
+            lines.append(f"  assign {name} = " + operators[operation].format(x=ports["inputs"][group], s=source) + ";")
+            continue
+        source = wire(root) if root in wires else names.get(root, wire(root))
+        lines.append(f"  assign {name} = {source};")
+    with open(path, "w") as handle:
+        handle.write("module eco_patch (" + ", ".join(list(ports["inputs"].values()) + list(ports["outputs"].values()))
+                     + ");\n")
+        for name in ports["inputs"].values():
+            handle.write(f"  input {name};\n")
+        for name in ports["outputs"].values():
+            handle.write(f"  output {name};\n")
+        for name in wires.values():
+            handle.write(f"  wire {name};\n")
+        handle.write("\n".join(lines) + "\nendmodule\n")
+    ports["input_names"] = {name: list(group) for group, name in ports["inputs"].items()}
+    return ports
+
+
+def output_nets(netlist, library, gate):
+    master, pins = netlist.cells[gate]
+    return [pins[pin][0] for pin in library[master]["outputs"] if pins.get(pin, [None])[0]]
+
+
+# PLACES
+
+def read_places(def_file, spare_file, base, fixes, ports, opened_gates):
+    wanted = set()
+    for group in ports["input_names"].values():
+        for net in group:
+            source = base.driver.get(net)
+            if source and source[0] != "PORT":
+                wanted.add(source[0])
+            for cell, pin in base.loads.get(net, []):
+                wanted.add(cell)
+    for fix in fixes:
+        for cell, pin in base.loads.get(fix[0], []):
+            wanted.add(cell)
+    wanted.update(opened_gates)
+    spares = {}
+    with open(spare_file) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("name"):
+                continue
+            name, master, x, y, orient, module = line.split()
+            spares[name] = {"master": master, "x": float(x), "y": float(y), "module": module}
+    places = {}
+    units = 1000
+    section = False
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("COMPONENTS"):
+                section = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if section:
+                match = pattern.match(line)
+                if match and match.group(1).replace("\\", "") in wanted:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    for name in wanted:
+        if name not in places and name in base.cells:
+            raise SystemExit(f"FAIL: {name} has no place in {def_file}")
+    return places, spares
+
+
+# ASSIGNMENT
+# Each mapped gate takes the nearest free spare of its kind to the cells that
+# it joins, in order from the patch outputs back to its inputs.
+
+def assign(mapped, spares, places, base, ports, rectifier, log):
+    free = {}
+    for name, spare in spares.items():
+        if spare["master"] in SPARE_KINDS:
+            free.setdefault(spare["master"], []).append(name)
+    anchors = {}
+    output_of = {}
+    for name, (master, pins) in mapped.cells.items():
+        for pin in mapped.library[master]["outputs"]:
+            output_of[pins[pin][0]] = name
+    fixed_net_of_output = {value: key for key, value in ports["outputs"].items()}
+    position = {}
+    order = list(reversed(topological(mapped)))
+    used = {}
+    for name in order:
+        master, pins = mapped.cells[name]
+        points = []
+        for pin, nets in pins.items():
+            net = nets[0]
+            if net in fixed_net_of_output:
+                points += [places[cell] for cell, _ in base.loads.get(fixed_net_of_output[net], []) if cell in places]
+            if net in ports["input_names"]:
+                group = ports["input_names"][net]
+                source = base.driver.get(group[0])
+                if source and source[0] in places:
+                    points.append(places[source[0]])
+            for other, (other_master, other_pins) in mapped.cells.items():
+                if other in position and any(n[0] == net for n in other_pins.values()):
+                    points.append(position[other])
+        if not points:
+            points = list(position.values()) or [(0.0, 0.0)]
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        candidates = free.get(master, [])
+        if not candidates:
+            raise SystemExit(f"FAIL: no free {master} spare left")
+        best = min(candidates, key=lambda spare: (abs(spares[spare]["x"] - x) + abs(spares[spare]["y"] - y), spare))
+        candidates.remove(best)
+        used[name] = best
+        position[name] = (spares[best]["x"], spares[best]["y"])
+        anchors[name] = (x, y)
+    return {"spares": used, "anchors": anchors}
+
+
+def topological(mapped):
+    drivers = {}
+    for name, (master, pins) in mapped.cells.items():
+        for pin in mapped.library[master]["outputs"]:
+            drivers[pins[pin][0]] = name
+    order = []
+    seen = set()
+
+    def visit(name):
+        if name in seen:
+            return
+        seen.add(name)
+        master, pins = mapped.cells[name]
+        for pin in mapped.library[master]["inputs"]:
+            net = pins.get(pin, [None])[0]
+            if net in drivers:
+                visit(drivers[net])
+        order.append(name)
+
+    for name in sorted(mapped.cells):
+        visit(name)
+    return order
+
+
+# EDITS
+
+def write_edits(path, mapped, used, base, ports, fixes, spares, opened_gates, places):
+    spare_of = used["spares"]
+    touched = set()
+    lines = ["set block [ord::get_db_block]", "",
+             "proc eco_net {name} {",
+             "    set net [$::block findNet $name]",
+             "    if {$net eq \"NULL\"} { set net [odb::dbNet_create $::block $name] }",
+             "    return $net",
+             "}", "",
+             "proc eco_connect {instance pin net} {",
+             "    set term [[$::block findInst $instance] findITerm $pin]",
+             "    if {[$term getNet] ne \"NULL\"} { lappend ::eco_touched [[$term getNet] getName]; $term disconnect }",
+             "    $term connect [eco_net $net]",
+             "    lappend ::eco_touched $net",
+             "}", "", "set ::eco_touched {}", ""]
+    internal = {}
+    input_choice = {}
+    farthest = 0.0
+    for name, (master, pins) in sorted(mapped.cells.items()):
+        spare = spare_of[name]
+        anchor = used["anchors"][name]
+        farthest = max(farthest, abs(spares[spare]["x"] - anchor[0]) + abs(spares[spare]["y"] - anchor[1]))
+        for pin, nets in pins.items():
+            net = nets[0]
+            if net in ports["input_names"]:
+                group = ports["input_names"][net]
+                target = nearest_net(group, base, spares[spare])
+                input_choice[net] = target
+            elif net in [value for value in ports["outputs"].values()]:
+                target = f"eco_{net}"
+            elif net and net.startswith("1'b"):
+                module = spares[spare]["module"]
+                target = f"spare_{module}_tielo" if net == "1'b0" else f"eco_{module}_one"
+                if net == "1'b1":
+                    lines.append(f"eco_connect spare_{module}_tiehi_1 H eco_{module}_one")
+            else:
+                target = internal.setdefault(net, f"eco_n{len(internal)}")
+            lines.append(f"eco_connect {spare} {pin} {tcl_name(target)}")
+    lines.append("")
+    lines.append("# Loads of each mended net move to the patch output")
+    for net, output in ports["outputs"].items():
+        for cell, pin in sorted(base.loads.get(net, [])):
+            lines.append(f"eco_connect {tcl_name(cell)} {pin} eco_{output}")
+    lines.append("")
+    lines.append("# Clock gates whose registers now load every cycle")
+    for gate in opened_gates:
+        x, y = places[gate]
+        module = min({spare["module"]: spare for spare in spares.values()}.items(),
+                     key=lambda item: abs(item[1]["x"] - x) + abs(item[1]["y"] - y))[0]
+        lines.append(f"eco_connect spare_{module}_tiehi_1 H eco_{module}_one")
+        lines.append(f"eco_connect {tcl_name(gate)} ENA eco_{module}_one")
+    lines.append("")
+    lines.append("set ::eco_touched [lsort -unique $::eco_touched]")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    by_type = {}
+    for name, spare in spare_of.items():
+        master = spares[spare]["master"]
+        by_type[master] = by_type.get(master, 0) + 1
+    touched = sorted(set(internal.values()) | {f"eco_{o}" for o in ports["outputs"].values()}
+                     | set(input_choice.values()) | set(ports["outputs"]))
+    touched_spares = sorted(set(spare_of.values()) | set(re.findall(r"^eco_connect (spare_\S+) ", "\n".join(lines), re.M)))
+    return {"spares_used": len(spare_of), "spares_by_type": by_type, "farthest_um": farthest,
+            "touched_spares": touched_spares,
+            "spare_cells": spare_of, "touched_nets": touched}
+
+
+def nearest_net(group, base, spare):
+    return group[0] if len(group) == 1 else sorted(group)[0]
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+if __name__ == "__main__":
+    main()
