@@ -30,7 +30,10 @@ foreach name $::eco_touched {
     if {$net eq "NULL"} continue
     $net setSigType SIGNAL
     if {[$net getWire] ne "NULL"} {
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         odb::dbWire_destroy [$net getWire]
+        $net setDoNotTouch $kept
     }
     lappend touched $name
 }

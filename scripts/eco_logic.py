@@ -1,5 +1,6 @@
 """Changed logic between a layout's netlist and a resynthesized one, and the smallest patch that mends it."""
 import random
+import re
 from collections import defaultdict
 
 import numpy as np
@@ -686,7 +687,7 @@ class Rectifier:
                 if description[0] == "const":
                     leaf_override[leaf] = encoder.constant(1 if description[1] else 0)
                 elif description[0] == "patch":
-                    leaf_override[leaf] = patch_nets[leaf]
+                    leaf_override[leaf] = patch_nets[leaf] if leaf in patch_nets else new_cone.net(leaf)
                 else:
                     chosen = description[1][0]
                     variable = base_cone.net(chosen)
@@ -841,3 +842,105 @@ def gate_register(simulator, name):
 
 def fixes_only(fixes):
     return [fix[:4] for fix in fixes]
+
+
+# PAIRS
+# A counter whose clear enters through two nets (its sum and its saturation
+# term) has no single mending net, and each of its bits then takes a gate of
+# its own. Such a group of fixes, all with the same further net s, is tried
+# again as two nets of the base, each taken with s through one gate.
+
+def rebuild(base, new, base_points, new_points, constants, changed, fixes, log, seed=1):
+    encoder = Encoder()
+    models = difference_patterns(encoder, Cone(encoder, base, constants), Cone(encoder, new, constants),
+                                 base_points, new_points, changed, 2, seed)
+    rectifier = Rectifier(base, new, base_points, new_points, constants, log, pack(models, base.words // 2, seed))
+    rectifier.models = models
+    for net, root, gates, leaves in fixes:
+        rectifier.force(net, root)
+    rectifier.refresh()
+    return rectifier
+
+
+def compact(rectifier, fixes, log, depth=4, limit=200):
+    base = rectifier.base
+    groups = {}
+    for index, (net, root, gates, leaves) in enumerate(fixes):
+        if root.startswith("RESUB:") and not gates:
+            groups.setdefault(root.split(":", 2)[2], []).append(index)
+    kept = list(fixes)
+    for other, members in sorted(groups.items()):
+        if len(members) < 4:
+            continue
+        nets = {fixes[i][0] for i in members}
+        keys = set()
+        for net in nets:
+            cells = fanout_cells(base, net, limit)
+            keys.update(rectifier.fanout_points(net, cells)[0])
+        start = [n for key in keys for n in rectifier.base_points.nets(key)]
+        near = [n for n, level in fanin_nets(base, start, depth).items()
+                if n not in nets and base.netlist.driver.get(n, ("PORT",))[0] != "PORT"
+                and base.netlist.driver[n][0] in base.netlist.cells
+                and base.kind(base.netlist.cells[base.netlist.driver[n][0]][0]) == "comb"]
+        stems = {re.sub(r"\[\d+\]$", "", key[1]) for key in keys}
+        allowed = {key for key in rectifier.base_points.points
+                   if key[0] == "D" and re.sub(r"\[\d+\]$", "", key[1]) in stems}
+        reach = {}
+        for net in near:
+            cells = fanout_cells(base, net, limit)
+            if cells is None:
+                continue
+            net_keys = rectifier.fanout_points(net, cells)[0]
+            if net_keys and set(net_keys) <= allowed:
+                reach[net] = cells
+        rest = [fix for fix in kept if fix[0] not in nets]
+        value = rectifier.new_values[other]
+        found = None
+        names = sorted(reach)
+        for i, first in enumerate(names):
+            for second in names[i + 1:]:
+                covered = set(rectifier.fanout_points(first, reach[first])[0]) | \
+                    set(rectifier.fanout_points(second, reach[second])[0])
+                if not covered >= keys:
+                    continue
+                for op_first in Rectifier.OPERATIONS:
+                    for op_second in Rectifier.OPERATIONS:
+                        if pair_matches(rectifier, first, op_first, second, op_second, other, reach, covered, nets):
+                            leaves = dict(fixes[members[0]][3])
+                            trial = rest + [(first, f"RESUB:{op_first}:{other}", [], leaves),
+                                            (second, f"RESUB:{op_second}:{other}", [], leaves)]
+                            if rectifier.counterexample(trial, sorted(covered)) is None:
+                                found = trial[-2:]
+                                break
+                    if found:
+                        break
+                if found:
+                    break
+            if found:
+                break
+        if found:
+            log(f"pair: {len(members)} one-bit fixes with {other} become {found[0][0]} and {found[1][0]}")
+            kept = rest + found
+        else:
+            log(f"pair: none found for the {len(members)} fixes with {other}")
+    return kept
+
+
+def pair_matches(rectifier, first, op_first, second, op_second, other, reach, keys, replaced):
+    base = rectifier.base
+    forced = {net: value for net, value in rectifier.forced.items() if net not in replaced}
+    s_value = rectifier.new_values[other]
+    for net, operation in ((first, op_first), (second, op_second)):
+        function = Rectifier.OPERATIONS[operation]
+        forced[net] = lambda original, values, function=function: function(original(), s_value)
+    cells = set(reach[first]) | set(reach[second])
+    for net in list((first, second)) + sorted(replaced):
+        cells.add(base.netlist.driver[net][0])
+    values = dict(rectifier.base_values)
+    for cell in sorted(cells, key=lambda name: base.position[name]):
+        base.evaluate_cell(cell, values, forced)
+    for key in keys:
+        if not np.array_equal(rectifier.base_points.value(key, values),
+                              rectifier.new_points.value(key, rectifier.new_values)):
+            return False
+    return True

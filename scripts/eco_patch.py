@@ -13,7 +13,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Netlist, Simulator, read_liberty, verilog_expression, parse_function  # noqa: E402
-from eco_logic import Points, changed_points, rectify  # noqa: E402
+from eco_logic import Points, changed_points, compact, rebuild, rectify  # noqa: E402
 
 SPARE_KINDS = {
     "INVx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
@@ -91,11 +91,17 @@ def main():
         fixes = [(f[0], f[1], f[2], {k: tuple(v) for k, v in f[3].items()}) for f in record["fixes"]]
         opened_gates = record["opened_gates"]
         log(f"fixes: {len(fixes)} read from {saved_fixes}")
+        if not record.get("compacted"):
+            rectifier = rebuild(base_simulator, new_simulator, base_points, new_points, CONSTANTS, changed, fixes, log)
+            fixes = compact(rectifier, fixes, log)
+            with open(saved_fixes, "w") as handle:
+                json.dump({"digest": digest, "fixes": fixes, "opened_gates": opened_gates, "compacted": True}, handle)
     else:
         fixes, rectifier = rectify(base_simulator, new_simulator, base_points, new_points, CONSTANTS, changed, log)
         opened_gates = rectifier.opened_gates
+        fixes = compact(rectifier, fixes, log)
         with open(saved_fixes, "w") as handle:
-            json.dump({"digest": digest, "fixes": fixes, "opened_gates": opened_gates}, handle)
+            json.dump({"digest": digest, "fixes": fixes, "opened_gates": opened_gates, "compacted": True}, handle)
 
     # PATCH MODULE
     patch_file = os.path.join(args.work, "patch.v")
@@ -369,10 +375,27 @@ def write_edits(path, mapped, used, base, ports, fixes, spares, opened_gates, pl
              "    if {$net eq \"NULL\"} { set net [odb::dbNet_create $::block $name] }",
              "    return $net",
              "}", "",
+             "# Spares and their tie nets are under dont_touch: it is lifted for the edit",
+             "# and set again after it.",
              "proc eco_connect {instance pin net} {",
-             "    set term [[$::block findInst $instance] findITerm $pin]",
-             "    if {[$term getNet] ne \"NULL\"} { lappend ::eco_touched [[$term getNet] getName]; $term disconnect }",
-             "    $term connect [eco_net $net]",
+             "    set inst [$::block findInst $instance]",
+             "    set kept [$inst isDoNotTouch]",
+             "    $inst setDoNotTouch 0",
+             "    set term [$inst findITerm $pin]",
+             "    set old [$term getNet]",
+             "    if {$old ne \"NULL\"} {",
+             "        set old_kept [$old isDoNotTouch]",
+             "        $old setDoNotTouch 0",
+             "        lappend ::eco_touched [$old getName]",
+             "        $term disconnect",
+             "        $old setDoNotTouch $old_kept",
+             "    }",
+             "    set target [eco_net $net]",
+             "    set target_kept [$target isDoNotTouch]",
+             "    $target setDoNotTouch 0",
+             "    $term connect $target",
+             "    $target setDoNotTouch $target_kept",
+             "    $inst setDoNotTouch $kept",
              "    lappend ::eco_touched $net",
              "}", "", "set ::eco_touched {}", ""]
     internal = {}
