@@ -77,3 +77,4 @@ route-10,8ad49a0,detailed route,func,all,24.0,0.0,11.4,0,0,,,"route-9's placemen
 release-3,fd46f2f,sign-off --release,all,all,50.8,0.0,9.9,0,0,60693,11095.7,"SIGNOFF PASS: 29 passed, record 19 of 19"
 mutants-1,a17469b,unit test,,,,,,,,,,"reader-unit and section-queue unit tests: both pass on the RTL; read_ahead mutant fails 3,729 reads, queue_room_one mutant (entry 6) fails 12 of 2,688 cases"
 eco-bench-1,a87f075,bench,,,,,,,,,,"patched bench: patched RTL 16 of 16, coverage pass, mutants 27/30 and 19/20; release 1.2 RTL fails the nine new counter checks only"
+route-11,526de0c,detailed route,func,all,25.5,0.0,10.6,0,0,62154,,"release 1.2: 75 spare modules, macro branches near the macro, counters without clock gates; 2,740 hold buffers"

@@ -2,17 +2,17 @@ name,figure,value
 prbx,bench_fh_beats_per_kcycle,1000
 prbx,bench_fh_prbs_dropped,0
 prbx,bench_iq_prbs_per_kcycle,1000
-prbx,cell_area_um2,11095.7
+prbx,cell_area_um2,11291.6
 prbx,core_area_um2,66641.9
 prbx,die_area_um2,68952.8
 prbx,excepted_endpoints,4032
 prbx,exceptions,23
-prbx,hold_slack_ns,0.009852
+prbx,hold_slack_ns,0.010444
 prbx,max_delays_ns,7.97568
 prbx,period_ns,0.941176
-prbx,power_mw,44.4012
-prbx,register_and_clock_power_mw,18.3783
-prbx,setup_slack_ns,0.050756
-prbx,synth_cells,51214
-prbx,timed_endpoints,139920
-prbx,wire_length_um,677301
+prbx,power_mw,44.8191
+prbx,register_and_clock_power_mw,18.8769
+prbx,setup_slack_ns,0.025294
+prbx,synth_cells,51199
+prbx,timed_endpoints,139864
+prbx,wire_length_um,680245
