@@ -78,3 +78,6 @@ release-3,fd46f2f,sign-off --release,all,all,50.8,0.0,9.9,0,0,60693,11095.7,"SIG
 mutants-1,a17469b,unit test,,,,,,,,,,"reader-unit and section-queue unit tests: both pass on the RTL; read_ahead mutant fails 3,729 reads, queue_room_one mutant (entry 6) fails 12 of 2,688 cases"
 eco-bench-1,a87f075,bench,,,,,,,,,,"patched bench: patched RTL 16 of 16, coverage pass, mutants 27/30 and 19/20; release 1.2 RTL fails the nine new counter checks only"
 route-11,526de0c,detailed route,func,all,25.5,0.0,10.6,0,0,62154,,"release 1.2: 75 spare modules, macro branches near the macro, counters without clock gates; 2,740 hold buffers"
+release-4,526de0c,sign-off --release,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2: SIGNOFF PASS, 29 passed, record 19 of 19"
+signoff-8,526de0c,sign-off,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2: SIGNOFF PASS, 28 passed, every own check, views 13 of 13"
+eco-1,ca27255,ECO route,func,all,-985.6,,27.0,0,0,62154,,"counter ECO on route-11: 144 changed points, 15 proven fixes, 63 spare gates (farthest 90.3 um), 130 nets routed again; setup by hand; attempts 1 (175 gates) and 3 (78 gates, -669.8 ps) not taken"

@@ -82,13 +82,13 @@ from = ["u_iq_fifo.storage", "u_bw_fifo.storage"]
 reason = "a FIFO word is written one push before the write pointer's Gray code moves, and the reading side takes it only while the synchronized write pointer shows it as valid, so the word is stable whenever it is read (PRBX plan, Crossing FIFOs)"
 
 # FROZEN BASE
-# Release 1.2's routed layout is the start. Only wires may change: the ECO
-# reconnects spares that the base placed, and no cell is added, moved,
-# resized or removed. M1 holds the cells' own shapes and no signal routing.
+# Release 1.2's routed layout is the start. Only wires and vias may change:
+# the ECO reconnects spares that the base placed, and no cell is added,
+# moved, resized or removed. No routing layer is frozen, because every new
+# connection to a spare's M1 pin takes a new VIA12 (signoff-9 counted 129).
 [frozen]
 start = "build/flow/9_final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1"]
 
 # POWER
 # The same bars as release 1.2.
