@@ -81,3 +81,4 @@ route-11,526de0c,detailed route,func,all,25.5,0.0,10.6,0,0,62154,,"release 1.2: 
 release-4,526de0c,sign-off --release,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2: SIGNOFF PASS, 29 passed, record 19 of 19"
 signoff-8,526de0c,sign-off,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2: SIGNOFF PASS, 28 passed, every own check, views 13 of 13"
 eco-1,ca27255,ECO route,func,all,-985.6,,27.0,0,0,62154,,"counter ECO on route-11: 144 changed points, 15 proven fixes, 63 spare gates (farthest 90.3 um), 130 nets routed again; setup by hand; attempts 1 (175 gates) and 3 (78 gates, -669.8 ps) not taken"
+signoff-9,ca27255,sign-off,all,all,-907.1,,10.4,0,0,62154,11292,"release 1.2.1 ECO: SIGNOFF FAIL, 26 passed; failed frozen (M1 vias), slack, electrical; no cell added or moved, 136 nets routed again"

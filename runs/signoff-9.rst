@@ -10,7 +10,10 @@ not one whole ``make signoff`` from an empty build, which would have rebuilt rel
 Verdict
 -------
 
-VERDICT_BLOCK
+::
+
+    SIGNOFF FAIL prbx-eco (not signed off): 26 passed; failed: frozen, slack, electrical; not applicable: antenna,
+    rebuilt, levels, faults, record
 
 Failing items::
 
@@ -33,4 +36,22 @@ layers, pins, pin order and outline and freezes no routing layer; that form was 
 
 The slack and slew misses stand in signoff/pending. Their cause and the three attempts are in eco-1.
 
-FIGURES_BLOCK
+Figures
+-------
+
+=================================  =====================  =====================
+Figure                             release 1.2 (signoff-8)  release 1.2.1 (signoff-9)
+=================================  =====================  =====================
+cells_added, removed, resized,     -                      0, 0, 0, 0
+moved
+nets_rerouted                      -                      136
+Setup SS                           +25.3 ps               -907.1 ps (170 endpoints)
+Hold FF                            +10.4 ps               +10.4 ps
+power_mw / registers and clock     44.82 / 18.88 mW       44.83 / 18.88 mW
+Cells at synthesis                 51,199                 51,318 (patched RTL)
+Wire length                        680,245 um             686,020 um
+=================================  =====================  =====================
+
+The goals of the ECO (no cell added, removed, moved or resized, at least one net routed again) passed. The own
+checks after the command (``make eco-check``, ``check-spares`` with the ECO's spares, the views of 1.2.1 and their
+read-back) had not ended when this record was written; their results are not claimed here.
