@@ -53,5 +53,12 @@ Wire length                        680,245 um             686,020 um
 =================================  =====================  =====================
 
 The goals of the ECO (no cell added, removed, moved or resized, at least one net routed again) passed. The own
-checks after the command (``make eco-check``, ``check-spares`` with the ECO's spares, the views of 1.2.1 and their
-read-back) had not ended when this record was written; their results are not claimed here.
+checks after the command passed:
+
+- ``make eco-check``: ``PASS: 22426 points equal, proved`` (the ECO's routed netlist against the patched
+  synthesis, 16 scan outputs left out);
+- ``check-spares`` on the ECO's layout: 63 spares connected by the ECO, every other spare as listed, ``spare targets
+  met``;
+- the views of 1.2.1 written from the ECO's layout and read back: ``views: 13 checks passed``.
+
+``make signoff-eco`` exited 1, for the sign-off command's FAIL.
