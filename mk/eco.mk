@@ -58,24 +58,27 @@ eco-cases: $(ECO_SRC)/design.json
 
 # ECO STAGE
 # The changed logic of the patched netlist is found against the released
-# layout's netlist, mapped onto free spares and routed again on a copy of the
-# released database. ECO_FLOW holds the result.
+# layout's netlist. The patch written by hand on spare cells (ECO_STRUCTURE)
+# is proved to mend exactly those points, its spares are checked for reach,
+# and it is routed again on a copy of the released database. ECO_FLOW holds
+# the result.
 ECO_FLOW = $(ECO_DIR)/flow
+ECO_STRUCTURE ?= eco/clear_on_read.v
 ECO_LIBS = $(filter-out %fakeram7_256x256.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
 
-.PHONY: eco eco-gds eco-check
+.PHONY: eco eco-gds
 
 $(ECO_DIR)/patch.stamp: $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.def $(FLOW_DIR)/spares.txt $(ECO_DIR)/synth/prbx.v \
-                        scripts/eco_patch.py scripts/eco_logic.py scripts/eco_netlist.py tools/eco_map.sh FORCE
+                        $(ECO_STRUCTURE) scripts/eco_patch.py scripts/eco_logic.py scripts/eco_netlist.py FORCE
 	$(stamp)
 
 $(ECO_DIR)/patch/edits.tcl: $(ECO_DIR)/patch.stamp
 	@mkdir -p $(ECO_DIR)/patch $(ECO_DIR)/logs
 	$(PIN) python3 scripts/eco_patch.py --base $(FLOW_DIR)/9_final.v --new $(ECO_DIR)/synth/prbx.v \
 	    --def $(FLOW_DIR)/9_final.def --spares $(FLOW_DIR)/spares.txt $(addprefix --lib ,$(ECO_LIBS)) \
-	    --map '$(ECO_MAP)' --work $(ECO_DIR)/patch --edits $@ > $(ECO_DIR)/logs/patch.log 2>&1 \
+	    --structure $(ECO_STRUCTURE) --work $(ECO_DIR)/patch --edits $@ > $(ECO_DIR)/logs/patch.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/patch.log; rm -f $@; exit 1; }
-	@grep -E 'changed:|fix [0-9]+:|patch:|spares used' $(ECO_DIR)/logs/patch.log
+	@grep -E 'changed:|proof:|patch:' $(ECO_DIR)/logs/patch.log
 
 $(ECO_FLOW)/route.stamp: $(ECO_DIR)/patch/edits.tcl $(FLOW_DIR)/9_final.odb $(PLATFORM) flow/eco.tcl FORCE
 	$(stamp)
@@ -99,9 +102,41 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/gds.stamp
 eco: $(ECO_FLOW)/9_final.def
 eco-gds: $(ECO_FLOW)/9_final.gds
 
-# The ECO's netlist against the patched synthesis, point by point, with the
-# same search that found the change: nothing may differ.
-eco-check: $(ECO_FLOW)/9_final.def
-	$(PIN) python3 scripts/eco_patch.py --check --base $(ECO_FLOW)/9_final.v --new $(ECO_DIR)/synth/prbx.v \
-	    $(addprefix --lib ,$(ECO_LIBS)) --work $(ECO_DIR)/check > $(ECO_DIR)/logs/eco_check.log 2>&1; status=$$?; \
-	    tail -3 $(ECO_DIR)/logs/eco_check.log; exit $$status
+# FAILING PATCHES
+# The stage must refuse a patch for the stated reason: a pin moved to the
+# wrong polarity, a pin outside the change, a counter left out, and a spare
+# beyond reach. Each bad patch is the committed one edited by sed.
+ECO_FAIL_DIR = $(ECO_DIR)/fail
+ECO_FAIL_CASES = \
+	polarity:'s|^// reconnect _064138_ A mb$$|// reconnect _064138_ A nm|':'points differ from the patched synthesis' \
+	outside:'s|^// reconnect _064138_ A mb$$|&\n// reconnect remap11741 A m|':'points that the change leaves alone' \
+	left-out:'/^\/\/ reconnect _064609_ B nm$$/d':'changed points are not reached' \
+	reach:'s|spare_m30_nand2_1 |spare_m23_nand2_1 |':'(limit 35)'
+
+.PHONY: eco-stage-fail
+eco-stage-fail: $(ECO_DIR)/patch/edits.tcl
+	@mkdir -p $(ECO_FAIL_DIR)
+	@status=0; for case in $(ECO_FAIL_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; edit=$${rest%%:*}; expected=$${rest#*:}; \
+	    work=$(ECO_FAIL_DIR)/$$name; mkdir -p $$work; cp $(ECO_DIR)/patch/changed.json $$work/; \
+	    sed -e "$$edit" $(ECO_STRUCTURE) > $$work/patch.v; \
+	    if cmp -s $$work/patch.v $(ECO_STRUCTURE); then echo "$$name: the edit changed nothing"; status=1; continue; fi; \
+	    if $(PIN) python3 scripts/eco_patch.py --base $(FLOW_DIR)/9_final.v --new $(ECO_DIR)/synth/prbx.v \
+	        --def $(FLOW_DIR)/9_final.def --spares $(FLOW_DIR)/spares.txt $(addprefix --lib ,$(ECO_LIBS)) \
+	        --structure $$work/patch.v --work $$work --edits $$work/edits.tcl > $$work/log.txt 2>&1; then \
+	        echo "$$name: not refused"; status=1; \
+	    elif grep -qF "$$expected" $$work/log.txt; then echo "$$name: refused ($$(grep -m1 FAIL $$work/log.txt | cut -c1-100))"; \
+	    else tail -3 $$work/log.txt; echo "$$name: refused for another reason"; status=1; fi; \
+	done; exit $$status
+
+# CLEAR-PATH BUDGET
+# Arrival, slack and required time at the pins of eco/budget_pins.txt, timed
+# on the inputs of a sign-off run's timing step: make eco-budget BUDGET_RUN=DIR.
+BUDGET_MODE ?= func
+BUDGET_CORNER ?= SS
+.PHONY: eco-budget
+eco-budget:
+	@test -n "$(BUDGET_RUN)" || { echo "eco-budget: give BUDGET_RUN, a sign-off run's folder"; exit 1; }
+	BUDGET_RUN=$(abspath $(BUDGET_RUN)) BUDGET_PINS=$(abspath eco/budget_pins.txt) BUDGET_MODE=$(BUDGET_MODE) \
+	    BUDGET_CORNER=$(BUDGET_CORNER) $(PIN) openroad -no_splash -no_init -threads 4 -exit scripts/eco_budget.tcl \
+	    | grep -E '^(budget|pin)'

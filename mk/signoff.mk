@@ -20,15 +20,16 @@ signoff-base: $(FLOW_DIR)/9_final.gds
 	exit $$status
 
 # RELEASE 1.2.1
-# The ECO on release 1.2's routed layout, its own configuration, the proof
-# that its netlist equals the patched synthesis, the spares that it left
-# alone, and its hand-off views.
+# The ECO on release 1.2's routed layout, its own configuration (whose
+# equivalence item proves the ECO's netlist against the patched synthesis),
+# the spares that it left alone, the stage's refusal of four bad patches,
+# and its hand-off views.
 ECO_SIGNOFF_DIR ?= build/signoff/prbx-eco
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
 
 signoff-eco: $(ECO_FLOW)/9_final.gds
 	$(PIN) signoff run signoff/prbx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); status=$$?; \
-	$(MAKE) eco-check || status=1; \
 	$(MAKE) check-spares ROUTED_DEF=$(ECO_FLOW)/9_final.def SPARES_USED=$(ECO_DIR)/patch/eco.json || status=1; \
+	$(MAKE) eco-stage-fail || status=1; \
 	$(MAKE) views-check FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS_DIR) || status=1; \
 	exit $$status

@@ -182,6 +182,12 @@ class Netlist:
         for name, (master, pins) in self.cells.items():
             for pin, nets in pins.items():
                 pins[pin] = [self.resolve(net) for net in nets]
+        self.index()
+
+    def index(self):
+        """Each net's driver and loads, from the cells' pins."""
+        self.driver = {}
+        self.loads = defaultdict(list)
         for port in self.inputs:
             self.driver[port] = ("PORT", port)
         for name, (master, pins) in self.cells.items():

@@ -14,6 +14,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Netlist, Simulator, read_liberty, verilog_expression, parse_function  # noqa: E402
 from eco_logic import Points, changed_points, compact, rebuild, rectify  # noqa: E402
+from eco_logic import Cone, Encoder, differ, fanout_cells, points_reached  # noqa: E402
 
 SPARE_KINDS = {
     "INVx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
@@ -31,10 +32,13 @@ def main():
     parser.add_argument("--spares", required=False, help="the spare list of the base layout")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--map", required=False, help="command that maps the patch: MAP OUTPUT INPUT LIBLIST DONTUSE")
+    parser.add_argument("--structure", required=False,
+                        help="a patch written by hand on spare cells, with the base pins that it takes over")
+    parser.add_argument("--reach", type=float, default=35.0, help="farthest load of a spare x1 gate, um")
+    parser.add_argument("--buffer-reach", type=float, default=60.0, help="farthest load of a spare buffer, um")
     parser.add_argument("--work", required=True)
     parser.add_argument("--edits", required=False, help="Tcl edits for the router")
     parser.add_argument("--words", type=int, default=48)
-    parser.add_argument("--check", action="store_true", help="only require that no point differs")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     start = time.time()
@@ -68,14 +72,6 @@ def main():
         changed, undecided = changed_points(base_simulator, new_simulator, base_points, new_points, CONSTANTS, log)
         with open(saved, "w") as handle:
             json.dump({"digest": digest, "changed": changed, "undecided": undecided}, handle)
-    if args.check:
-        compared = len(set(base_points.points) & set(new_points.points))
-        if changed or undecided or only_new:
-            print(f"FAIL: {len(changed)} points differ, {len(undecided)} undecided, {len(only_new)} missing, "
-                  f"e.g. {(changed + undecided + only_new)[:3]}")
-            sys.exit(1)
-        print(f"PASS: {compared} points equal, proved")
-        return
     if undecided:
         raise SystemExit(f"FAIL: {len(undecided)} points undecided, e.g. {undecided[:3]}")
     if not changed:
@@ -83,6 +79,9 @@ def main():
     registers = sorted({key[1] for key in changed if key[0] == "D"})
     log(f"changed: {len(changed)} points, registers {compress(registers)}, "
         f"enables {[key[1] for key in changed if key[0] == 'ENA']}")
+    if args.structure:
+        directed(args, library, base, new, new_simulator, new_points, changed, registers, log)
+        return
 
     # The fixes are kept beside the work too, keyed by the same digest.
     saved_fixes = os.path.join(args.work, "fixes.json")
@@ -142,6 +141,234 @@ def main():
         json.dump(report, handle, indent=1)
     log(f"spares used {report['spares_used']} {report['spares_by_type']}, farthest "
         f"{report['farthest_um']:.1f} um from the logic it joins, {len(report['touched_nets'])} nets to route")
+
+
+# PATCH WRITTEN BY HAND
+# The patch names the spare cells that it uses, reads base nets by name and
+# takes over base cell pins ("// reconnect CELL PIN NET"). The stage builds the
+# patched netlist in memory and refuses it unless every point that it reaches
+# is a changed point, every changed point is reached, and the solver proves
+# each of them equal to the patched synthesis. Each spare must lie within
+# reach of the cells that it drives and of the cells that drive it.
+
+def directed(args, library, base, new, new_simulator, new_points, changed, registers, log):
+    patch = Netlist(args.structure, library)
+    text = open(args.structure).read()
+    reconnects = [tuple(line.split()[2:5]) for line in text.splitlines()
+                  if re.match(r"^//\s*reconnect\s+\S+\s+\S+\s+\S+\s*$", line)]
+    if not reconnects:
+        raise SystemExit(f"FAIL: {args.structure} takes over no base pin")
+    spares = read_spares(args.spares)
+    inputs = set(patch.inputs)
+    internal = set()
+    for name, (master, pins) in patch.cells.items():
+        for pin in library[master]["outputs"]:
+            if pins.get(pin, [None])[0]:
+                internal.add(pins[pin][0])
+    missing = sorted(net for net in inputs if net not in base.driver)
+    if missing:
+        raise SystemExit(f"FAIL: the patch reads nets that the base lacks: {missing}")
+
+    def eco_net(net):
+        if net is None or net.startswith("1'b"):
+            return net
+        if net in inputs:
+            return net
+        if net in internal:
+            return f"eco_{net}"
+        raise SystemExit(f"FAIL: patch net {net} is neither an input nor driven in the patch")
+
+    # PATCHED NETLIST
+    eco = Netlist.__new__(Netlist)
+    eco.library = library
+    eco.inputs = list(base.inputs)
+    eco.outputs = list(base.outputs)
+    eco.aliases = dict(base.aliases)
+    eco.cells = dict(base.cells)
+    for name, (master, pins) in patch.cells.items():
+        spare = spares.get(name)
+        if spare is None or spare["master"] != master:
+            raise SystemExit(f"FAIL: {name} is not a spare {master} of the base layout")
+        base_master, base_pins = base.cells[name]
+        merged = {pin: list(nets) for pin, nets in base_pins.items()}
+        for pin, nets in pins.items():
+            if nets[0] == "1'b0":
+                continue                    # stays on the module's TIELO net
+            merged[pin] = [eco_net(nets[0])]
+        eco.cells[name] = (master, merged)
+    taken = set()
+    for cell, pin, net in reconnects:
+        if cell not in base.cells or pin not in base.cells[cell][1]:
+            raise SystemExit(f"FAIL: reconnect {cell} {pin}: no such base pin")
+        if cell in spares:
+            raise SystemExit(f"FAIL: reconnect {cell} {pin}: spares are connected in the patch itself")
+        if (cell, pin) in taken:
+            raise SystemExit(f"FAIL: reconnect {cell} {pin} twice")
+        taken.add((cell, pin))
+        master, pins = eco.cells[cell]
+        pins = {key: list(value) for key, value in pins.items()}
+        pins[pin] = [eco_net(net)]
+        eco.cells[cell] = (master, pins)
+    eco.index()
+
+    # PROOF
+    eco_simulator = Simulator(eco, args.words, CONSTANTS)
+    eco_points = Points(eco_simulator)
+    touched = {f"eco_{net}" for net in internal}
+    for cell, pin, net in reconnects:
+        touched.update(output_nets(eco, library, cell))
+    reached_nets = set(touched)
+    for net in touched:
+        cells = fanout_cells(eco_simulator, net, 100000)
+        for cell in cells:
+            reached_nets.update(output_nets(eco, library, cell))
+    reached = set(points_reached(eco_points, reached_nets))
+    changed_set = set(changed)
+    outside = sorted(reached - changed_set, key=repr)
+    if outside:
+        raise SystemExit(f"FAIL: the patch reaches {len(outside)} points that the change leaves alone, "
+                         f"e.g. {outside[:4]}")
+    unreached = sorted(changed_set - reached, key=repr)
+    if unreached:
+        raise SystemExit(f"FAIL: {len(unreached)} changed points are not reached by the patch, e.g. {unreached[:4]}")
+    encoder = Encoder()
+    eco_cone = Cone(encoder, eco_simulator, CONSTANTS)
+    new_cone = Cone(encoder, new_simulator, CONSTANTS)
+    differing, undecided = [], []
+    for key in sorted(reached, key=repr):
+        miter = differ(encoder, eco_cone.point(eco_points, key), new_cone.point(new_points, key))
+        encoder.solver.conf_budget(200000)
+        result = encoder.solver.solve_limited(assumptions=[miter])
+        if result is True:
+            differing.append(key)
+        elif result is None:
+            undecided.append(key)
+    if differing or undecided:
+        raise SystemExit(f"FAIL: {len(differing)} points differ from the patched synthesis, {len(undecided)} "
+                         f"undecided, e.g. {(differing + undecided)[:4]}")
+    log(f"proof: the patch reaches {len(reached)} points, all of them changed points, and equals the patched "
+        f"synthesis on each; {len(changed_set)} changed points, none left")
+
+    # REACH
+    wanted = set(patch.cells)
+    for net in inputs:
+        source = base.driver.get(net)
+        if source and source[0] != "PORT":
+            wanted.add(source[0])
+    wanted.update(cell for cell, pin, net in reconnects)
+    places = read_def_places(args.def_file, wanted)
+    reach = {}
+    too_far = []
+    for name, (master, pins) in patch.cells.items():
+        here = places[name]
+        out = [pins[pin][0] for pin in library[master]["outputs"]][0]
+        loads = [cell for cell, pin, net in reconnects if net == out]
+        loads += [other for other, (m, p) in patch.cells.items()
+                  if any(n[0] == out for key, n in p.items() if key not in library[m]["outputs"])]
+        drivers = []
+        for pin, nets in pins.items():
+            if pin in library[master]["outputs"] or nets[0] is None or nets[0].startswith("1'b"):
+                continue
+            if nets[0] in inputs:
+                source = base.driver[nets[0]]
+                if source[0] != "PORT":
+                    drivers.append(source[0])
+        far_load = max((distance(here, places[cell]) for cell in loads), default=0.0)
+        far_driver = max((distance(here, places[cell]) for cell in drivers), default=0.0)
+        reach[name] = {"master": master, "module": spares[name]["module"], "load_um": round(far_load, 1),
+                       "driver_um": round(far_driver, 1)}
+        limit = args.buffer_reach if master.startswith("BUF") else args.reach
+        if far_load > limit:
+            too_far.append(f"{name} drives a cell {far_load:.1f} um away (limit {limit:.0f})")
+        if far_driver > args.reach:
+            too_far.append(f"{name} is driven from {far_driver:.1f} um away (limit {args.reach:.0f})")
+    if too_far:
+        raise SystemExit("FAIL: " + "; ".join(too_far))
+    farthest = max(max(item["load_um"], item["driver_um"]) for item in reach.values())
+    by_type, by_module = {}, {}
+    for name, (master, pins) in patch.cells.items():
+        by_type[master] = by_type.get(master, 0) + 1
+        module = spares[name]["module"]
+        by_module[module] = by_module.get(module, 0) + 1
+    log(f"patch: {len(patch.cells)} spare gates {by_type}, modules {by_module}, {len(reconnects)} base pins "
+        f"taken over, farthest cell {farthest:.1f} um from its spare")
+
+    # EDITS
+    lines = edit_header()
+    modules_one = set()
+    for name, (master, pins) in sorted(patch.cells.items()):
+        module = spares[name]["module"]
+        for pin, nets in sorted(pins.items()):
+            net = nets[0]
+            if net == "1'b0":
+                continue
+            if net == "1'b1":
+                if module not in modules_one:
+                    lines.append(f"eco_connect spare_{module}_tiehi_1 H eco_{module}_one")
+                    modules_one.add(module)
+                target = f"eco_{module}_one"
+            else:
+                target = eco_net(net)
+            lines.append(f"eco_connect {name} {pin} {tcl_name(target)}")
+    lines.append("")
+    lines.append("# Base pins taken over by the patch")
+    for cell, pin, net in reconnects:
+        lines.append(f"eco_connect {tcl_name(cell)} {pin} {tcl_name(eco_net(net))}")
+    lines.append("")
+    lines.append("set ::eco_touched [lsort -unique $::eco_touched]")
+    with open(args.edits, "w") as handle:
+        handle.write("# generated by scripts/eco_patch.py from " + args.structure + "\n")
+        handle.write("\n".join(lines) + "\n")
+    touched_spares = sorted(set(patch.cells) | {f"spare_{module}_tiehi_1" for module in modules_one})
+    report = {"structure": args.structure, "changed_points": len(changed), "changed_registers": registers,
+              "points_proved": len(reached), "spares_used": len(patch.cells), "spares_by_type": by_type,
+              "spares_by_module": by_module, "farthest_um": farthest, "reach": reach,
+              "reconnects": [list(item) for item in reconnects], "touched_spares": touched_spares,
+              "touched_nets": sorted(touched | inputs)}
+    with open(os.path.join(args.work, "eco.json"), "w") as handle:
+        json.dump(report, handle, indent=1)
+    log(f"edits written to {args.edits}")
+
+
+def read_spares(path):
+    spares = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("name"):
+                continue
+            name, master, x, y, orient, module = line.split()
+            spares[name] = {"master": master, "x": float(x), "y": float(y), "module": module}
+    return spares
+
+
+def read_def_places(def_file, wanted):
+    places = {}
+    units = 1000
+    section = False
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM|COVER)"
+                         r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("COMPONENTS"):
+                section = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if section:
+                match = pattern.match(line)
+                if match and match.group(1).replace("\\", "") in wanted:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(3)) / units,
+                                                                int(match.group(4)) / units)
+    lost = sorted(wanted - set(places))
+    if lost:
+        raise SystemExit(f"FAIL: no place in {def_file} for {lost[:5]}")
+    return places
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def compress(names):
@@ -366,10 +593,9 @@ def topological(mapped):
 
 # EDITS
 
-def write_edits(path, mapped, used, base, ports, fixes, spares, opened_gates, places):
-    spare_of = used["spares"]
-    touched = set()
-    lines = ["set block [ord::get_db_block]", "",
+def edit_header():
+    """The edit procedures that both kinds of patch use."""
+    return ["set block [ord::get_db_block]", "",
              "proc eco_net {name} {",
              "    set net [$::block findNet $name]",
              "    if {$net eq \"NULL\"} { set net [odb::dbNet_create $::block $name] }",
@@ -398,6 +624,12 @@ def write_edits(path, mapped, used, base, ports, fixes, spares, opened_gates, pl
              "    $inst setDoNotTouch $kept",
              "    lappend ::eco_touched $net",
              "}", "", "set ::eco_touched {}", ""]
+
+
+def write_edits(path, mapped, used, base, ports, fixes, spares, opened_gates, places):
+    spare_of = used["spares"]
+    touched = set()
+    lines = edit_header()
     internal = {}
     input_choice = {}
     farthest = 0.0
