@@ -9,7 +9,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-base signoff-eco
-signoff: signoff-base signoff-eco
+# The ECO's configuration runs first, so that its release run can start while
+# the base's own checks run; the order changes no result.
+signoff: signoff-eco signoff-base
 
 signoff-base: $(FLOW_DIR)/9_final.gds
 	$(PIN) signoff run signoff/prbx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
