@@ -68,8 +68,10 @@ ECO_LIBS = $(filter-out %fakeram7_256x256.lib %fakeregfile_64x64.lib,$(SLOW_LIBS
 
 .PHONY: eco eco-gds
 
-# The routed netlist and database are written with the final DEF.
+# The routed netlist and database are written with the final DEF, the spare
+# list with the spares stage's DEF.
 $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_final.def ;
+$(FLOW_DIR)/spares.txt: $(FLOW_DIR)/5_spares.def ;
 
 $(ECO_DIR)/patch.stamp: $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.def $(FLOW_DIR)/spares.txt $(ECO_DIR)/synth/prbx.v \
                         $(ECO_STRUCTURE) scripts/eco_patch.py scripts/eco_logic.py scripts/eco_netlist.py FORCE
