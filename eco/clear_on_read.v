@@ -56,8 +56,9 @@ module eco_patch (_000333_, _000334_, _005429_, _005294_, net10533, _023234_,
   AO22x1_ASAP7_75t_L  spare_m38_ao22_1  (.A1(rd), .A2(rsp_tready_port), .B1(g), .B2(1'b1), .Y(m));
   AOI21x1_ASAP7_75t_L spare_m38_aoi21_1 (.A1(rd), .A2(rsp_tready_port), .B(g), .Y(nm));
 
-  // LOAD SPLIT (eco-2, second attempt)
-  // m keeps the pins of the tightest counters; the module's BUFx4 takes the rest.
+  // LOAD SPLIT (eco-2, attempts 2 and 3)
+  // m keeps the pins with the least budget; the module's BUFx4 takes STROBE_DROPPED's
+  // AND2 (its other bits) and UPLANE_WINDOW's three pins.
   BUFx4_ASAP7_75t_L   spare_m38_buf_1   (.A(m), .Y(mb));
   // STROBE_DROPPED's write clear passes an AND2 and an INVx1 with ten loads in
   // the base; those ten pins take !(m & select) from one gate instead (OAI22 with
@@ -83,7 +84,7 @@ endmodule
 // reconnect _064373_ A m
 // reconnect remap10724 A2 m
 //   CPLANE_LATE
-// reconnect _064336_ A mb
+// reconnect _064336_ A m
 //   MALFORMED
 // reconnect _064258_ B nm
 // reconnect remap10622 A2 nm
