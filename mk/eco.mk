@@ -139,9 +139,18 @@ eco-stage-fail: $(ECO_DIR)/patch/edits.tcl
 # on the inputs of a sign-off run's timing step: make eco-budget BUDGET_RUN=DIR.
 BUDGET_MODE ?= func
 BUDGET_CORNER ?= SS
-.PHONY: eco-budget
+.PHONY: eco-budget image-eco
 eco-budget:
 	@test -n "$(BUDGET_RUN)" || { echo "eco-budget: give BUDGET_RUN, a sign-off run's folder"; exit 1; }
 	BUDGET_RUN=$(abspath $(BUDGET_RUN)) BUDGET_PINS=$(abspath eco/budget_pins.txt) BUDGET_MODE=$(BUDGET_MODE) \
 	    BUDGET_CORNER=$(BUDGET_CORNER) $(PIN) openroad -no_splash -no_init -threads 4 -exit scripts/eco_budget.tcl \
 	    | grep -E '^(budget|pin)'
+
+# PICTURE
+# The ECO's nets over the routed layout around the patch (committed, written by
+# flow/image_eco.tcl).
+image-eco: doc/images/prbx_eco.png
+doc/images/prbx_eco.png: $(ECO_FLOW)/9_final.def flow/image_eco.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen ECO_FLOW_DIR=$(ECO_FLOW) IMAGE=$@ $(PIN) openroad -exit flow/image_eco.tcl \
+	    > $(ECO_DIR)/logs/image_eco.log 2>&1 || (tail -5 $(ECO_DIR)/logs/image_eco.log; exit 1)

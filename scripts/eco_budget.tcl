@@ -53,8 +53,14 @@ foreach name $pins {
     set fall [get_property $pin arrival_max_fall]
     set arrival [expr {max($rise, $fall)}]
     # required time of each edge: its arrival plus its own slack
-    set required [expr {min($rise + [get_property $pin slack_max_rise], $fall + [get_property $pin slack_max_fall])}]
-    puts [format "pin %s arrival %s slack %s required %s" $name [ps $arrival] [ps $slack] [ps $required]]
+    if {[catch {
+        set required [expr {min($rise + [get_property $pin slack_max_rise], $fall + [get_property $pin slack_max_fall])}]
+        set line [format "pin %s arrival %s slack %s required %s" $name [ps $arrival] [ps $slack] [ps $required]]
+    }]} {
+        # a tied or unused pin: no constrained path passes it
+        set line "pin $name: no constrained path"
+    }
+    puts $line
     flush stdout
 }
 } message]} { puts "budget error: $message"; exit 1 }
