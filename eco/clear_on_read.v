@@ -14,8 +14,9 @@
 // last gate (ao22, aoi21); is_read, queue_full_held and is_write | is_read & !queue_full_held
 // come from registers and are built ahead of it.
 //
-// Instance names are the spare cells used, inputs are route-11 nets by name, and 1'b1 is the
-// module's TIEHI. Pins left out keep the module's TIELO net.
+// Instance names are the spare cells used and inputs are route-11 nets by name. A pin given
+// 1'b0 or left out keeps the module's TIELO net; 1'b1 would take the module's TIEHI, which this
+// patch does not use.
 //
 // Base nets read (route-11; each proved by the stage through the whole patch, not alone):
 //   _000333_ !delayed_data[0]   _000334_ !delayed_data[1]   _005429_ !delayed_command
@@ -53,7 +54,8 @@ module eco_patch (_000333_, _000334_, _005429_, _005294_, net10533, _023234_,
   AOI22x1_ASAP7_75t_L spare_m38_aoi22_1 (.A1(_023234_), .A2(e), .B1(1'b0), .B2(1'b0), .Y(g));
 
   // LAST GATE: rsp_tready
-  AO22x1_ASAP7_75t_L  spare_m38_ao22_1  (.A1(rd), .A2(rsp_tready_port), .B1(g), .B2(1'b1), .Y(m));
+  // B1 and B2 both take g, so that B1 & B2 = g and no tie cell is needed.
+  AO22x1_ASAP7_75t_L  spare_m38_ao22_1  (.A1(rd), .A2(rsp_tready_port), .B1(g), .B2(g), .Y(m));
   AOI21x1_ASAP7_75t_L spare_m38_aoi21_1 (.A1(rd), .A2(rsp_tready_port), .B(g), .Y(nm));
 
   // LOAD SPLIT (eco-2, attempts 2 and 3)
