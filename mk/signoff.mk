@@ -10,8 +10,11 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-base signoff-eco
 # The ECO's configuration runs first, so that its release run can start while
-# the base's own checks run; the order changes no result.
-signoff: signoff-eco signoff-base
+# the base's own checks run; the order changes no result. Each runs even when
+# the other fails (signoff-10 stopped after the first), and make fails at the
+# end if either did.
+signoff:
+	@status=0; $(MAKE) signoff-eco || status=1; $(MAKE) signoff-base || status=1; exit $$status
 
 signoff-base: $(FLOW_DIR)/9_final.gds
 	$(PIN) signoff run signoff/prbx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
