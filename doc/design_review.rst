@@ -566,11 +566,10 @@ held in every case we worked (E4 to E6). The faults are in the ECO plan.
        gives 16'h0001. UPLANE_WINDOW, UPLANE_UNALIGNED and RSP_DROPPED are alike. The only net that carries
        every clear is the shared write decode, which also drives SYMBOL and position_valid.
      - high
-     - Open. The ECO base must be a layout rebuilt with the current synthesis script and signed off as release
-       1.2, and the plan's spare figures must be measured on it. On our rebuild no counter is gated and eight
-       counters each have one net of their own (an OR2 or AND2 into all 16 bits) that mends them. UPLANE_WINDOW
-       needs two, because bit 0 takes the clear through an AO21 of its own, so the plan should expect ten nets.
-     - the ECO stage's point-by-point proof (registers and clock-gate enables)
+     - Done. Release 1.2 (route-11) is that rebuild, signed off by signoff-8. Its counters have no clock gate; on
+       it the write clear of each counter enters through one to three base gates that take the write decode with
+       the counter's select (16 pins in all), which the patch takes over (eco-2).
+     - the ECO stage's point-by-point proof of the patch (eco-2), sign-off's equivalence item (signoff-10)
    * - E2
      - The plan gives no budget for the new path from rsp_tready through queue_full_next to the clear nets. On
        spares-1 rsp_tready leaves its port buffer at 908.5 ps behind two hold buffers, and the MALFORMED clear
@@ -581,9 +580,11 @@ held in every case we worked (E4 to E6). The faults are in the ECO plan.
        prbx_response have little slack already (14.1 ps on the rebuild, the worst of the layout in our estimate,
        and 60.7 ps at sign-off on spares-1).
      - medium
-     - Open. The plan must give the path's budget on the base, and the patch should enter rsp_tready at its last
-       gate, with the part of queue_full_next that comes from flops built ahead of it, as prbx_response does.
-     - sign-off timing of the ECO at SS and FF
+     - Done in eco-2. The plan gives the budget on route-11 from sign-off's timing inputs (budget-1: 92.8 ps after
+       the port buffer for STROBE_DROPPED's AND2 pin, 140.2 ps for CPLANE_FULL's, 159.8 ps or more for the rest),
+       and the patch enters rsp_tready only at the two gates that form the clear term, everything else built from
+       registers ahead of them. eco-1's attempts had not tried this.
+     - sign-off timing of the ECO at SS and FF (eco-2 attempts, signoff-10)
    * - E3
      - On the rebuild the 144 counter flops lie in 18.5 x 16.7 um. Four modules lie within 30 um of some of them
        (38, 30, 23 and 31 reach 144, 75, 35 and 24 flops), but only module 38 lies within 30 um of all ten nets
@@ -592,9 +593,10 @@ held in every case we worked (E4 to E6). The faults are in the ECO plan.
        module 38, which hold one AO22 and two INVx2. The rest go to modules 30, 23 and 31, 31 to 33 um from the
        middle of the counter logic, where the plan assumes 30 um at most.
      - low
-     - No change to the method. The plan should count the change per replaced net, name the modules it uses and
-       take wires of up to 35 um into the timing of E2.
-     - the ECO stage's spare assignment, sign-off timing of the ECO
+     - Done in eco-2. The patch takes over the counters' own write-clear gates rather than replacing their nets,
+       so it needs 16 spares, not about 25, all in modules 38 and 30; the stage refuses a spare more than 35 um
+       from a load or a base driver (60 um for a BUFx4), and the plan's count is corrected with the reason.
+     - the ECO stage's reach check and its refused bad patch (make eco-stage-fail), sign-off timing of the ECO
    * - E4
      - Counter races. Increments in the cycle of a clearing read, in the cycle before and after, steps of 2 from
        CPLANE_FULL and CPLANE_LATE, a read then a write and a write then a read of one counter in successive

@@ -27,8 +27,17 @@ the value to its own total, and no longer writes the counter after reading it. O
 leaves the count in place and a write clears it (PRBX interface, Counters). A driver that must serve both can
 tell them apart only by the release, since the ID register is the same.
 
+Release 1.2.1's hand-off views are written from the ECO's layout (``build/eco/views``, written and read back by
+``make signoff-eco`` in signoff-11) and replace 1.2's: the LEF, the netlists and the SPEF carry the 16 spare cells
+that the ECO connects (modules m38 and m30) and the 35 nets that it routed again, and the timing models carry its
+timing. Its ports, pins, outline, supply, modes and constraints are release 1.2's, so the SoC's constraints and
+floorplan stay as they are. At the ports, one arc changes materially: rsp_tready now also reaches the counters
+through two spare gates, and its worst setup slack inside the block at SS falls from +25.3 ps (1.2) to +13.6 ps
+(1.2.1, signoff-11), still against the same input budget of half the period; its pin and its port buffer are
+unchanged, the buffer driving two more pins and about 26 um more wire.
+
 The figures in the rest of these notes are release 1.1.1's (route-9, signoff-7). The README gives release 1.2's
-and 1.2.1's sign-off figures beside them, and the views of 1.2.1 are written and read back by its sign-off run.
+and 1.2.1's sign-off figures beside them.
 
 Outline and pins
 ----------------

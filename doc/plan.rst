@@ -663,35 +663,170 @@ Metal-only ECO
 
 Release 1.2.1 changes the counters to clear on read (PRBX interface, Counters) as a metal-only ECO on release
 1.2's routed database. Release 1.2's RTL, scripts and testbench stay as they are, so that make still builds its
-database. The change stands in ``eco/`` as patches to the RTL, the reference model and the testbench, which make
-applies to a copy (``make eco-sources``), and the copy is synthesized with the release's own script
-(``make eco-synth``).
+database byte for byte. The change stands in ``eco/`` as patches to the RTL, the reference model and the
+testbench, which make applies to a copy (``make eco-sources``), and the copy is synthesized with the release's own
+script (``make eco-synth``).
 
 The RTL change is small: the response queue says whether it will be full in the next cycle, which is exactly when a
 response offered then is dropped, and the register block clears counter c in a cycle with
 ``(is_write || (is_read && !queue_full_next)) && counter_selected[c]``. Synthesis gives the counters no clock
-gates (tools/synth.tcl), so a change of their update rule reaches their registers through D alone.
+gates (tools/synth.tcl), so a change of their update rule reaches their registers through D alone. With
+``queue_full_next = queue_full_held && !rsp_tready``, where ``queue_full_held`` (the queue holds seven and the port
+is held, or it holds six and takes a response) comes from registers, the clear term is::
 
-The ECO stage (``make eco``) works on the netlist of the routed database and the patched netlist, by register name:
+    m = is_write | is_read & !queue_full_held | is_read & rsp_tready
+
+Budget of the clear path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+rsp_tready is the late input: its budget is half the period, and on route-11 the release's worst path already
+runs from it (rsp_tready into u_response.head, +25.3 ps). The table gives the budget at SS (func) on route-11 from
+the inputs of sign-off's timing (budget-1: ``signoff run signoff/prbx.toml --only slack`` on release 1.2's build,
+then ``make eco-budget BUDGET_RUN=...``, which reads that run's libraries, database, parasitics and constraints and
+reports arrival, slack and required time at the pins of ``eco/budget_pins.txt``). Each counter's write clear is
+formed in the base by one gate that takes the write decode (net3905, or its inverse _023234_) with the counter's
+address select; the budget is the required time at that gate's write-decode pin less rsp_tready's arrival after
+its port buffer (821.7 ps).
+
+.. list-table:: Clear-path budget on route-11, SS func (budget-1)
+   :header-rows: 1
+
+   * - Counter
+     - Base pins of the write clear
+     - Required (ps)
+     - Budget after the port buffer (ps)
+   * - STROBE_DROPPED
+     - _064138_/A (AND2x2, then an INVx1 with ten loads)
+     - 914.5
+     - 92.8
+   * - STROBE_DROPPED, the INVx1's ten loads
+     - _064159_/A and nine more
+     - 1,026.4 to 1,129.6
+     - 204.7 and more
+   * - CPLANE_FULL
+     - _064373_/A (AND2x2, then an INVx1 with 18 loads), remap10724/A2
+     - 961.9, 1,020.5
+     - 140.2
+   * - UPLANE_UNALIGNED
+     - _064454_/A
+     - 981.5
+     - 159.8
+   * - RSP_DROPPED
+     - _064198_/B, remap10533/A2
+     - 985.5, 1,003.0
+     - 163.8
+   * - CPLANE_LATE
+     - _064336_/A
+     - 987.5
+     - 165.8
+   * - MALFORMED
+     - _064258_/B, remap10622/A2
+     - 993.2, 1,005.3
+     - 171.5
+   * - UPLANE_RANGE, UPLANE_NO_MATCH
+     - _064551_/B, remap10628/A2; _064609_/B, remap10526/A2
+     - 997.7 to 1,038.0
+     - 176.0 and more
+   * - UPLANE_WINDOW
+     - _064493_/B, _064517_/A2, remap10726/A2
+     - 1,009.7 to 1,084.5
+     - 188.0 and more
+
+The required time is the earlier of the two edges' (arrival + slack) at the pin. Spare delays with their wire and
+load on the committed ECO layout at SS (eco-2 attempt 3, the same probe on its sign-off timing inputs): 1.9 ps of
+wire from the port buffer to m38; the AO22x1 that forms m, driving six pins, 57.7 ps; the AOI21x1 that forms nm,
+eight pins, 53.7 ps; the BUFx4 behind m, four pins, 47.6 ps; the OAI22x1 for STROBE_DROPPED, ten pins, 50.9 ps;
+rsp_tready's port buffer is 5.9 ps slower under the two new pins and their wire. One x1 spare stage with its wire
+thus takes 50 to 60 ps, and the path after the base gate stays as it was.
+
+Structure
+~~~~~~~~~
+
+Two structures were weighed. (a) keeps the reviewed rule and makes rsp_tready the last input of one gate, with
+everything else of the clear built from registers ahead of it (seventh review, E2). (b) decides the read's clear
+into a spare flop beside prbx_response and clears a cycle later, which changes the rule, the model and the tests. The
+budget leaves 140 ps or more for every write-clear pin but one, so (a) fits with one x1 stage, and it was chosen.
+The exception is STROBE_DROPPED's AND2x2 pin (92.8 ps): its clear passes an AND2x2 and an INVx1 with ten loads in the
+base, so the patch gives those ten loads !(m & select) from a gate of its own, whose budget is 204.7 ps.
+
+The patch does not replace each counter's clear net with a new gate. It moves the write-decode pins of the
+counters' own clear gates to two new nets, m and its inverse nm, so each base gate keeps combining the counter's
+select with the clear term. rsp_tready enters the patch only at the AO22 that forms m and the AOI21 that forms nm;
+is_read (from the parser's command registers), queue_full_held (from prbx_response's registers) and
+``is_write | is_read & !queue_full_held`` are built ahead of them. The patch is written by hand on the spare cells
+(``eco/clear_on_read.v``), which names each spare it uses and each base pin it takes over (26 pins).
+
+.. list-table:: The patch's spare gates (eco-2 as committed in e100eb6)
+   :header-rows: 1
+
+   * - Module
+     - Gates
+     - What they form
+   * - m30 (4.2, 92.7 um), beside prbx_response
+     - NAND2x1 x2, NOR2x1 x2, AOI21x1, BUFx4
+     - !queue_full_held from waiting_count, rsp_tvalid, accept and queue_full; the BUFx4 drives it 44 um to m38
+   * - m38 (24.6, 115.4 um), between the parser's command registers and the counters
+     - NAND2x1 x2, NOR2x1 x2, OAI21x1 (as a NAND2), AOI22x1 (as a NAND2), AO22x1 (g on both B pins),
+       AOI21x1, BUFx4, OAI22x1 (as a NAND2)
+     - is_read; ``is_write | is_read & !queue_full_held``; m and nm with rsp_tready last; a buffered copy of m for
+       the four pins with the most budget; STROBE_DROPPED's !(m & select)
+
+The patch uses no tie cell. A spare TIEHI stands in release 1.2's netlist with no connection, and the sign-off
+command's goals count it as an added cell once it drives a net (signoff-10: cells_added 1), so the AO22 takes g on
+both B pins (B1 & B2 = g) instead of g and a constant 1.
+
+Sixteen gates in two modules, against about 25 counted by the seventh review (E3), which assumed one or two new
+gates for each counter's clear net. Taking over the base's own clear gates leaves only the shared terms and the one
+gate for STROBE_DROPPED, so the plan's count of 25 is replaced by 16. Modules 23 and 31, which E3 expected to need,
+are not used.
+
+Spares within reach
+~~~~~~~~~~~~~~~~~~~
+
+Every spare of the patch lies within 35 um of the cells that it drives and of the base cells that drive it; a net
+longer than that is driven by a spare BUFx4 (limit 60 um). On the committed patch the farthest x1 gate is 27.5 um
+from a driver (m38's AO22 from rsp_tready's port buffer) and 18.9 um from a load (m38's OAI22), and m30's BUFx4
+drives 44.1 um.
+A base net that the patch reads gains the wire to its spare, so the driver's reach counts too: in eco-1 the base
+INVx2 rebuffer1253, which drives u_parser.vector_low[1] and u_weight_loader.ram_write_data[129], was joined to a
+spare 90 um away, and its loads rose to 340 ps (signoff-9's four slew misses: spare_m23_nand2_1/B, u_parser.vector_low[1]/D,
+u_weight_loader.ram_write_data[129]/D and rebuffer1253/Y). The stage now refuses a spare more than 35 um from a
+driver.
+
+Up to what length an x1 spare holds the 320 ps slew limit at SS: the Liberty tables
+(``scripts/spare_reach.py 320 80``, 80 ps at the input, one x1 load, the platform's average wire capacitance of
+0.173 fF/um and no wire resistance) give 129 um for AOI21x1 and 151 to 159 um for the other x1 types. signoff-9
+saw 373.5 ps at the far end where an INVx2 with two loads gained a 90 um branch, against 312 um from the same
+table for INVx2: routed wires detour and their resistance counts, so the table overstates the reach by three times
+or more, and the plan keeps x1 spares, and the base drivers that the patch reads, to 35 um.
+
+The stage
+~~~~~~~~~
+
+``make eco`` runs the stage (``scripts/eco_patch.py --structure eco/clear_on_read.v``) on the netlist of the routed
+database and the patched netlist, by register name:
 
 - Every compared point, a register's next state (through its clock gate, if it has one), a clock gate's enable, a
   macro input or an output, is simulated in both netlists on random values of the registers and inputs. Those that
-  simulate alike are then proved alike by a SAT solver, so the changed points are exactly known. Random values
-  almost never reach a counter read (a 24-bit command match), which is why the proof is needed.
-- For the changed points, the stage looks for one net of the base whose replacement mends a group of them, trying
-  the nets within eight levels of the changed registers. The replacement is a net of the patched netlist, built
-  from nets that the base already has wherever their values agree, or the base net itself taken with one such net
-  through one gate. Each choice is proved by the solver over every point that the net reaches before it is kept;
-  a counterexample becomes a new simulation pattern.
-- The replacement logic is mapped by synthesis onto the spare types alone, and each gate takes the nearest free
-  spare of its type to the cells that it joins.
+  simulate alike are then proved alike by a SAT solver, so the changed points are exactly known (144: the nine
+  counters' 16 bits). Random values almost never reach a counter read (a 24-bit command match), which is why the
+  proof is needed.
+- The patch is applied to the base netlist in memory. The stage refuses it if it reaches a point that is not a
+  changed point, if a changed point is left out, or if the solver does not prove every point that it reaches equal
+  to the patched synthesis; and if a spare is not a spare of the base of its type, or lies out of reach.
 - The edits are applied to a copy of the released database: spare inputs move from their tie net to the new nets,
-  and the loads of each replaced net move to its replacement. Only the nets whose pins changed lose their wires,
-  and they are routed again by incremental global routing and detailed routing. No cell is added, moved, sized or
-  removed, and the stage stops if one is.
-- ``make eco-check`` compares the ECO's netlist with the patched netlist point by point again, with the same proof,
-  and passes only if nothing differs.
+  and the base pins move to the patch's nets. Only the nets whose pins changed lose their wires, and they are
+  routed again by incremental global routing and detailed routing. No cell is added, moved, sized or removed, and
+  the stage stops if one is.
+- ``make eco-stage-fail`` runs the stage on four bad patches made from the committed one by sed (a pin moved to the
+  wrong polarity, a pin outside the change, a counter left out, a spare beyond reach) and passes only if each is
+  refused for its reason; ``make signoff-eco`` runs it.
+
+The stage's proof is part of choosing the patch. The check that the ECO's netlist equals the patched synthesis is
+sign-off's equivalence item (prbx-eco), which reads the routed netlist; the project repeats it nowhere.
 
 The ECO has its own sign-off configuration (``signoff/prbx_eco.toml``, prbx-eco) with the same locked limits, the
 patched netlist as the synthesized netlist for equivalence, a [frozen] table whose start is release 1.2's routed
-layout, and goals of no added, removed, moved or resized cell and at least one net routed again.
+layout (placement, base layers, pins, pin order and outline kept; no routing layer, since each new connection to a
+spare's M1 pin takes a new VIA12), and goals of no added, removed, moved or resized cell and at least one net
+routed again. runs/eco-2.rst records the attempts.

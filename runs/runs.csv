@@ -82,3 +82,10 @@ release-4,526de0c,sign-off --release,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"re
 signoff-8,526de0c,sign-off,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2: SIGNOFF PASS, 28 passed, every own check, views 13 of 13"
 eco-1,ca27255,ECO route,func,all,-985.6,,27.0,0,0,62154,,"counter ECO on route-11: 144 changed points, 15 proven fixes, 63 spare gates (farthest 90.3 um), 130 nets routed again; setup by hand; attempts 1 (175 gates) and 3 (78 gates, -669.8 ps) not taken"
 signoff-9,ca27255,sign-off,all,all,-907.1,,10.4,0,0,62154,11292,"release 1.2.1 ECO: SIGNOFF FAIL, 26 passed; failed frozen (M1 vias), slack, electrical; no cell added or moved, 136 nets routed again"
+budget-1,526de0c,sign-off --only slack,all,all,25.3,0.0,10.4,,,62154,,"clear-path budget on route-11 (make eco-budget on this run): rsp_tready 821.7 ps after its port buffer at SS; write-clear pins required 914.5 to 1,084.5 ps"
+eco-2a1,uncommitted,ECO route and sign-off slack,all,all,-29.6,-214.0,10.4,0,0,62154,,"hand patch, 14 spares in m38 and m30, 16 base pins, 32 nets routed again; STROBE_DROPPED misses (92.8 ps budget after the port buffer); slew pass"
+eco-2a2,ce6c72d,ECO route and sign-off slack,all,all,8.3,0.0,10.4,0,0,62154,,"STROBE_DROPPED's ten INVx1 loads from an own NAND, a BUFx4 takes five of m's pins; 16 spares, 26 pins, 36 nets; worst CPLANE_LATE behind the BUFx4"
+eco-2a3,e3f8543,ECO route and sign-off slack,all,all,14.1,0.0,10.4,0,0,62154,,"committed: CPLANE_LATE back on m; worst u_response.head (port buffer 5.9 ps slower), CPLANE_FULL +14.3; slew 202.9 ps (base pin)"
+signoff-10,e3f8543,sign-off,all,all,14.1,0.0,10.4,0,0,62154,11291.6,"whole make signoff from an empty build: prbx-eco SIGNOFF FAIL on goals alone (cells_added 1: the spare TIEHI), 28 passed; make stopped there; prbx (make signoff-base, same build) SIGNOFF PASS, 28 passed, every own check, views 13 of 13"
+signoff-11,e100eb6,sign-off,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"release 1.2.1: make signoff-eco from an empty build: SIGNOFF PASS prbx-eco, 29 passed; 16 spares, 35 nets routed again, no tie cell; check-spares, eco-stage-fail, views"
+release-5,e3f8543,sign-off --release,all,all,,,,,,,,"release 1.2 release run on a clean build of e3f8543: killed by the out-of-memory killer after 27 items (all passed) with three sign-off runs on the machine; no verdict; not run again"

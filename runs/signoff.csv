@@ -27,9 +27,9 @@ prbx-eco,exceptions,23
 prbx-eco,hold_slack_ns,0.010444
 prbx-eco,max_delays_ns,7.97568
 prbx-eco,period_ns,0.941176
-prbx-eco,power_mw,44.8326
-prbx-eco,register_and_clock_power_mw,18.8836
-prbx-eco,setup_slack_ns,-0.907046
+prbx-eco,power_mw,44.82
+prbx-eco,register_and_clock_power_mw,18.8775
+prbx-eco,setup_slack_ns,0.013583
 prbx-eco,synth_cells,51318
 prbx-eco,timed_endpoints,139864
-prbx-eco,wire_length_um,686020
+prbx-eco,wire_length_um,680562
