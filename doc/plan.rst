@@ -754,7 +754,11 @@ counters' own clear gates to two new nets, m and its inverse nm, so each base ga
 select with the clear term. rsp_tready enters the patch only at the AO22 that forms m and the AOI21 that forms nm;
 is_read (from the parser's command registers), queue_full_held (from prbx_response's registers) and
 ``is_write | is_read & !queue_full_held`` are built ahead of them. The patch is written by hand on the spare cells
-(``eco/clear_on_read.v``), which names each spare it uses and each base pin it takes over (26 pins).
+(``eco/clear_on_read.v``, which names each spare it uses and the base nets it reads), and the 26 base pins that it
+takes over stand in a moves table beside it (``eco/clear_on_read.moves``, one ``CELL PIN NET`` a line, in the order of
+the router's edits). The stage reads the table as data: a line that is not three names, an empty table or a
+missing one fails it, and a ``reconnect`` comment left in the patch is refused, so that no comment acts as a
+command.
 
 .. list-table:: The patch's spare gates (eco-2 as committed in e100eb6)
    :header-rows: 1
@@ -803,7 +807,8 @@ or more, and the plan keeps x1 spares, and the base drivers that the patch reads
 The stage
 ~~~~~~~~~
 
-``make eco`` runs the stage (``scripts/eco_patch.py --structure eco/clear_on_read.v``) on the netlist of the routed
+``make eco`` runs the stage (``scripts/eco_patch.py --structure eco/clear_on_read.v --moves
+eco/clear_on_read.moves``) on the netlist of the routed
 database and the patched netlist, by register name:
 
 - Every compared point, a register's next state (through its clock gate, if it has one), a clock gate's enable, a
@@ -818,9 +823,10 @@ database and the patched netlist, by register name:
   and the base pins move to the patch's nets. Only the nets whose pins changed lose their wires, and they are
   routed again by incremental global routing and detailed routing. No cell is added, moved, sized or removed, and
   the stage stops if one is.
-- ``make eco-stage-fail`` runs the stage on four bad patches made from the committed one by sed (a pin moved to the
-  wrong polarity, a pin outside the change, a counter left out, a spare beyond reach) and passes only if each is
-  refused for its reason; ``make signoff-eco`` runs it.
+- ``make eco-stage-fail`` runs the stage on eight bad inputs made from the committed patch or moves table by sed (a
+  pin moved to the wrong polarity, a pin outside the change, a counter left out, a spare beyond reach, a table line
+  that is not three names, a table with no move, a missing table, and a move written as a ``reconnect`` comment in
+  the patch) and passes only if each is refused for its reason; ``make signoff-eco`` runs it.
 
 The stage's proof is part of choosing the patch. The check that the ECO's netlist equals the patched synthesis is
 sign-off's equivalence item (prbx-eco), which reads the routed netlist; the project repeats it nowhere.

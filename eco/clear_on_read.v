@@ -68,40 +68,5 @@ module eco_patch (_000333_, _000334_, _005429_, _005294_, net10533, _023234_,
   OAI22x1_ASAP7_75t_L spare_m38_oai22_1 (.A1(m), .A2(1'b0), .B1(_023018_), .B2(1'b0), .Y(n8));
 endmodule
 
-// The counters' write-clear pins, moved from the write decode to the patch.
-// Each line: "reconnect", the cell, its pin and the patch net that the pin moves to.
-//   UPLANE_NO_MATCH
-// reconnect _064609_ B nm
-// reconnect remap10526 A2 nm
-//   UPLANE_RANGE
-// reconnect _064551_ B nm
-// reconnect remap10628 A2 nm
-//   UPLANE_WINDOW
-// reconnect _064493_ B mb
-// reconnect _064517_ A2 mb
-// reconnect remap10726 A2 mb
-//   UPLANE_UNALIGNED
-// reconnect _064454_ A m
-//   CPLANE_FULL
-// reconnect _064373_ A m
-// reconnect remap10724 A2 m
-//   CPLANE_LATE
-// reconnect _064336_ A m
-//   MALFORMED
-// reconnect _064258_ B nm
-// reconnect remap10622 A2 nm
-//   RSP_DROPPED
-// reconnect _064198_ B nm
-// reconnect remap10533 A2 nm
-//   STROBE_DROPPED
-// reconnect _064138_ A mb
-// reconnect _064159_ A n8
-// reconnect _064167_ C n8
-// reconnect _064169_ B n8
-// reconnect _064174_ B n8
-// reconnect _064178_ B n8
-// reconnect _064185_ C n8
-// reconnect _064188_ A3 n8
-// reconnect _064190_ A3 n8
-// reconnect _064193_ C n8
-// reconnect _064197_ B n8
+// The base pins that move to m, nm, mb and n8 are listed in the moves table beside this file
+// (eco/clear_on_read.moves), which the stage reads with it.

@@ -64,6 +64,7 @@ eco-cases: $(ECO_SRC)/design.json
 # the result.
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_STRUCTURE ?= eco/clear_on_read.v
+ECO_MOVES ?= eco/clear_on_read.moves
 ECO_LIBS = $(filter-out %fakeram7_256x256.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
 
 .PHONY: eco eco-gds
@@ -74,14 +75,14 @@ $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_final.def ;
 $(FLOW_DIR)/spares.txt: $(FLOW_DIR)/5_spares.def ;
 
 $(ECO_DIR)/patch.stamp: $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.def $(FLOW_DIR)/spares.txt $(ECO_DIR)/synth/prbx.v \
-                        $(ECO_STRUCTURE) scripts/eco_patch.py scripts/eco_logic.py scripts/eco_netlist.py FORCE
+                        $(ECO_STRUCTURE) $(ECO_MOVES) scripts/eco_patch.py scripts/eco_logic.py scripts/eco_netlist.py FORCE
 	$(stamp)
 
 $(ECO_DIR)/patch/edits.tcl: $(ECO_DIR)/patch.stamp
 	@mkdir -p $(ECO_DIR)/patch $(ECO_DIR)/logs
 	$(PIN) python3 scripts/eco_patch.py --base $(FLOW_DIR)/9_final.v --new $(ECO_DIR)/synth/prbx.v \
 	    --def $(FLOW_DIR)/9_final.def --spares $(FLOW_DIR)/spares.txt $(addprefix --lib ,$(ECO_LIBS)) \
-	    --structure $(ECO_STRUCTURE) --work $(ECO_DIR)/patch --edits $@ > $(ECO_DIR)/logs/patch.log 2>&1 \
+	    --structure $(ECO_STRUCTURE) --moves $(ECO_MOVES) --work $(ECO_DIR)/patch --edits $@ > $(ECO_DIR)/logs/patch.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/patch.log; rm -f $@; exit 1; }
 	@grep -E 'changed:|proof:|patch:' $(ECO_DIR)/logs/patch.log
 
@@ -109,26 +110,41 @@ eco-gds: $(ECO_FLOW)/9_final.gds
 
 # FAILING PATCHES
 # The stage must refuse a patch for the stated reason: a pin moved to the
-# wrong polarity, a pin outside the change, a counter left out, and a spare
-# beyond reach. Each bad patch is the committed one edited by sed.
+# wrong polarity, a pin outside the change, a counter left out, a spare beyond
+# reach, a moves-table line it cannot parse, a table with no move, a missing
+# table, and a move written as a comment in the patch. Each bad input is the
+# committed patch (v) or moves table (moves) edited by sed; "missing" names a
+# table that does not exist.
 ECO_FAIL_DIR = $(ECO_DIR)/fail
 ECO_FAIL_CASES = \
-	polarity:'s|^// reconnect _064138_ A mb$$|// reconnect _064138_ A nm|':'points differ from the patched synthesis' \
-	outside:'s|^// reconnect _064138_ A mb$$|&\n// reconnect remap11741 A m|':'points that the change leaves alone' \
-	left-out:'/^\/\/ reconnect _064609_ B nm$$/d':'changed points are not reached' \
-	reach:'s|spare_m30_nand2_1 |spare_m23_nand2_1 |':'(limit 35)'
+	polarity:moves:'s|^_064138_ A mb$$|_064138_ A nm|':'points differ from the patched synthesis' \
+	outside:moves:'s|^_064138_ A mb$$|&\nremap11741 A m|':'points that the change leaves alone' \
+	left-out:moves:'/^_064609_ B nm$$/d':'changed points are not reached' \
+	reach:v:'s|spare_m30_nand2_1 |spare_m23_nand2_1 |':'(limit 35)' \
+	unparsed:moves:'s|^_064336_ A m$$|_064336_ A|':'cannot parse' \
+	empty:moves:'/^[^\#]/d':'lists no move' \
+	missing:none:'':'is missing' \
+	comment:v:'$$a// reconnect _064336_ A m':'carries reconnect comments'
 
 .PHONY: eco-stage-fail
 eco-stage-fail: $(ECO_DIR)/patch/edits.tcl
 	@mkdir -p $(ECO_FAIL_DIR)
 	@status=0; for case in $(ECO_FAIL_CASES); do \
-	    name=$${case%%:*}; rest=$${case#*:}; edit=$${rest%%:*}; expected=$${rest#*:}; \
-	    work=$(ECO_FAIL_DIR)/$$name; mkdir -p $$work; cp $(ECO_DIR)/patch/changed.json $$work/; \
-	    sed -e "$$edit" $(ECO_STRUCTURE) > $$work/patch.v; \
-	    if cmp -s $$work/patch.v $(ECO_STRUCTURE); then echo "$$name: the edit changed nothing"; status=1; continue; fi; \
+	    name=$${case%%:*}; rest=$${case#*:}; kind=$${rest%%:*}; rest=$${rest#*:}; \
+	    edit=$${rest%%:*}; expected=$${rest#*:}; \
+	    work=$(ECO_FAIL_DIR)/$$name; rm -rf $$work; mkdir -p $$work; cp $(ECO_DIR)/patch/changed.json $$work/; \
+	    cp $(ECO_STRUCTURE) $$work/patch.v; cp $(ECO_MOVES) $$work/patch.moves; \
+	    case $$kind in \
+	    v) sed -e "$$edit" $(ECO_STRUCTURE) > $$work/patch.v; original=$(ECO_STRUCTURE); edited=$$work/patch.v;; \
+	    moves) sed -e "$$edit" $(ECO_MOVES) > $$work/patch.moves; original=$(ECO_MOVES); edited=$$work/patch.moves;; \
+	    none) rm -f $$work/patch.moves; original=; edited=;; \
+	    *) echo "$$name: unknown kind $$kind"; status=1; continue;; \
+	    esac; \
+	    if [ -n "$$edited" ] && cmp -s $$edited $$original; then echo "$$name: the edit changed nothing"; status=1; continue; fi; \
 	    if $(PIN) python3 scripts/eco_patch.py --base $(FLOW_DIR)/9_final.v --new $(ECO_DIR)/synth/prbx.v \
 	        --def $(FLOW_DIR)/9_final.def --spares $(FLOW_DIR)/spares.txt $(addprefix --lib ,$(ECO_LIBS)) \
-	        --structure $$work/patch.v --work $$work --edits $$work/edits.tcl > $$work/log.txt 2>&1; then \
+	        --structure $$work/patch.v --moves $$work/patch.moves --work $$work --edits $$work/edits.tcl \
+	        > $$work/log.txt 2>&1; then \
 	        echo "$$name: not refused"; status=1; \
 	    elif grep -qF "$$expected" $$work/log.txt; then echo "$$name: refused ($$(grep -m1 FAIL $$work/log.txt | cut -c1-100))"; \
 	    else tail -3 $$work/log.txt; echo "$$name: refused for another reason"; status=1; fi; \
