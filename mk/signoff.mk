@@ -27,7 +27,7 @@ signoff-base: $(FLOW_DIR)/9_final.gds
 # RELEASE 1.2.1
 # The ECO on release 1.2's routed layout, its own configuration (whose
 # equivalence item proves the ECO's netlist against the patched synthesis),
-# the spares that it left alone, the stage's refusal of four bad patches,
+# the spares that it left alone, the stage's refusal of eight bad inputs,
 # and its hand-off views.
 ECO_SIGNOFF_DIR ?= build/signoff/prbx-eco
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
