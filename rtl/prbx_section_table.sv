@@ -46,14 +46,19 @@ module prbx_section_table
 );
 
   localparam int QUARTER = (SECTIONS + 3) / 4;
-  localparam int INDEX_BITS = 6;
+  localparam int INDEX_BITS = $clog2(SECTIONS);
   localparam int QUEUE = SECTIONS / 2 + 2;
   localparam int QUEUE_BITS = $clog2(QUEUE + 1);
   localparam logic [3:0] NO_SYMBOL = 4'hF;
 
-  // The payload regfile has 64 words; a larger table needs the 128-word regfile.
-  if (SECTIONS < 48 || SECTIONS > 64) begin : g_sections_check
-    $error("prbx_section_table: SECTIONS must lie in 48..64 with the 64-word payload regfile");
+  // The payload regfile has 64 words; a larger table (prbx96, PRBX96 defined) takes the 128-word regfile.
+`ifdef PRBX96
+  localparam int PAYLOAD_WORDS = 128;
+`else
+  localparam int PAYLOAD_WORDS = 64;
+`endif
+  if (SECTIONS < 48 || SECTIONS > 96 || SECTIONS > PAYLOAD_WORDS) begin : g_sections_check
+    $error("prbx_section_table: SECTIONS must lie in 48..96 and fit the payload regfile");
   end
 
   // KEYS
@@ -349,7 +354,11 @@ module prbx_section_table
   logic [63:0]           write_data_q;
   logic [63:0]           read_data;
 
+`ifdef PRBX96
+  prbx_regfile_128x64 u_payload (
+`else
   prbx_regfile_64x64 u_payload (
+`endif
     .clk           (clk),
     .scan_en       (scan_en),
     .read_enable   (read_enable),
