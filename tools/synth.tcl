@@ -1,6 +1,11 @@
 # gatesyn synth.tcl OUT_DIR RTL_FILES...
+# SYNTH_TOP names the top (prbx, or prbx96 for the derivative) and
+# SYNTH_DEFINES the RTL's configuration macros (PRBX96, PRBX_CLEAR_ON_READ).
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "prbx"}]
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
+set regfile [expr {$top eq "prbx96" ? "fakeregfile_128x64" : "fakeregfile_64x64"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set_thread_count 8
@@ -15,14 +20,14 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$regfile.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/$regfile.lef
 flow_source $platform/setRC.tcl
 
 # CELLS
@@ -46,19 +51,23 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -except {u_regs.counter*}
 
 # DESIGN
-read_rtl -top prbx {*}$sources
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff constraints/prbx_func.sdc
 
 synthesize -stages $out/stages
 write_hints $out/hints
-write_netlist $out/prbx.v
+write_netlist $out/$top.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 
 # EQUIVALENCE REFERENCE
-write_reference -findings $out/reference.findings $out/prbx_ref.v
+write_reference -findings $out/reference.findings $out/${top}_ref.v
 
 # EQUIVALENCE JOBS
 # Each job runs in a folder of its own under equivalence beside the netlist, with
@@ -74,18 +83,18 @@ foreach vt {LVT RVT SLVT} {
     }
     lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
 }
-lappend libraries $lib_dir/fakeram7_256x256.lib $lib_dir/fakeregfile_64x64.lib
+lappend libraries $lib_dir/fakeram7_256x256.lib $lib_dir/$regfile.lib
 set quoted [join [lmap library $libraries { string cat ' $library ' }] ", "]
-foreach {job reference netlist extra} {
-    synth prbx_ref prbx {}
-    placed prbx_ref_noscan prbx_placed {constants: {scan_en: 0}}
-} {
+foreach {job reference netlist extra} [list \
+    synth ${top}_ref $top {} \
+    placed ${top}_ref_noscan ${top}_placed {constants: {scan_en: 0}} \
+] {
     set file [open $out/equivalence_$job.yaml w]
     puts $file "input_paths:"
     puts $file "  - \['in/$reference.v', 'in/$reference.v.boxes'\]"
     puts $file "  - \['in/$netlist.v', 'in/$reference.v.boxes'\]"
-    puts $file "verilog_design1_top: 'prbx'"
-    puts $file "verilog_design2_top: 'prbx'"
+    puts $file "verilog_design1_top: '$top'"
+    puts $file "verilog_design2_top: '$top'"
     puts $file "liberty_files: \[$quoted\]"
     puts $file "mode: replace"
     # The reference holds x at case defaults and at reads past the end of the
