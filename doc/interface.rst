@@ -194,7 +194,8 @@ PRB for its PRB count. Throughout this note the slot is the 6-bit value {subfram
 is a slot and a symbol. Positions advance symbol 0 to 13, then slot ID 0 to 1, then subframe 0 to 9, then wrap.
 
 The section table has SECTIONS entries. The block is built with SECTIONS = 48 (the parameter's range is 48 to 64
-with the 64-word payload regfile), chosen at the first synthesis to bring the block nearest its planned size.
+with the 64-word payload regfile), chosen at the first synthesis to bring the block nearest its planned size. The
+derivative prbx96 has 96 (see Derivative prbx96).
 
 A record is stored in the section table if the SYMBOL register is valid, its last symbol lies less than 28 positions
 at or after the position in SYMBOL, and the table has a free entry. A record that fails the first two conditions
@@ -419,7 +420,7 @@ The nine counters from UPLANE_NO_MATCH to STROBE_DROPPED are cleared as follows:
    * - 1.0 to 1.2
      - a write of any value
      - either value can be returned
-   * - 1.2.1
+   * - 1.2.1, and prbx96
      - a write of any value, and a read whose response the queue takes
      - the value before the increment is returned
 
@@ -537,3 +538,30 @@ The tester must keep to these rules in test mode:
 The controllers sample scan_en's fall asynchronously. The first capture pulse leaves each clock pin no sooner than
 3 source periods plus 150 ps after it, and no later than 4 periods plus 400 ps. After a capture each controller's five control flops hold 1, 1, 1, 0, 0
 (synchronizer stages 1 and 2, capture_seen, pulse_enable[0] and pulse_enable[1]), so they unload with these values.
+
+Derivative prbx96
+-----------------
+
+prbx96 is a second block for 96 sections per symbol. Everything in this note holds for it except:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - prbx (release 1.2, 1.2.1)
+     - prbx96
+   * - Cell name of the views
+     - prbx
+     - prbx96
+   * - Section-table entries (SECTIONS)
+     - 48
+     - 96
+   * - A stored record is visible to lookups within (SECTIONS / 2 + 8 core_clk cycles)
+     - 32 cycles
+     - 56 cycles
+   * - Counters cleared by
+     - a write (1.2); a write, and a read whose response the queue takes (1.2.1)
+     - a write, and a read whose response the queue takes
+
+Ports, widths, sides, clocks, modes, port budgets, packet formats, registers, the ID value and the reset behaviour
+are the same. The 97th record stored at once is refused and counted in CPLANE_FULL, as the 49th is in prbx.

@@ -836,3 +836,160 @@ patched netlist as the synthesized netlist for equivalence, a [frozen] table who
 layout (placement, base layers, pins, pin order and outline kept; no routing layer, since each new connection to a
 spare's M1 pin takes a new VIA12), and goals of no added, removed, moved or resized cell and at least one net
 routed again. runs/eco-2.rst records the attempts.
+
+Derivative prbx96
+-----------------
+
+The SoC's second radio-unit variant needs 96 sections per symbol, the top of the specification's range. We build it
+as a second block, ``prbx96``, from the same sources: release 1.2.1's function with SECTIONS 96, the payload in the
+kit's fakeregfile_128x64 (96 of its 128 words used), in an outline of its own. Ports, clocks, modes, budgets and every
+other unit are release 1.2's. A derivative takes new base layers, so release 1.2.1's counter rule is in its RTL and
+not an ECO.
+
+One checkout, three builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL holds both blocks. Built as it stands it is release 1.2's ``prbx``. Two macros select the rest:
+``PRBX_CLEAR_ON_READ`` turns on the 1.2.1 counter rule, and ``PRBX96`` renames the top to ``prbx96``, sets SECTIONS to
+96 and puts the section table's payload in the 128-word regfile. Release 1.2.1 stays an ECO on release 1.2's
+database: its patch in eco/ now only turns the counter rule on in the copy that it synthesizes.
+
+We chose macros over a parameter or a wrapper for three reasons. A generate branch or an extra level of hierarchy
+would rename release 1.2's instances and change its netlist, while code that a macro leaves out changes nothing:
+synthesis of prbx and of the ECO's patched copy gave netlists byte for byte equal to route-11's and signoff-11's after
+the change. The views must carry the cell name prbx96, so the top's name has to change too. And the locked testbench
+instantiates ``prbx`` with no parameters, so prbx96 is tested in a shell of that name.
+
+- prbx96 has a sign-off root of its own, ``prbx96/``, whose links share rtl/, tb/, signoff/, constraints/ and the
+  rest with the main root. Its ``tests/cases`` holds the 96-section cases, because the locked testbench reads its
+  cases from ``tests/cases`` in the folder where it runs and prints the throughput figures only for the run named
+  ``workload``. Its ``build`` is the main build folder's ``prbx96/``.
+- The testbench instantiates the shell ``prbx`` (``tests/prbx96/prbx_shell.sv``), which holds prbx96 as
+  ``u_prbx96`` and passes every port straight through. The design description names it as the instance under test.
+- Synthesis and the flow take the top and the macros as settings (``DESIGN=prbx96``), and prbx96's builds go to
+  ``build/prbx96``.
+
+What grows
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - prbx (48)
+     - prbx96
+   * - Key flops (layer 2, slot 6, first and last symbol 4 + 4, section ID 12, valid, pending)
+     - 1,440
+     - 2,880
+   * - Compared bits per lookup (20 equal, two 4-bit ranges)
+     - 1,344
+     - 2,688
+   * - Entries behind each of the four key copies
+     - 12
+     - 24
+   * - Hit vector, encode per quarter, index width
+     - 48, 12 to 1, 6 bits
+     - 96, 24 to 1, 7 bits
+   * - Free-entry prefix levels, first and second free
+     - 6
+     - 7
+   * - Insert queue, SECTIONS / 2 + 2 records of 31 bits
+     - 26
+     - 50
+   * - Payload regfile, address
+     - fakeregfile_64x64, 6 bits
+     - fakeregfile_128x64 (8.36 x 33.6 um), 7 bits
+   * - Visibility of a stored record, SECTIONS / 2 + 8 cycles
+     - 32
+     - 56
+   * - Registers at the first synthesis
+     - 18,040
+     - 20,304
+   * - Cells at the first synthesis
+     - 51,209
+     - 60,619
+
+The entry index was already 7 bits wide everywhere outside the table (``ENTRY_BITS``): the gather's descriptor, the
+buffer word (bits 230:224) and the reader's section openings. No register, response or output field carries an
+entry index or the table's size, and the ID register reads the same in both blocks, so software tells them apart by
+the SoC's memory map.
+
+The U-plane pipeline keeps its seven cycles from the header beat to the first PRB write (cycle 0 to 6 in U-plane
+pipeline). The compare and the encode each keep their one cycle, so no stage is added and the gather's delay line is
+unchanged.
+
+Compare and allocation budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's sign-off (signoff-10, SS, func) had these margins in the section table, against 913 ps of the
+period after uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.2
+     - prbx96, estimated
+   * - Compare: key copy (lookup_symbol_q, lookup_id_q) to hit_q
+     - +164.0 ps
+     - +120 ps
+   * - Encode: hit_q to result_index_q and result_hit_q
+     - +233.3 ps
+     - +210 ps
+   * - Allocation: entry_pending_q through the free-entry prefix to queue_entry_q
+     - +164.4 ps
+     - +120 ps
+   * - Forwarding: forward_address_q to write_enable_q
+     - +77.7 ps
+     - +70 ps
+
+Each key copy now drives 24 comparators instead of 12, which costs one more buffer stage (about 25 ps at SS), and
+its quarter spans twice the flops, about 20 ps of wire. The compare itself per entry is unchanged. The encode gains
+one level of its lowest-first select, and the allocation one level of its prefix and of the one-hot index, about
+20 ps each. The forwarding compare widens from 6 to 7 address bits. Every path keeps at least 70 ps at SS against
+the 47 ps (5% of the period) that placement must leave, so the RTL keeps four key copies. If placement shows the
+compare under 47 ps, the first fix is eight copies of the key, one for each 12 entries as in release 1.2, which
+costs 29 flops a copy.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+At the first synthesis prbx96 has 60,619 cells and 20,304 registers (35,363.7 um2 with macros), against the
+specification's estimate of 60,000. Release 1.2 went from 51,209 cells at synthesis to about 62,000 routed instances
+(route-11), 21% more, so we expect about 73,000 routed instances for prbx96, well inside the specification's 120,000.
+
+The outline is derived as release 1.2's was: from the first scan netlist's standard-cell area and the ten macros'
+25,418 um2 (eight layer buffers and the weight table at 2,793 um2 each, the regfile at 281 um2), at 53% utilization
+and 1.6:1, with the same 2.16 um margin. The standard cells grow by 1,496 um2 at synthesis (9,946 against 8,450 um2);
+scaled by release 1.2's scan swap (1.175) that is about 11,690 um2, so the core needs about 70,000 um2, about
+335 x 209 um. The flow computes the exact figure from the scan netlist, and it is fixed as prbx96's die area at
+its RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is release 1.2's. The eight layer buffers stand as facing pairs in the north and south rows with the
+weight table in the north row, the west band holds the parser, the section table, the payload regfile, the
+registers and the responses, and the east band the bf_clk domain. The section table's growth (2,880 key flops, the
+larger queue and the comparators, about 1,500 um2 more) goes into the west band, which widens by the core's added
+width, and the regfile (33.6 um tall) stands in it beside the table's band as in release 1.2. Pin sides and the
+clock entries are unchanged.
+
+Spares and chains
+~~~~~~~~~~~~~~~~~
+
+Spare modules stand on the same checkerboard with the same 30 um reach, so their count follows the core's area, at
+about 2% of the standard cells. The 16 scan chains (14 core, 2 bf) are balanced within each domain as in release
+1.2. The added flops are all in the core domain, so the core chains grow from about 1,200 to about 1,360 flops, well
+under the 2,048 that the testbench's chain probe measures.
+
+Power
+~~~~~
+
+On release 1.2's routed layout the sign-off workload drew 44.82 mW, of which 18.88 mW in registers and the clock
+tree, and the section table's own cells 1.36 mW (signoff-10, by instance). For prbx96 we add the section table's
+share again (1.36 mW, since key flops, comparators and queue all double), the regfile's 0.4 mW (0.8 against 0.4 mW in
+the specification's macro figures), and the clock tree's growth with the register count (12.5% of 10.14 mW,
+1.27 mW). That gives 47.85 mW, and the goal in prbx96's configuration is 48.0 mW. Registers and clock tree scale with
+the register count, 18.88 x 20,304 / 18,040 = 21.2 mW, which is the second goal. Both rest on the macros' estimated
+figures.
