@@ -2,6 +2,20 @@ FLOW_DIR ?= build/flow
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
 
+# DESIGN
+# prbx is release 1.2. prbx96 is built from the same RTL with 96 section-table
+# entries on the 128-word payload regfile (mk/prbx96.mk).
+DESIGN ?= prbx
+ifeq ($(DESIGN),prbx)
+DEFINES =
+REGFILE = fakeregfile_64x64
+else ifeq ($(DESIGN),prbx96)
+DEFINES = PRBX96 PRBX_CLEAR_ON_READ
+REGFILE = fakeregfile_128x64
+else
+$(error DESIGN is prbx or prbx96, not $(DESIGN))
+endif
+
 include tools/tools.mk
 
 RTL_ALL := $(sort $(wildcard rtl/*.sv))
@@ -11,7 +25,7 @@ SDC_FUNC := constraints/prbx_func.sdc constraints/prbx_functional.sdc constraint
 PLATFORM := flow/platform.tcl
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
-            $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
+            $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/$(REGFILE).lib
 
 .PHONY: all synth floorplan place timing early equivalence check-floorplan \
         check-floorplan-fails ci-flow check-constraints image versions FORCE
@@ -28,7 +42,7 @@ endef
 
 $(FLOW_DIR)/synth.stamp: tools/synth.tcl $(RTL) $(SDC_FUNC) FORCE
 	$(stamp)
-$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_DIR)/synth/prbx.v $(PLATFORM) flow/floorplan.tcl $(SDC_FUNC) FORCE
+$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_DIR)/synth/$(DESIGN).v $(PLATFORM) flow/floorplan.tcl $(SDC_FUNC) FORCE
 	$(stamp)
 $(FLOW_DIR)/2_power.stamp: $(FLOW_DIR)/1_floorplan.def $(PLATFORM) flow/power.tcl FORCE
 	$(stamp)
@@ -46,16 +60,16 @@ $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/6_placed.def $(PLATFORM) flow/timing.tcl $
 	$(stamp)
 
 # SYNTHESIS
-$(FLOW_DIR)/synth/prbx.v: $(FLOW_DIR)/synth.stamp
+$(FLOW_DIR)/synth/$(DESIGN).v: $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
-	$(PIN) $(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL) > $(FLOW_DIR)/logs/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/synth.log; exit 1)
+	SYNTH_TOP=$(DESIGN) SYNTH_DEFINES="$(DEFINES)" $(PIN) $(SYNTHESIZE) $(FLOW_DIR)/synth $(RTL) > $(FLOW_DIR)/logs/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/synth.log; exit 1)
 	@grep -m1 -A3 '^cells' $(FLOW_DIR)/synth/results.txt
 
-synth: $(FLOW_DIR)/synth/prbx.v
+synth: $(FLOW_DIR)/synth/$(DESIGN).v
 
 # LAYOUT STAGES
 layout_stage = @mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
-	FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$(DESIGN) $(PIN) $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }; echo "$(1) done"
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.stamp
@@ -81,7 +95,7 @@ place: $(FLOW_DIR)/6_placed.def
 $(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/timing.stamp
 	@mkdir -p $(FLOW_DIR)/reports
 	for mode in func capture shift; do \
-	    MODE=$$mode FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/timing.tcl > $(FLOW_DIR)/logs/timing_$$mode.log 2>&1 \
+	    MODE=$$mode FLOW_DIR=$(FLOW_DIR) DESIGN=$(DESIGN) $(PIN) $(LAYOUT) flow/timing.tcl > $(FLOW_DIR)/logs/timing_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/timing_$$mode.log; exit 1; }; \
 	done
 	cat $(FLOW_DIR)/reports/timing_func.txt $(FLOW_DIR)/reports/timing_capture.txt \
@@ -102,12 +116,12 @@ NETLIST_STAGE ?= 6_placed
 EQ_DIR = $(realpath $(FLOW_DIR))/equivalence
 equivalence: $(FLOW_DIR)/$(NETLIST_STAGE).def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synth/in $(EQ_DIR)/placed/in
-	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/prbx.v $(FLOW_DIR)/synth/prbx_ref.v $(FLOW_DIR)/synth/prbx_ref.v.boxes \
+	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/$(DESIGN).v $(FLOW_DIR)/synth/$(DESIGN)_ref.v $(FLOW_DIR)/synth/$(DESIGN)_ref.v.boxes \
 	    $(FLOW_DIR)/synth/equivalence_synth.yaml $(EQ_DIR)/synth/in/
 	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/equivalence_placed.yaml $(EQ_DIR)/placed/in/
-	$(REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/placed/in/prbx_ref_noscan.v $(RTL) \
+	$(REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/placed/in/$(DESIGN)_ref_noscan.v $(RTL) \
 	    > $(FLOW_DIR)/logs/reference.log 2>&1 || (tail $(FLOW_DIR)/logs/reference.log; exit 1)
-	python3 scripts/remove_output_port.py scan_out $(FLOW_DIR)/$(NETLIST_STAGE).v $(EQ_DIR)/placed/in/prbx_placed.v
+	python3 scripts/remove_output_port.py scan_out $(FLOW_DIR)/$(NETLIST_STAGE).v $(EQ_DIR)/placed/in/$(DESIGN)_placed.v
 	for job in synth placed; do \
 	    (cd $(EQ_DIR)/$$job && $(PIN) $(EQUIVALENCE) in/equivalence_$$job.yaml > ../../logs/equivalence_$$job.log 2>&1); \
 	    status=$$?; tail -2 $(FLOW_DIR)/logs/equivalence_$$job.log; test $$status -eq 0 || exit $$status; \
@@ -117,7 +131,7 @@ equivalence: $(FLOW_DIR)/$(NETLIST_STAGE).def
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
 check-floorplan: $(FLOW_DIR)/6_placed.def
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/6_placed.def --floorplan $(FLOW_DIR)/3_scan.def \
-	    --chains $(FLOW_DIR)/scan_chains.txt --flow flow --spares $(FLOW_DIR)/spares.txt
+	    --chains $(FLOW_DIR)/scan_chains.txt --flow flow --spares $(FLOW_DIR)/spares.txt --design $(DESIGN)
 
 # The check must reject a layout that breaks its rules, for the right reasons.
 BAD_FLOORPLAN = tests/cases/bad_floorplan
@@ -143,7 +157,7 @@ check-floorplan-fails:
 # by the stages, constraints in every mode here.
 check-constraints: $(FLOW_DIR)/5_chains.def
 	@for mode in func capture shift; do \
-	    MODE=$$mode STAGE=5_chains FLOW_DIR=$(FLOW_DIR) $(PIN) $(LAYOUT) flow/check_constraints.tcl \
+	    MODE=$$mode STAGE=5_chains FLOW_DIR=$(FLOW_DIR) DESIGN=$(DESIGN) $(PIN) $(LAYOUT) flow/check_constraints.tcl \
 	        > $(FLOW_DIR)/logs/constraints_$$mode.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/constraints_$$mode.log; exit 1; }; \
 	    if grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_DIR)/logs/constraints_$$mode.log; then \
 	        echo "$$mode: a constraint matches nothing"; exit 1; fi; \
@@ -153,10 +167,10 @@ check-constraints: $(FLOW_DIR)/5_chains.def
 ci-flow: check-constraints
 
 # PICTURE
-image: doc/images/prbx_placed.png
-doc/images/prbx_placed.png: $(FLOW_DIR)/6_placed.def flow/image.tcl
+image: doc/images/$(DESIGN)_placed.png
+doc/images/$(DESIGN)_placed.png: $(FLOW_DIR)/6_placed.def flow/image.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) DESIGN=$(DESIGN) $(PIN) openroad -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
 
 versions:
 	$(TOOL_VERSIONS)

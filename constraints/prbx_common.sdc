@@ -16,6 +16,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have only a typical view, so they take twice the derate.
-set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
+set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeregfile_*}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only

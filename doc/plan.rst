@@ -893,19 +893,19 @@ What grows
    * - Free-entry prefix levels, first and second free
      - 6
      - 7
-   * - Insert queue, SECTIONS / 2 + 2 records of 31 bits
-     - 26
-     - 50
+   * - Insert queue, SECTIONS / 2 + 2 records (start, end, beam, entry)
+     - 26 of 30 bits
+     - 50 of 31 bits
    * - Payload regfile, address
      - fakeregfile_64x64, 6 bits
      - fakeregfile_128x64 (8.36 x 33.6 um), 7 bits
    * - Visibility of a stored record, SECTIONS / 2 + 8 cycles
      - 32
      - 56
-   * - Registers at the first synthesis
+   * - Registers at synthesis
      - 18,040
      - 20,304
-   * - Cells at the first synthesis
+   * - Cells at synthesis
      - 51,209
      - 60,619
 
@@ -938,58 +938,63 @@ period after uncertainty:
      - +210 ps
    * - Allocation: entry_pending_q through the free-entry prefix to queue_entry_q
      - +164.4 ps
-     - +120 ps
+     - +80 ps
    * - Forwarding: forward_address_q to write_enable_q
      - +77.7 ps
      - +70 ps
 
 Each key copy now drives 24 comparators instead of 12, which costs one more buffer stage (about 25 ps at SS), and
 its quarter spans twice the flops, about 20 ps of wire. The compare itself per entry is unchanged. The encode gains
-one level of its lowest-first select, and the allocation one level of its prefix and of the one-hot index, about
-20 ps each. The forwarding compare widens from 6 to 7 address bits. Every path keeps at least 70 ps at SS against
+one level of its lowest-first select, about 20 ps. The allocation gains one level of its prefix and of the one-hot
+index, about 20 ps each, and push_a and push_b now fan out to 50 queue slots instead of 26, one more buffer stage
+of about 25 ps. The forwarding compare widens from 6 to 7 address bits. Every path keeps at least 70 ps at SS against
 the 47 ps (5% of the period) that placement must leave, so the RTL keeps four key copies. If placement shows the
 compare under 47 ps, the first fix is eight copies of the key, one for each 12 entries as in release 1.2, which
-costs 29 flops a copy.
+costs 25 flops a copy (valid, layer, slot, symbol and section ID) and a rework of the quartered encode and retire
+registers.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
 At the first synthesis prbx96 has 60,619 cells and 20,304 registers (35,363.7 um2 with macros), against the
-specification's estimate of 60,000. Release 1.2 went from 51,209 cells at synthesis to about 62,000 routed instances
-(route-11), 21% more, so we expect about 73,000 routed instances for prbx96, well inside the specification's 120,000.
+specification's estimate of 60,000. Release 1.2 went from 51,209 cells at synthesis (the synthesis report's count;
+sign-off's size item counts 51,199) to 62,154 routed instances (route-11), 21% more, so we expect about 73,000 routed instances for prbx96, well inside the specification's 120,000.
 
 The outline is derived as release 1.2's was: from the first scan netlist's standard-cell area and the ten macros'
 25,418 um2 (eight layer buffers and the weight table at 2,793 um2 each, the regfile at 281 um2), at 53% utilization
-and 1.6:1, with the same 2.16 um margin. The standard cells grow by 1,496 um2 at synthesis (9,946 against 8,450 um2);
-scaled by release 1.2's scan swap (1.175) that is about 11,690 um2, so the core needs about 70,000 um2, about
-335 x 209 um. The flow computes the exact figure from the scan netlist, and it is fixed as prbx96's die area at
-its RTL freeze.
+and 1.6:1, with the same 2.16 um margin. The scan netlist's standard cells take 11,802 um2 (9,946 um2 at synthesis),
+so the core needs 70,226 um2, 335.2 x 209.5 um at 1.6:1. The north macros' pins, 60 nm below the core's top edge,
+land on the M4 tracks (48 nm pitch, 0.27 um rows) only when the row count is 4 modulo 8, as release 1.2's 756 rows
+are, so the core is 772 rows (208.440 um) by 336.906 um, 70,225 um2 at 1.616:1. The die is 341.226 x 212.760 um
+(72,600 um2), which becomes prbx96's die-area goal at its RTL freeze.
 
 Floorplan
 ~~~~~~~~~
 
 The data flow is release 1.2's. The eight layer buffers stand as facing pairs in the north and south rows with the
 weight table in the north row, the west band holds the parser, the section table, the payload regfile, the
-registers and the responses, and the east band the bf_clk domain. The section table's growth (2,880 key flops, the
-larger queue and the comparators, about 1,500 um2 more) goes into the west band, which widens by the core's added
-width, and the regfile (33.6 um tall) stands in it beside the table's band as in release 1.2. Pin sides and the
+registers and the responses, and the east band the bf_clk domain. The section table's growth (1,440 more key flops, the
+larger queue and the comparators, about 1,760 um2 once scan flops are counted) goes into the west band, which
+widens by the core's added width from 64 to 74.4 um, and the regfile (33.6 um tall) stands in it beside the table's
+band as in release 1.2. A first placement with the band left at 64 um gave the compare +175.4 ps and a parser path
++95.0 ps; the wider band gave +208.9 and +148.6 ps. Pin sides and the
 clock entries are unchanged.
 
 Spares and chains
 ~~~~~~~~~~~~~~~~~
 
-Spare modules stand on the same checkerboard with the same 30 um reach, so their count follows the core's area, at
-about 2% of the standard cells. The 16 scan chains (14 core, 2 bf) are balanced within each domain as in release
-1.2. The added flops are all in the core domain, so the core chains grow from about 1,200 to about 1,360 flops, well
-under the 2,048 that the testbench's chain probe measures.
+Spare modules stand on the same checkerboard with the same 30 um reach. Release 1.2's 25 um step would give the
+larger core the same 75 modules, about 1.6% of the expected routed instances, so prbx96 takes a 23 um step: 88
+modules, 1,408 logic cells and flops, 2.1% of the placed cells, with every logic cell within 21.9 um of a spare. The 16 scan chains (14 core, 2 bf) are balanced within each domain as in release
+1.2. The added flops are all in the core domain, so the core chains grow to 1,348 or 1,349 flops (the bf chains hold 711
+or 712), well under the 2,048 that the testbench's chain probe measures.
 
 Power
 ~~~~~
 
-On release 1.2's routed layout the sign-off workload drew 44.82 mW, of which 18.88 mW in registers and the clock
-tree, and the section table's own cells 1.36 mW (signoff-10, by instance). For prbx96 we add the section table's
-share again (1.36 mW, since key flops, comparators and queue all double), the regfile's 0.4 mW (0.8 against 0.4 mW in
-the specification's macro figures), and the clock tree's growth with the register count (12.5% of 10.14 mW,
-1.27 mW). That gives 47.85 mW, and the goal in prbx96's configuration is 48.0 mW. Registers and clock tree scale with
-the register count, 18.88 x 20,304 / 18,040 = 21.2 mW, which is the second goal. Both rest on the macros' estimated
-figures.
+On release 1.2's routed layout the sign-off workload drew 44.82 mW (signoff-10): 21.23 mW in the macros, 9.39 mW in
+registers, 9.49 mW in the clock tree and 4.71 mW in combinational logic. The section table's own cells drew 1.36 mW.
+For prbx96 the registers and the clock tree grow with the register count (20,304 / 18,040, +1.18 and +1.19 mW), the
+regfile takes 0.4 mW more (0.8 against 0.4 mW in the specification's macro figures), and the section table's
+combinational half doubles (+0.68 mW). That gives 48.27 mW in all and 21.25 mW in registers and clock tree. The goals
+in prbx96's configuration add 3% for the estimate: 49.7 mW and 21.9 mW. Both rest on the macros' estimated figures.

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-read_verilog $flow_dir/synth/prbx.v
-link_design prbx
+read_verilog $flow_dir/synth/$design.v
+link_design $design
 read_sdc constraints/prbx_func.sdc
 source $platform/setRC.tcl
 
@@ -27,10 +27,24 @@ foreach pattern {u_*_occ.u_select_delay* u_*_occ.u_control_select u_*_occ.u_cont
 # Utilization counts the cells of the scan netlist and the macros over the
 # core, each flop as the scan flop that replaces it.
 set row_height 0.270
-set core_width 326.484
-set core_height 204.120
 set margin 2.160
 set max_utilization 0.58
+switch $design {
+    prbx {
+        set core_width 326.484
+        set core_height 204.120
+    }
+    prbx96 {
+        # The first synthesis gives 11,801.7 um2 of cells and 25,417.9 um2 of
+        # macros, which at 53% need 70,226 um2, 335.20 x 209.50 um at 1.6:1.
+        # The north macros' pins land on M4 tracks only with a row count of 4
+        # modulo 8, so the core takes 772 rows and the width that keeps the
+        # area. The macros' keep-outs (3,878 um2) stay out of the count, as in
+        # release 1.2, and the north row keeps its gaps of 16.1 um.
+        set core_width 336.906
+        set core_height 208.440
+    }
+}
 set rows [expr {round($core_height / $row_height)}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -120,6 +134,11 @@ set ram_master [[$block findInst [dict get $buffers 0 0]] getMaster]
 set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set west_band 64.0
+if {$design eq "prbx96"} {
+    # The section table grows by about 1,500 um2 at 96 entries, so the west
+    # band takes all of the width that prbx96's core adds to release 1.2's.
+    set west_band 74.422
+}
 set east_band 32.0
 set channel 16.0
 set pair_width [expr {2 * $ram_width + $channel}]

@@ -15,7 +15,7 @@ proc load_modes {} {
     foreach library $fast {
         read_liberty $library
     }
-    lappend fast fakeram7_256x256 fakeregfile_64x64
+    lappend fast fakeram7_256x256 $::regfile
 
     # The scenes come before the constraints, because the port budgets count
     # from the clock arrivals that the SDC reads in its own mode.

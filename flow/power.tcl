@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # MACRO GRID
 # The macros' supplies are M4 stripes across their whole width; the M5 straps
 # that pass over them take vias down to every stripe.
-define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeregfile_64x64} \
+define_pdn_grid -name macros -macro -cells [list fakeram7_256x256 $regfile] \
     -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -31,6 +31,11 @@ foreach cells $module_rows {
 # evenly, with modules on its edges.
 set reach 30.0
 set lattice [expr {$reach - 5.0}]
+# prbx96 has a fifth more cells in an outline of nearly the same size, so a
+# tighter lattice keeps its spares at about 2% of the routed cells.
+if {$design eq "prbx96"} {
+    set lattice 23.0
+}
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set columns [expr {int(ceil($core_width / $lattice))}]

@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-CORE_UM = (326.484, 204.120)    # fixed outline
+CORE_UM = {"prbx": (326.484, 204.120), "prbx96": (336.906, 208.440)}    # fixed outline of each design
 MARGIN_UM = 2.160
 MAX_UTILIZATION = 0.58      # cells of the scan netlist and macros over the core
 ASPECT = 1.6                # core width over height
@@ -147,11 +147,14 @@ def read_pin_directions(platform):
     return pins
 
 
-def setting(flow, name):
+def setting(flow, name, design):
+    """A setting of floorplan.tcl, from the design's own branch of its switch where it has one."""
     text = open(os.path.join(flow, "floorplan.tcl")).read()
-    match = re.search(r"^set " + name + r" (\S+)$", text, re.M)
+    branch = re.search(r"^switch \$design \{\n.*?^    " + design + r" \{\n(.*?)^    \}$", text, re.M | re.S)
+    match = branch and re.search(r"^\s+set " + name + r" (\S+)$", branch.group(1), re.M)
+    match = match or re.search(r"^set " + name + r" (\S+)$", text, re.M)
     if not match:
-        raise SystemExit(f"FAIL: flow/floorplan.tcl sets no {name}")
+        raise SystemExit(f"FAIL: flow/floorplan.tcl sets no {name} for {design}")
     return float(match.group(1))
 
 
@@ -169,13 +172,11 @@ def macros(layout):
             if item[0].startswith("fake")}
 
 
-def check_outline(layout, floorplan, flow, faults):
-    for name, value, target in (("core_width", setting(flow, "core_width"), CORE_UM[0]),
-                                ("core_height", setting(flow, "core_height"), CORE_UM[1]),
-                                ("margin", setting(flow, "margin"), MARGIN_UM),
-                                ("max_utilization", setting(flow, "max_utilization"), MAX_UTILIZATION),
-                                ("halo", setting(flow, "halo"), HALO_UM),
-                                ("channel", setting(flow, "channel"), CHANNEL_UM)):
+def check_outline(layout, floorplan, flow, design, faults):
+    core_um = CORE_UM[design]
+    for name, target in (("core_width", core_um[0]), ("core_height", core_um[1]), ("margin", MARGIN_UM),
+                         ("max_utilization", MAX_UTILIZATION), ("halo", HALO_UM), ("channel", CHANNEL_UM)):
+        value = setting(flow, name, design)
         if abs(value - target) > 1e-6:
             faults.append(f"flow setting {name} is {value}, the target {target}")
     lx, ly, ux, uy = core_box(floorplan)
@@ -193,8 +194,8 @@ def check_outline(layout, floorplan, flow, faults):
           f"aspect {aspect:.3f}")
     if utilization > MAX_UTILIZATION:
         faults.append(f"floorplan utilization {utilization:.3f}, at most {MAX_UTILIZATION}")
-    if abs(ux - lx - CORE_UM[0]) > 1e-3 or abs(uy - ly - CORE_UM[1]) > 1e-3:
-        faults.append(f"core {ux - lx:.3f} x {uy - ly:.3f} um, fixed at {CORE_UM[0]} x {CORE_UM[1]}")
+    if abs(ux - lx - core_um[0]) > 1e-3 or abs(uy - ly - core_um[1]) > 1e-3:
+        faults.append(f"core {ux - lx:.3f} x {uy - ly:.3f} um, fixed at {core_um[0]} x {core_um[1]}")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"core aspect {aspect:.3f}, target {ASPECT}")
     return lx, ly, ux, uy
@@ -537,6 +538,7 @@ def main():
     parser.add_argument("--flow", help="folder of the layout scripts")
     parser.add_argument("--used", help="the ECO's report, whose spares may be connected")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    parser.add_argument("--design", choices=sorted(CORE_UM), default="prbx")
     options = parser.parse_args()
     if not options.spares_only and not (options.floorplan and options.chains and options.flow):
         parser.error("--floorplan, --chains and --flow are needed unless --spares-only is given")
@@ -546,7 +548,7 @@ def main():
     faults = []
     if not options.spares_only:
         floorplan = Layout(options.floorplan, sizes)
-        core = check_outline(layout, floorplan, options.flow, faults)
+        core = check_outline(layout, floorplan, options.flow, options.design, faults)
         check_keepouts(layout, faults)
         check_macros(layout, core, faults)
         check_pins(layout, faults)
