@@ -6,7 +6,7 @@ LAYOUT = laypnr -exit
 
 # EQUIVALENCE
 # eqcheck refuses a path through the build link, so it runs in the real folder.
-REFERENCE = gatesyn ref --top prbx
+REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix -D ,$(DEFINES))
 EQUIVALENCE = eqcheck --config
 
 # VERSIONS
