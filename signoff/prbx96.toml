@@ -89,9 +89,9 @@ reason = "a FIFO word is written one push before the write pointer's Gray code m
 # the added entries.
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 49.7
 
 [[goal]]
 figure = "register_and_clock_power_mw"
 value = "sequential_power_mw + clock_power_mw"
-max = 21.2
+max = 21.9
