@@ -5,7 +5,7 @@
 PRBX96_FLOW ?= build/prbx96/flow
 PRBX96_MAKE = $(MAKE) --no-print-directory DESIGN=prbx96 FLOW_DIR=$(PRBX96_FLOW)
 
-.PHONY: prbx96-synth prbx96-floorplan prbx96-place prbx96-timing prbx96-check-constraints \
+.PHONY: prbx96-function prbx96-synth prbx96-floorplan prbx96-place prbx96-timing prbx96-check-constraints \
         prbx96-check-floorplan prbx96-equivalence prbx96-image
 
 prbx96-synth:
@@ -31,3 +31,10 @@ prbx96-equivalence:
 
 prbx96-image:
 	$(PRBX96_MAKE) image
+
+# FUNCTION
+# Design, bench, coverage and mutants from prbx96's sign-off root.
+prbx96-function:
+	@mkdir -p build/prbx96
+	cd prbx96 && $(PIN) signoff run signoff/prbx96.toml --only design,bench,coverage,mutants -j 8 \
+	    --out $(abspath build/prbx96/function)

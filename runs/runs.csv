@@ -89,3 +89,5 @@ eco-2a3,e3f8543,ECO route and sign-off slack,all,all,14.1,0.0,10.4,0,0,62154,,"c
 signoff-10,e3f8543,sign-off,all,all,14.1,0.0,10.4,0,0,62154,11291.6,"whole make signoff from an empty build: prbx-eco SIGNOFF FAIL on goals alone (cells_added 1: the spare TIEHI), 28 passed; make stopped there; prbx (make signoff-base, same build) SIGNOFF PASS, 28 passed, every own check, views 13 of 13"
 signoff-11,e100eb6,sign-off,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"release 1.2.1: make signoff-eco from an empty build: SIGNOFF PASS prbx-eco, 29 passed; 16 spares, 35 nets routed again, no tie cell; check-spares, eco-stage-fail, views"
 release-5,e3f8543,sign-off --release,all,all,,,,,,,,"release 1.2 release run on a clean build of e3f8543: killed by the out-of-memory killer after 27 items (all passed) with three sign-off runs on the machine; no verdict; not run again"
+prbx96-place-1,65d0524,detailed placement,func,core_clk,117.2,0.0,-8.4,7 edges,not routed,66896,,"prbx96 first placement: core 336.906 x 208.440 um, 53.0%, 88 spare modules (1584 cells); compare +208.9 ps; ideal clocks; standard cells without spares and taps"
+prbx96-place-1,65d0524,detailed placement,func,bf_clk,266.0,0.0,40.7,7 edges,not routed,66896,,
