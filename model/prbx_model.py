@@ -189,8 +189,9 @@ class Drain:
 
 
 class Prbx:
-    def __init__(self, sections=48):
+    def __init__(self, sections=48, clear_on_read=False):
         self.sections = sections
+        self.clear_on_read = clear_on_read   # counter rule of release 1.2.1 and prbx96
         self.weights = [0] * 256
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.responses = []                  # (beat of the command's last beat, data, mask, timed, counted by the bench)
@@ -403,8 +404,16 @@ class Prbx:
         if address == STATUS:
             return int(self.draining)
         if address in self.counters:
-            return self.counters[address]
+            value = self.counters[address]
+            if self.clear_on_read and self.queue_takes():
+                self.counters[address] = 0
+            return value
         return 0
+
+    def queue_takes(self):
+        """Whether the response queue takes the next response. A read is answered right after it is made, so this
+        decides whether the read clears its counter."""
+        return not self.rsp_hold or len(self.rsp_queue) < 8
 
     def write(self, address, value):
         if address == SYMBOL:
