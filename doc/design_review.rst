@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was put through seven reviews. The first four and the sixth worked from the requirements and the plan
-only. The fifth and the seventh also read the change's own RTL and ran checks of their own, as their sections
-say. Each took concrete cases through the design and reported the faults that it could show. Each row gives the
+The plan was put through eight reviews. The first four and the sixth worked from the requirements and the plan
+only. The fifth, the seventh and the eighth also read the change's own RTL and files, and the fifth and seventh
+ran checks of their own, as their sections say. Each took concrete cases through the design and reported the faults that it could show. Each row gives the
 failing case, its severity, the fix that is now in the specification (or marked open where it is not yet), and
 the test or run that covers it. Bench runs are those of the top-level testbench (see the test plan in
 tb/README.rst); timing runs are in runs/.
@@ -626,3 +626,85 @@ held in every case we worked (E4 to E6). The faults are in the ECO plan.
        queue takes returns the old value, this drop and any later ones.
      - the patched bench's dropped-read test and its RSP_DROPPED read into a full queue with rsp_tready rising 0
        to 19 cycles later
+
+Eighth review: derivative prbx96
+--------------------------------
+
+prbx96 is release 1.2.1's function with 96 section-table entries and the 128-word payload regfile, built from the
+same checkout as releases 1.2 and 1.2.1. The review worked from the requirements, the interface and the plan's
+Derivative prbx96 section, and read the RTL, the design description and the configuration to check its claims. It
+recomputed the counts, the visibility bound and the insert queue's size and found them right: 2,880 key flops,
+2,688 compared bits, 24 entries behind each key copy, 2,264 added registers (which matches the synthesis), a
+record visible 55 cycles after its beat at worst against the stated 56, and at most 48 records pending against a
+queue of 50. It ran no simulation or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - prbx96 has no 96-section cases: its root read release 1.2's, in which no case holds more than 48 records.
+       The errors run's table-full case sends 51 records and expects CPLANE_FULL 3, which prbx96 stores. Entries
+       48 to 95, index bit 6, the 97th refusal and the 56-cycle bound are never reached, and the workload peaks at
+       40 sections in a symbol.
+     - high
+     - The generator and the model take the section count and the counter rule (``model/gen_cases.py --sections 96
+       --clear-on-read``), and prbx96's root reads tests/cases96, with the 96th entry filled and the 97th refused,
+       lookups into entries 64 to 95 and a workload symbol of 96 sections.
+     - prbx96's bench runs table, errors and workload; prbx96's mutants
+   * - D2
+     - Release 1.2.1's counter tests live in the ECO's bench patch, which prbx96's root does not apply, so a read
+       whose response is dropped at a full queue is never tried on prbx96, and a mutant that drops
+       ``!queue_full_next`` survives.
+     - high
+     - The locked testbench must run unchanged, so the counter tests are generated cases of the config run
+       (reads with the queue full and rsp_tready held low, an increment in the read's cycle, every counter),
+       not the bench patch.
+     - prbx96's bench run config; prbx96's mutants
+   * - D3
+     - The shared SDC selects the macros for the typical-only derate as fakeregfile_64x64, which matches nothing in
+       prbx96 (check-constraints fails, and the regfile is timed 10.9 ps optimistic). The clock report, scan-enable
+       timing, the timed controller sweep, the hold-buffer count, the views and the routed picture read only the
+       64x64 regfile's views.
+     - high
+     - The SDC names any fakeregfile, and every script takes the regfile from DESIGN.
+     - prbx96-place-1 (constraints in every mode); the own checks on prbx96's routed layout (open)
+   * - D4
+     - Equal netlists do not show an equal layout: the ECO's moves table names cells that the layout flow creates
+       and spares at fixed places, so any change to release 1.2's layout makes the ECO stage refuse its patch.
+     - medium
+     - Release 1.2's flow is rebuilt through the final DEF after the flow's changes and compared byte for byte
+       with route-11's.
+     - rebuild-1
+   * - D5
+     - 335 x 209 um is 775 rows, which puts the north macros' pins 42 nm off the M4 tracks, and the floorplan stops.
+       Widening the west band by the core's added width (8.4 um, 1,757 um2) leaves its new strip full, since the
+       table grows by 1,758 um2 once scan flops are counted.
+     - medium
+     - The core is 772 rows by 336.906 um (53.0%, 1.616:1). The west band widens from 64 to 74.4 um, which gave
+       the compare +208.9 ps against +175.4 ps with the band left at 64 um.
+     - prbx96-place-1
+   * - D6
+     - The same 25 um spare grid gives the larger core the same 75 modules, 1.6% of about 73,400 routed
+       instances.
+     - medium
+     - prbx96 takes a 23 um step: 88 modules, 2.1% of the placed cells, every logic cell within 21.9 um.
+     - prbx96-place-1 (the floorplan check's reach)
+   * - D7
+     - The register and clock goal (21.2 mW) lay under its own derivation (21.25 mW), and the power goal (48.0 mW)
+       0.3% over its estimate, with the clock share taken from an older layout.
+     - medium
+     - Both goals are derived from signoff-10's split and given 3% for the estimate: 49.7 and 21.9 mW.
+     - prbx96's sign-off power (open)
+   * - D8
+     - A key copy is 25 flops, not 29; the 48-entry queue's records are 30 bits; the allocation estimate left out
+       push_a and push_b's fan-out to 50 queue slots (about 25 ps).
+     - low
+     - Corrected in the plan; the allocation estimate is now +80 ps.
+     - prbx96-place-1 (allocation +181.9 ps)
+
