@@ -91,3 +91,5 @@ signoff-11,e100eb6,sign-off,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"release 1.2
 release-5,e3f8543,sign-off --release,all,all,,,,,,,,"release 1.2 release run on a clean build of e3f8543: killed by the out-of-memory killer after 27 items (all passed) with three sign-off runs on the machine; no verdict; not run again"
 prbx96-place-1,65d0524,detailed placement,func,core_clk,117.2,0.0,-8.4,7 edges,not routed,66896,,"prbx96 first placement: core 336.906 x 208.440 um, 53.0%, 88 spare modules (1584 cells); compare +208.9 ps; ideal clocks; standard cells without spares and taps"
 prbx96-place-1,65d0524,detailed placement,func,bf_clk,266.0,0.0,40.7,7 edges,not routed,66896,,
+signoff-12,dd53dff,sign-off,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"whole make signoff from an empty build in a clean clone: SIGNOFF PASS prbx-eco (29 passed) and prbx (28 passed), every own check, eco-stage-fail 8 of 8 refused, views of both 13 of 13; base DEF route-11's and ECO DEF signoff-11's byte for byte; prbx setup +25.3 ps"
+release-6,dd53dff,sign-off --release,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"release 1.2.1 release run on signoff-12's build: SIGNOFF PASS prbx-eco, 30 passed, record 19 of 19"
