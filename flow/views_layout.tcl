@@ -7,12 +7,12 @@ source $platform/setRC.tcl
 # ABSTRACT
 # Shapes grow by the default factor before they merge, so the obstructions
 # follow the routing on M1 to M7 and leave its free tracks open.
-write_abstract_lef $views_dir/prbx.lef
+write_abstract_lef $views_dir/$design.lef
 
 # NETLISTS
-write_verilog $views_dir/prbx_physical.v
-write_verilog -remove_cells {TAPCELL* FILLER*} $views_dir/prbx.v
-write_verilog -include_pwr_gnd $views_dir/prbx_lvs.v
+write_verilog $views_dir/${design}_physical.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $views_dir/$design.v
+write_verilog -include_pwr_gnd $views_dir/${design}_lvs.v
 
 # PARASITICS
 # The platform's rules hold one model, so one extraction serves every corner.
@@ -20,5 +20,5 @@ write_verilog -include_pwr_gnd $views_dir/prbx_lvs.v
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {SS FF} {
-    write_spef $views_dir/prbx_$corner.spef
+    write_spef $views_dir/${design}_$corner.spef
 }

@@ -9,10 +9,10 @@ foreach library [corner_libraries $corner] {
     read_liberty $library
 }
 read_db $flow_dir/9_final.odb
-read_spef $views_dir/prbx_$corner.spef
+read_spef $views_dir/${design}_$corner.spef
 
 # The SDC has no driving cells, which the model would count into every arc.
-read_sdc $views_dir/prbx_${mode}_model.sdc
+read_sdc $views_dir/${design}_${mode}_model.sdc
 
 # MODEL
-write_timing_model -library_name prbx_${mode}_$corner -cell_name prbx $views_dir/prbx_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views_dir/${design}_${mode}_$corner.lib

@@ -14,7 +14,7 @@ foreach corner {SS FF} {
 }
 read_db $flow_dir/9_final.odb
 foreach corner {SS FF} {
-    read_spef -corner $corner $views_dir/prbx_$corner.spef
+    read_spef -corner $corner $views_dir/${design}_$corner.spef
 }
 
 # RECORDER
@@ -50,7 +50,7 @@ source $source_sdc
 
 # MEAN CLOCK ARRIVALS
 # The port budgets count from these, at the register picked above.
-set arrivals [open $views_dir/prbx_${mode}_clocks.txt w]
+set arrivals [open $views_dir/${design}_${mode}_clocks.txt w]
 puts $arrivals [format "%-9s %9s %9s" clock SS_ps FF_ps]
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -137,10 +137,10 @@ proc comments_up_to {path line} {
 
 # WRITE
 proc write_constraints {path keep_driving_cells} {
-    global written_up_to recorded mode source_sdc
+    global written_up_to recorded mode source_sdc design
     array unset written_up_to
     set channel [open $path w]
-    puts $channel "# prbx, mode $mode, written by flow/views_sdc.tcl from [file tail $source_sdc]"
+    puts $channel "# $design, mode $mode, written by flow/views_sdc.tcl from [file tail $source_sdc]"
     puts $channel "# on the routed layout, with every name and number resolved. Times in ps, loads in fF."
     if {!$keep_driving_cells} {
         puts $channel "# Without the driving cells, for write_timing_model."
@@ -171,6 +171,6 @@ proc write_constraints {path keep_driving_cells} {
     close $channel
 }
 
-write_constraints $views_dir/prbx_$mode.sdc 1
-write_constraints $views_dir/prbx_${mode}_model.sdc 0
+write_constraints $views_dir/${design}_$mode.sdc 1
+write_constraints $views_dir/${design}_${mode}_model.sdc 0
 puts "recorded [llength $recorded] constraint commands of $mode"

@@ -1,7 +1,12 @@
 include tools/checks.mk
 
 CHECKS_DIR ?= $(FLOW_DIR)/checks
-MACRO_MODELS = models/fakeram7_256x256.v models/fakeregfile_64x64.v
+MACRO_MODELS = models/fakeram7_256x256.v models/$(REGFILE).v
+DESIGN_JSON = $(if $(filter prbx,$(DESIGN)),design.json,designs/$(DESIGN).json)
+
+# The testbench reads its cases from tests/cases in the folder where it runs,
+# so a derivative's bench runs from its own sign-off root.
+BENCH_ROOT = $(if $(filter prbx,$(DESIGN)),.,$(DESIGN))
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
@@ -28,10 +33,11 @@ scan-shift:
 # CLOCK CONTROLLERS
 # The synthesized netlist loads the idle state through the controllers' own
 # logic, the routed one through the chains.
-OCC_PULSES = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS) --simulate '$(GATE_SIMULATE)'
+OCC_PULSES = $(PIN) python3 scripts/check_occ_pulses.py --design $(DESIGN_JSON) --models $(MACRO_MODELS) \
+	--simulate '$(GATE_SIMULATE)'
 
 occ-pulses:
-	$(OCC_PULSES) --netlist $(FLOW_DIR)/synth/prbx.v --work $(CHECKS_DIR)/occ_synth
+	$(OCC_PULSES) --netlist $(FLOW_DIR)/synth/$(DESIGN).v --work $(CHECKS_DIR)/occ_synth
 	$(OCC_PULSES) --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/occ_routed
 
 # CLOCK CONTROLLER UNIT TEST
@@ -102,20 +108,20 @@ read-side:
 OCC_STEP ?= 5
 OCC_TOLERANCE ?= 20
 OCC_CORNERS ?= SS FF
-OCC_TIMED = $(PIN) python3 scripts/check_occ_pulses.py --models $(MACRO_MODELS) --simulate '$(GATE_TIMED_SIMULATE)' \
-	--step-ps $(OCC_STEP) --tolerance $(OCC_TOLERANCE) --timeout 3600
+OCC_TIMED = $(PIN) python3 scripts/check_occ_pulses.py --design $(DESIGN_JSON) --models $(MACRO_MODELS) \
+	--simulate '$(GATE_TIMED_SIMULATE)' --step-ps $(OCC_STEP) --tolerance $(OCC_TOLERANCE) --timeout 3600
 
 # A corner's delays are written again only when the layout or its
 # parasitics are newer. The test stays in the shell, because a make
 # prerequisite on the DEF would start the flow's own rules.
 occ-timed:
 	@status=0; for corner in $(OCC_CORNERS); do \
-	    work=$(CHECKS_DIR)/occ_timed_$$corner; sdf=$$work/prbx.sdf; spef=$(PARASITICS_DIR)/$$corner.spef; mkdir -p $$work; \
+	    work=$(CHECKS_DIR)/occ_timed_$$corner; sdf=$$work/$(DESIGN).sdf; spef=$(PARASITICS_DIR)/$$corner.spef; mkdir -p $$work; \
 	    if test -s $$sdf -a $$sdf -nt $(ROUTED_DEF) -a $$sdf -nt $$spef; then \
 	        echo "occ-timed $$corner: delays of $$(date -r $$sdf '+%F %T') kept, newer than the layout and parasitics"; \
 	    else \
 	        echo "occ-timed $$corner: delays"; \
-	        SDF_CORNER=$$corner SDF_DEF=$(ROUTED_DEF) SDF_SPEF=$$spef SDF_OUT=$$sdf \
+	        DESIGN=$(DESIGN) SDF_CORNER=$$corner SDF_DEF=$(ROUTED_DEF) SDF_SPEF=$$spef SDF_OUT=$$sdf \
 	            $(PIN) $(CLOCK_TIMER) scripts/occ_timed_sdf.tcl > $$work/sdf.log 2>&1 \
 	            && grep -q '^SDF WRITTEN' $$work/sdf.log || { tail -5 $$work/sdf.log; rm -f $$sdf; echo "FAIL: no $$corner delays"; exit 1; }; \
 	    fi; \
@@ -127,7 +133,7 @@ occ-timed:
 X_CHECK = $(PIN) python3 scripts/check_x_outputs.py --simulate '$(RTL_SIMULATE)'
 
 x-check:
-	$(X_CHECK) --models models/asap7_cells.sv $(MACRO_MODELS) --work $(CHECKS_DIR)/x_check
+	$(X_CHECK) --design $(DESIGN_JSON) --models models/asap7_cells.sv $(MACRO_MODELS) --work $(CHECKS_DIR)/x_check
 
 # POINTER BOUNDS
 # Every bench run on the RTL with checks bound into the two queues whose
@@ -135,7 +141,7 @@ x-check:
 BOUNDS = $(PIN) python3 scripts/check_bounds.py --simulate '$(RTL_SIMULATE)' --models models/asap7_cells.sv $(MACRO_MODELS)
 
 bounds:
-	$(BOUNDS) --work $(CHECKS_DIR)/bounds
+	cd $(BENCH_ROOT) && $(BOUNDS) --design $(DESIGN_JSON) --work $(abspath $(CHECKS_DIR))/bounds
 
 # IDLE MACRO OUTPUTS
 # Every bench run on the RTL with each memory wrapper's read data X outside
@@ -145,7 +151,8 @@ IDLE_READ_X = $(PIN) python3 scripts/check_idle_read_x.py --simulate '$(call rtl
 	--models models/asap7_cells.sv $(MACRO_MODELS)
 
 idle-read-x:
-	$(IDLE_READ_X) --monitors tests/monitors/prbx_payload_collisions.sv --work $(CHECKS_DIR)/idle_read_x
+	cd $(BENCH_ROOT) && $(IDLE_READ_X) --design $(DESIGN_JSON) \
+	    --monitors $(abspath tests/monitors/prbx_payload_collisions.sv) --work $(abspath $(CHECKS_DIR))/idle_read_x
 
 # CLOCK TREES AND SCAN ENABLE
 # Insertion and skew at SS in every mode, and scan_en's fall against the
@@ -156,9 +163,9 @@ SCAN_ENABLE_CORNERS = SS=$(PARASITICS_DIR)/SS.spef FF=$(PARASITICS_DIR)/FF.spef
 CLOCK_REPORT = $(PIN) python3 scripts/check_clock_tree.py --timer '$(CLOCK_TIMER)'
 
 clock-report:
-	$(CLOCK_REPORT) --def $(CLOCK_DEF) $(addprefix --mode ,$(MODE_SDC)) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
-	    --scan-enable-sdc constraints/prbx_capture.sdc $(addprefix --scan-enable ,$(SCAN_ENABLE_CORNERS)) \
-	    --work $(CHECKS_DIR)/clock_report
+	$(CLOCK_REPORT) --design $(DESIGN) --def $(CLOCK_DEF) $(addprefix --mode ,$(MODE_SDC)) \
+	    $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --scan-enable-sdc constraints/prbx_capture.sdc \
+	    $(addprefix --scan-enable ,$(SCAN_ENABLE_CORNERS)) --work $(CHECKS_DIR)/clock_report
 
 # THRESHOLD VOLTAGES AND UTILIZATION
 VT_DEF ?= $(FLOW_DIR)/6_placed.def

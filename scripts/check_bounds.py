@@ -39,7 +39,8 @@ def main():
         work = os.path.join(args.work, test)
         os.makedirs(work, exist_ok=True)
         try:
-            log = run_simulation(args.simulate + f" +test={test}", sources, design["bench"]["top"], work, args.timeout)
+            log = run_simulation(args.simulate + f" +test={test}", sources, design["bench"]["top"], work, args.timeout,
+                                 design.get("defines", []))
         except SimulationError as error:
             log = str(error)
         bounds = [line for line in log.splitlines() if "[bounds]" in line]

@@ -17,13 +17,13 @@ def fail(message):
     sys.exit(1)
 
 
-def start(timer, layout, constraints, parasitics, log):
-    environment = dict(os.environ, CLOCK_DEF=layout, CLOCK_SDC=constraints, CLOCK_SPEF=parasitics or "")
+def start(timer, design, layout, constraints, parasitics, log):
+    environment = dict(os.environ, DESIGN=design, CLOCK_DEF=layout, CLOCK_SDC=constraints, CLOCK_SPEF=parasitics or "")
     return launch(timer, SCRIPT, environment, log)
 
 
-def start_scan_enable(timer, layout, constraints, corner, parasitics, log):
-    environment = dict(os.environ, SCAN_ENABLE_DEF=layout, SCAN_ENABLE_SDC=constraints,
+def start_scan_enable(timer, design, layout, constraints, corner, parasitics, log):
+    environment = dict(os.environ, DESIGN=design, SCAN_ENABLE_DEF=layout, SCAN_ENABLE_SDC=constraints,
                        SCAN_ENABLE_CORNER=corner, SCAN_ENABLE_SPEF=parasitics)
     return launch(timer, SCAN_ENABLE_SCRIPT, environment, log)
 
@@ -93,6 +93,7 @@ def scan_enable_rows(corner, lines, log, problems, parasitics):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="prbx", help="the block, which sets the regfile's views")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--mode", action="append", default=[], help="NAME=SDC")
     parser.add_argument("--spef")
@@ -122,11 +123,13 @@ def main():
     for mode in options.mode:
         name, _, constraints = mode.partition("=")
         log = os.path.join(options.work, f"clock_{name}.log")
-        sessions.append((name, log, start(options.timer, options.layout, constraints, options.spef, log)))
+        sessions.append((name, log, start(options.timer, options.design, options.layout, constraints,
+                                          options.spef, log)))
     for corner, parasitics in scan_enable:
         log = os.path.join(options.work, f"scan_enable_{corner}.log")
-        sessions.append((f"scan_en {corner}", log, start_scan_enable(options.timer, options.layout,
-                                                                     options.scan_enable_sdc, corner, parasitics, log)))
+        sessions.append((f"scan_en {corner}", log, start_scan_enable(options.timer, options.design, options.layout,
+                                                                     options.scan_enable_sdc, corner, parasitics,
+                                                                     log)))
     try:
         results = [(name, log, finish(process, log, options.timeout)) for name, log, process in sessions]
     finally:

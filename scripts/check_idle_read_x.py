@@ -45,7 +45,8 @@ def main():
         os.makedirs(work, exist_ok=True)
         ended = None
         try:
-            log = run_simulation(args.simulate + f" +test={test}", sources, design["bench"]["top"], work, args.timeout)
+            log = run_simulation(args.simulate + f" +test={test}", sources, design["bench"]["top"], work, args.timeout,
+                                 design.get("defines", []))
         except SimulationError as error:
             path = os.path.join(work, "simulation.log")
             log = open(path, errors="replace").read() if os.path.isfile(path) else ""

@@ -174,7 +174,7 @@ def check_abstract(lef_path, def_path):
 def run_timer(args, name, env):
     log = os.path.join(args.work, f"{name}.log")
     command = shlex.split(args.timer) + [SCRIPT]
-    full_env = dict(os.environ, THREADS=str(args.threads), VIEWS_DIR=args.views or ".",
+    full_env = dict(os.environ, DESIGN=args.design, THREADS=str(args.threads), VIEWS_DIR=args.views or ".",
                     FLOW_DIR=os.path.dirname(args.def_file) or ".", **env)
     try:
         with open(log, "w") as handle:
@@ -219,7 +219,7 @@ def check_same(args, mode, written, project):
         report = os.path.join(args.work, f"same_{mode}_{label}.sdc")
         run_timer(args, f"same_{mode}_{label}", {"TASK": "same", "SDC": os.path.abspath(sdc),
                   "NETLIST": os.path.abspath(args.netlist),
-                  "SPEF": os.path.abspath(os.path.join(args.views, "prbx_CORNER.spef")) if args.views else "",
+                  "SPEF": os.path.abspath(os.path.join(args.views, f"{args.design}_CORNER.spef")) if args.views else "",
                   "REPORT": report})
         if not os.path.isfile(report):
             stop(f"{mode}: the timer wrote no constraints for {sdc}")
@@ -284,7 +284,7 @@ def comparison_sdcs(model_sdc, mode):
     return "\n".join(block + budgets) + "\n", "\n".join(wrapper + budgets) + "\n"
 
 
-def wrapper_netlist(netlist, path):
+def wrapper_netlist(netlist, design, path):
     header = []
     with open(netlist) as handle:
         for line in handle:
@@ -299,7 +299,7 @@ def wrapper_netlist(netlist, path):
         handle.write(f"module views_top ({', '.join(names)});\n")
         for line in header:
             handle.write(f"  {line}\n")
-        handle.write("  prbx u_block (" + ", ".join(f".{name}({name})" for name in names) + ");\n")
+        handle.write(f"  {design} u_block (" + ", ".join(f".{name}({name})" for name in names) + ");\n")
         handle.write("endmodule\n")
 
 
@@ -319,7 +319,7 @@ def check_model(args, mode, corner, model, netlist, spef, model_sdc):
     open(f"{stem}_block.sdc", "w").write(block_sdc)
     open(f"{stem}_top.sdc", "w").write(top_sdc)
     top_netlist = os.path.join(args.work, "views_top.v")
-    wrapper_netlist(netlist, top_netlist)
+    wrapper_netlist(netlist, args.design, top_netlist)
     ports = " ".join(port for _, _, names in SAMPLES for port in names)
     common = {"CORNER": corner, "PORTS": ports}
     text = run_timer(args, f"block_{mode}_{corner}", dict(common, TASK="block", NETLIST=os.path.abspath(netlist),
@@ -365,6 +365,7 @@ def check_model(args, mode, corner, model, netlist, spef, model_sdc):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="prbx", help="the block's cell name, which also names its views")
     parser.add_argument("--views", help="folder of the views; without it constraints are compared without parasitics")
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
     parser.add_argument("--lef", help="abstract to compare with the DEF")
@@ -373,7 +374,7 @@ def main():
                         help="the project's SDC that the --sdc of the same mode was written from")
     parser.add_argument("--netlist", help="final netlist without physical cells")
     parser.add_argument("--models", nargs="*", default=[], metavar="MODE:CORNER",
-                        help="models prbx_MODE_CORNER.lib in --views to compare with the block")
+                        help="models DESIGN_MODE_CORNER.lib in --views to compare with the block")
     parser.add_argument("--timer", required=True, help="timer command line taking a Tcl script")
     parser.add_argument("--unmatched", required=True, help="regular expression of the timer's unmatched-name warnings")
     parser.add_argument("--tolerance", type=float, default=10.0, help="largest slack deviation, ps")
@@ -405,9 +406,9 @@ def main():
         mode, _, corner = entry.partition(":")
         if not args.views or not args.netlist:
             stop("models need --views and --netlist")
-        check_model(args, mode, corner, os.path.join(args.views, f"prbx_{mode}_{corner}.lib"), args.netlist,
-                    os.path.join(args.views, f"prbx_{corner}.spef"),
-                    os.path.join(args.views, f"prbx_{mode}_model.sdc"))
+        stem = os.path.join(args.views, args.design)
+        check_model(args, mode, corner, f"{stem}_{mode}_{corner}.lib", args.netlist, f"{stem}_{corner}.spef",
+                    f"{stem}_{mode}_model.sdc")
         checks += 1
     if not checks:
         stop("nothing to check")

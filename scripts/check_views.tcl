@@ -13,7 +13,7 @@ if {$task eq "same"} {
         }
     }
     read_verilog $::env(NETLIST)
-    link_design prbx
+    link_design $design
     if {$::env(SPEF) ne ""} {
         foreach corner {SS FF} {
             read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]
@@ -35,7 +35,7 @@ foreach library [corner_libraries $corner] {
 # names that match nothing.
 if {$task eq "names"} {
     read_verilog $::env(NETLIST)
-    link_design prbx
+    link_design $design
     read_sdc $::env(SDC)
     puts "read [file tail $::env(SDC)]"
     exit 0
@@ -46,7 +46,7 @@ if {$task eq "names"} {
 # a wrapper. The ports are timed with the same budgets in both sessions.
 if {$task eq "block"} {
     read_verilog $::env(NETLIST)
-    link_design prbx
+    link_design $design
     read_spef $::env(SPEF)
 } else {
     read_liberty $::env(MODEL)

@@ -25,15 +25,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     options = parser.parse_args()
 
+    if not os.path.isfile(options.design):
+        fail(f"{options.design} does not exist")
+    design = json.load(open(options.design))
     files = options.files
     if files is None:
-        if not os.path.isfile(options.design):
-            fail(f"{options.design} does not exist")
-        files = json.load(open(options.design))["files"]
+        files = design["files"]
     os.makedirs(options.work, exist_ok=True)
     try:
         log = run_simulation(options.simulate, options.models + files + [options.bench], "x_check_tb",
-                             options.work, options.timeout)
+                             options.work, options.timeout, design.get("defines", []))
     except SimulationError as error:
         fail(str(error))
 

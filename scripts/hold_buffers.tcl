@@ -1,11 +1,13 @@
 # Counts the hold buffers of a layout by the class of the pins they end on.
 set platform $::env(FLOW_HOME)/platforms/asap7
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "prbx"}]
+set regfile [dict get {prbx fakeregfile_64x64 prbx96 fakeregfile_128x64} $design]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/$regfile.lef
 read_def $::env(HOLD_DEF)
 set block [ord::get_db_block]
 

@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(SCAN_ENABLE_CORNER)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "prbx"}]
+set regfile [dict get {prbx fakeregfile_64x64 prbx96 fakeregfile_128x64} $design]
 
 # TECHNOLOGY AND CORNER
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +10,7 @@ foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/$regfile.lef
 foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach kind {AO OA SIMPLE} {
@@ -17,13 +19,13 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$regfile.lib
 
 # DESIGN IN CAPTURE MODE
 # A netlist without a layout serves the check's own failing case.
 if {[string match *.v $::env(SCAN_ENABLE_DEF)]} {
     read_verilog $::env(SCAN_ENABLE_DEF)
-    link_design prbx
+    link_design $design
 } else {
     read_def $::env(SCAN_ENABLE_DEF)
 }

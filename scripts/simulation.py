@@ -8,12 +8,13 @@ class SimulationError(Exception):
     pass
 
 
-def run_simulation(command, sources, top, work, timeout):
+def run_simulation(command, sources, top, work, timeout, defines=()):
     for source in sources:
         if not os.path.isfile(source):
             raise SimulationError(f"{source} does not exist")
     files = os.path.join(work, "files.f")
     with open(files, "w") as out:
+        out.write("".join(f"+define+{name}\n" for name in defines))
         out.write("".join(os.path.abspath(source) + "\n" for source in sources))
     line = command.format(files=os.path.abspath(files), top=top, work=os.path.abspath(work))
     log = os.path.join(work, "simulation.log")

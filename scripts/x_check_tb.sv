@@ -38,7 +38,11 @@ module x_check_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef PRBX96
+  prbx96 dut (.*);
+`else
   prbx dut (.*);
+`endif
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(BF_HALF) bf_clk = ~bf_clk;
