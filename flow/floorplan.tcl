@@ -179,8 +179,17 @@ set payload_height [expr {[$payload_master getHeight] / double($dbu)}]
 set payload_width [expr {[$payload_master getWidth] / double($dbu)}]
 set payload_y [expr {round(($core_ly + $core_uy - $payload_height) / 2 * $dbu)}]
 set payload_y [expr {$payload_y - [track_gap [expr {$payload_y + [pin_middle $payload_master]}]]}]
+
+# Its pin column keeps release 1.2's place against the M5 straps (5.4 um, 100
+# steps of 0.054 um; release 1.2's regfile stands at step 848). The 128-word
+# regfile's M4 supply stripes end 24 nm from its pins, and seven steps off
+# that place the router left 360 shorts and spacing faults there
+# (prbx96-route-1).
+set payload_step [expr {round(($macros_lx - $payload_width - 12.0) / 0.054)}]
+set payload_phase [expr {($payload_step - 848) % 100}]
+set payload_step [expr {$payload_phase > 50 ? $payload_step + 100 - $payload_phase : $payload_step - $payload_phase}]
 place_macro -macro_name $payload -exact -orientation R0 -location [list \
-    [on_grid [expr {$macros_lx - $payload_width - 12.0}]] [expr {$payload_y / double($dbu)}]]
+    [expr {$payload_step * 0.054}] [expr {$payload_y / double($dbu)}]]
 
 # Every macro must lie in the core, on the manufacturing grid, clear of the
 # others, and with each signal pin on an M4 track.
