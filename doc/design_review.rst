@@ -673,7 +673,7 @@ queue of 50. It ran no simulation or layout.
        64x64 regfile's views.
      - high
      - The SDC names any fakeregfile, and every script takes the regfile from DESIGN.
-     - prbx96-place-1 (constraints in every mode); the own checks on prbx96's routed layout (open)
+     - prbx96-place-1 (constraints in every mode); the own checks on prbx96's routed layout (prbx96-route-1)
    * - D4
      - Equal netlists do not show an equal layout: the ECO's moves table names cells that the layout flow creates
        and spares at fixed places, so any change to release 1.2's layout makes the ECO stage refuse its patch.

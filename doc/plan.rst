@@ -977,7 +977,12 @@ registers and the responses, and the east band the bf_clk domain. The section ta
 larger queue and the comparators, about 1,760 um2 once scan flops are counted) goes into the west band, which
 widens by the core's added width from 64 to 74.4 um, and the regfile (33.6 um tall) stands in it beside the table's
 band as in release 1.2. A first placement with the band left at 64 um gave the compare +175.4 ps and a parser path
-+95.0 ps; the wider band gave +208.9 and +148.6 ps. Pin sides and the
++95.0 ps; the wider band gave +208.9 and +148.6 ps.
+
+The 128x64 regfile ends its M4 supply stripes 24 nm from its west pins, where the 64x64 leaves 72 nm. Its pin column
+must therefore stand where release 1.2's does against the M5 straps (the same place modulo their 5.4 um pitch): 0.378
+um off that place the router left 360 shorts and spacing faults at the pins (prbx96-route-1), and at it none. The
+floorplan keeps that place for both blocks. Pin sides and the
 clock entries are unchanged.
 
 Spares and chains
