@@ -17,6 +17,10 @@ defined and no patch
 flow of prbx to the final DEF after the placement          9_final.def     equal, and every stage's DEF, the
 changes (DESIGN, outline switch, spare step, SDC                           routed netlist, spares.txt and
 pattern)                                                                   scan_chains.txt (commit 65d0524)
+flow of prbx after the back end's and the checks'          9_final.def     equal, and every earlier DEF and
+changes                                                                    netlist; own checks and views 13 of
+                                                                           13 as before (commit 9eb26c9)
+flow of prbx after the regfile's strap rule                9_final.def     equal (commit 41e8b43)
 =========================================================  ==============  =====================================
 
 The SDC now selects the typical-only macros as ``*/fakeregfile_*``, which matches the same cell in prbx; the

@@ -93,3 +93,4 @@ prbx96-place-1,65d0524,detailed placement,func,core_clk,117.2,0.0,-8.4,7 edges,n
 prbx96-place-1,65d0524,detailed placement,func,bf_clk,266.0,0.0,40.7,7 edges,not routed,66896,,
 signoff-12,dd53dff,sign-off,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"whole make signoff from an empty build in a clean clone: SIGNOFF PASS prbx-eco (29 passed) and prbx (28 passed), every own check, eco-stage-fail 8 of 8 refused, views of both 13 of 13; base DEF route-11's and ECO DEF signoff-11's byte for byte; prbx setup +25.3 ps"
 release-6,dd53dff,sign-off --release,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"release 1.2.1 release run on signoff-12's build: SIGNOFF PASS prbx-eco, 30 passed, record 19 of 19"
+release-7,dd53dff,sign-off --release,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2 release run on signoff-12's build: SIGNOFF PASS prbx, 29 passed, record 19 of 19"
