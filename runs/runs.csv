@@ -94,3 +94,5 @@ prbx96-place-1,65d0524,detailed placement,func,bf_clk,266.0,0.0,40.7,7 edges,not
 signoff-12,dd53dff,sign-off,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"whole make signoff from an empty build in a clean clone: SIGNOFF PASS prbx-eco (29 passed) and prbx (28 passed), every own check, eco-stage-fail 8 of 8 refused, views of both 13 of 13; base DEF route-11's and ECO DEF signoff-11's byte for byte; prbx setup +25.3 ps"
 release-6,dd53dff,sign-off --release,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"release 1.2.1 release run on signoff-12's build: SIGNOFF PASS prbx-eco, 30 passed, record 19 of 19"
 release-7,dd53dff,sign-off --release,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2 release run on signoff-12's build: SIGNOFF PASS prbx, 29 passed, record 19 of 19"
+prbx96-route-1,9eb26c9,route and sign-off slack,all,all,36.7,0.0,9.9,0,360,72179,,"prbx96 first route: 360 router violations at the 128x64 regfile's pins (LVS shorts in prbx96-1, stopped after 41 minutes); clock report and own checks pass; views refused by extraction"
+prbx96-route-2,41e8b43,sign-off,all,all,32.3,0.0,9.7,0,0,74121,13156.4,"regfile pin column at release 1.2's place against the M5 straps: 0 router violations; prbx96-2 SIGNOFF FAIL on record alone (no csv row, run without --record), 27 passed; power 47.37 mW; own checks, checks-fail and views 13 of 13 pass"
