@@ -656,7 +656,7 @@ queue of 50. It ran no simulation or layout.
      - The generator and the model take the section count and the counter rule (``model/gen_cases.py --sections 96
        --clear-on-read``), and prbx96's root reads tests/cases96, with the 96th entry filled and the 97th refused,
        lookups into entries 64 to 95 and a workload symbol of 96 sections.
-     - prbx96's bench runs table, errors and workload; prbx96's mutants
+     - prbx96's bench runs table, errors and workload; prbx96's mutants (prbx96-bench-1, prbx96-2)
    * - D2
      - Release 1.2.1's counter tests live in the ECO's bench patch, which prbx96's root does not apply, so a read
        whose response is dropped at a full queue is never tried on prbx96, and a mutant that drops
@@ -700,7 +700,7 @@ queue of 50. It ran no simulation or layout.
        0.3% over its estimate, with the clock share taken from an older layout.
      - medium
      - Both goals are derived from signoff-10's split and given 3% for the estimate: 49.7 and 21.9 mW.
-     - prbx96's sign-off power (open)
+     - prbx96-2: 47.37 / 19.58 mW against 49.7 / 21.9 mW
    * - D8
      - A key copy is 25 flops, not 29; the 48-entry queue's records are 30 bits; the allocation estimate left out
        push_a and push_b's fan-out to 50 queue slots (about 25 ps).

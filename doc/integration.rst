@@ -39,6 +39,40 @@ unchanged, the buffer driving two more pins and about 26 um more wire.
 The figures in the rest of these notes are release 1.1.1's (route-9, signoff-7). The README gives release 1.2's
 and 1.2.1's sign-off figures beside them.
 
+Derivative prbx96
+-----------------
+
+prbx96 is a second block for a radio unit that needs 96 sections per symbol. It is release 1.2.1's function with a
+96-entry section table (PRBX interface, Derivative prbx96), built from the same sources, and it differs from prbx at
+the SoC as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - prbx (1.2, 1.2.1)
+     - prbx96
+   * - Cell name of the views (GDS, LEF, netlist, Liberty, SPEF)
+     - prbx
+     - prbx96
+   * - Die
+     - 330.804 x 208.440 um
+     - 341.226 x 212.760 um
+   * - Macros
+     - eight fakeram7_256x256 layer buffers, the weight table, fakeregfile_64x64
+     - the same with fakeregfile_128x64
+   * - Section-table entries, counter rule
+     - 48; counters cleared by a write (1.2), or also by a read (1.2.1)
+     - 96; counters cleared by a write or a read
+   * - Pin names, widths, sides and order
+     - as listed below
+     - the same, spread along the longer edges
+
+Clocks, resets, test modes, port budgets, the supply straps and the keep-out rules are prbx's, so the SoC's
+constraints for prbx apply to prbx96 with the cell name changed. The views of prbx96 are written by the same flow
+(``make prbx96-views``) into build/prbx96 and carry its own cell name, so both blocks can stand in one library.
+Its layout is not signed off yet; its figures and what remains open are in the README.
+
 Outline and pins
 ----------------
 
