@@ -10,11 +10,13 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-base signoff-eco
 # The ECO's configuration runs first, so that its release run can start while
-# the base's own checks run; the order changes no result. Each runs even when
-# the other fails (signoff-10 stopped after the first), and make fails at the
-# end if either did.
+# the base's own checks run, and the derivative prbx96 last (mk/prbx96_back.mk);
+# the order changes no result, and one sign-off run goes at a time. Each runs
+# even when another fails (signoff-10 stopped after the first), and make fails
+# at the end if any did.
 signoff:
-	@status=0; $(MAKE) signoff-eco || status=1; $(MAKE) signoff-base || status=1; exit $$status
+	@status=0; $(MAKE) signoff-eco || status=1; $(MAKE) signoff-base || status=1; \
+	$(MAKE) prbx96-signoff || status=1; exit $$status
 
 signoff-base: $(FLOW_DIR)/9_final.gds
 	$(PIN) signoff run signoff/prbx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
