@@ -1,6 +1,6 @@
 # gatesyn synth.tcl OUT_DIR RTL_FILES...
 # SYNTH_TOP names the top (prbx, or prbx96 for the derivative) and
-# SYNTH_DEFINES the RTL's configuration macros (PRBX96, PRBX_CLEAR_ON_READ).
+# SYNTH_DEFINES the RTL's configuration macros (PRBX96).
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "prbx"}]
