@@ -48,8 +48,15 @@ First review
      - high
      - The crossing reset is a request and an acknowledge. Pointers clear only while both sides hold it, a
        transfer already offered finishes, and the reader abandons its drain.
-     - bench runs reset_core, reset_bf, reset_sweep_core and reset_sweep_bf (each cycle of a transfer), unit
-       test of the crossing reset and FIFO
+     - bench runs reset_core, reset_bf, reset_sweep_core and reset_sweep_bf (each cycle of a transfer), and
+       ``make crossing-unit`` in make signoff and CI: the crossing reset and both FIFOs at the top's widths and
+       depths, with resets at the interface's minimum lengths, alone, together and random, stepped across a
+       transfer, eight seeds, after a power-up at the interface's minimum from a random two-state start.
+       ``make crossing-unit-unknown``, the same power-up from the unknown start of four-state simulation, fails
+       (open, not in make signoff): the handshake stays unknown unless core_rst_n is held for about 24 core_clk
+       cycles or bf_rst_n for about 10 bf_clk cycles. The bench runs power up with both resets held for at
+       least 8 bf_clk cycles and test the datapath behind the FIFOs, which the unit test replaces with a writer
+       and reader that hold off during the crossing reset.
    * - R5
      - After an odd number of strobes a bf reset alone clears the toggle and the core sees an edge, so the
        reader drains one symbol early from then on.

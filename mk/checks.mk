@@ -10,10 +10,11 @@ BENCH_ROOT = $(if $(filter prbx,$(DESIGN)),.,$(DESIGN))
 CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
-.PHONY: checks scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares reader-unit section-queue checks-fail
+.PHONY: checks scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares reader-unit section-queue crossing-unit \
+        crossing-unit-unknown checks-fail
 
 checks: scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares \
-        reader-unit section-queue
+        reader-unit section-queue crossing-unit
 
 # ROUTED LAYOUT
 # The checks read this flow's routed netlist and layout and the parasitics of
@@ -97,6 +98,23 @@ read-side:
 	    grep '^prbx_readside_tb:' $(CHECKS_DIR)/read_side/run.log; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/read_side/run.log \
 	        || { grep -m5 ERROR $(CHECKS_DIR)/read_side/run.log; echo "FAIL: read-side"; exit 1; }
+
+# CROSSING RESET AND FIFOS
+# The crossing reset and both FIFOs at the widths and depths of the top's
+# instances, under resets of either domain and both, stepped across a
+# transfer or random, at eight seeds. The short power-up holds the resets for
+# the interface's minimum from a random two-state start, the long one for 40
+# bf_clk cycles from the unknown start of four-state simulation.
+# crossing-unit-unknown runs the short power-up from the unknown start. It
+# fails: the handshake stays unknown in four-state simulation at the
+# interface's minimum (README, Open), so it is not one of the checks.
+CROSSING_UNIT = $(PIN) python3 scripts/check_crossing_unit.py --simulate '$(RTL_SIMULATE_SEEDED)' --jobs 4
+
+crossing-unit:
+	$(CROSSING_UNIT) --power-ups short:random,long:unknown --work $(CHECKS_DIR)/crossing_unit
+
+crossing-unit-unknown:
+	$(CROSSING_UNIT) --power-ups short:unknown --work $(CHECKS_DIR)/crossing_unit_unknown
 
 # CLOCK CONTROLLERS WITH ROUTED DELAYS
 # Delays of each corner written from the routed layout and its parasitics.
@@ -231,6 +249,12 @@ checks-fail: mutant-tests-fail
 	grep -q 'weight writes back to back: transfers not in consecutive' $(FAIL_DIR)/read_side.txt \
 	    || { grep -m20 -E '^(ERROR|prbx_readside_tb)' $(FAIL_DIR)/read_side.txt; echo "read_side: failed for another reason"; exit 1; }; \
 	echo "read_side: detected"; grep '^prbx_readside_tb: weight writes' $(FAIL_DIR)/read_side.txt | grep -v ': 0 of '
+	@sed 's/core_pointer_clear <= hold & acknowledge_seen;/core_pointer_clear <= hold;/' rtl/prbx_crossing_reset.sv \
+	    > $(FAIL_DIR)/prbx_crossing_reset.sv
+	@test "$$(diff rtl/prbx_crossing_reset.sv $(FAIL_DIR)/prbx_crossing_reset.sv | grep -c '^>')" = 1 \
+	    || { echo "crossing_unit: the change matches no line of rtl/prbx_crossing_reset.sv"; exit 1; }
+	@$(call expect_failure,$(CROSSING_UNIT) --replace $(FAIL_DIR)/prbx_crossing_reset.sv --tests core --power-ups short:random \
+	    --seeds 1 --work $(FAIL_DIR)/crossing_unit,crossing_unit,write pointer cleared while the bf side is out)
 	@$(call expect_failure,$(IDLE_READ_X) --replace tests/cases/idle_read_x/prbx_weight_loader.sv --tests workload \
 	    --work $(FAIL_DIR)/idle_read_x,idle_read_x,FAIL workload: .*vector ...xxxxxxxx)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)

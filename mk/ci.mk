@@ -1,5 +1,6 @@
 # CONTINUOUS INTEGRATION
-# The function checks on the RTL with coverage and mutants, the flow through detailed placement with its
+# The function checks on the RTL with coverage and mutants, the crossing unit
+# test, the flow through detailed placement with its
 # constraint, floorplan and scan checks, the equivalence proof of the placed
 # netlist, and the early sign-off of the placed layout. Each step fails the run.
 # prbx96 gets its design and bench checks and the same flow, proof and early
@@ -7,13 +8,16 @@
 CI_DIR ?= build/ci
 CI_ROOT = $(abspath $(CI_DIR))
 
-.PHONY: ci ci-function ci-layout ci-early ci-prbx96 ci-prbx96-function ci-prbx96-layout ci-prbx96-early
+.PHONY: ci ci-function ci-units ci-layout ci-early ci-prbx96 ci-prbx96-function ci-prbx96-layout ci-prbx96-early
 
-ci: ci-function ci-layout ci-early ci-prbx96
+ci: ci-function ci-units ci-layout ci-early ci-prbx96
 
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(PIN) signoff run signoff/prbx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+
+ci-units:
+	$(MAKE) crossing-unit CHECKS_DIR=$(CI_DIR)/checks
 
 ci-layout:
 	$(MAKE) place check-constraints check-floorplan check-floorplan-fails equivalence NETLIST_STAGE=6_placed FLOW_DIR=$(CI_DIR)/flow

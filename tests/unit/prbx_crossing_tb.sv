@@ -2,15 +2,16 @@
 `timescale 1ps/1ps
 
 module prbx_crossing_tb;
+  import prbx_crossing_sizes::*;
 
   // SETTINGS
   localparam int CORE_PERIOD = 941;
   localparam int BF_PERIOD = 2035;
   localparam int MINIMUM_CORE_RESET = 4 * CORE_PERIOD;
   localparam int MINIMUM_BF_RESET = 4 * BF_PERIOD;
+  localparam int POWER_UP_CORE_RESET = 16 * CORE_PERIOD;
 
   string test_name = "random";
-  int seed = 1;
   int jitter = 0;
   int release_bound;
   int errors = 0;
@@ -28,8 +29,6 @@ module prbx_crossing_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
     if (test_name == "random") begin
       jitter = 60;
     end
@@ -88,49 +87,62 @@ module prbx_crossing_tb;
     .bf_pointer_clear   (bf_pointer_clear)
   );
 
-  // Two FIFOs of the sizes in use: IQ items and weight vectors.
+  // FIFOs with the widths and depths of the top's instances: IQ items and
+  // weight vectors. Every item is its 32-bit tag repeated across the width.
   logic [1:0] push_wanted;
   logic [1:0] push;
   logic [1:0] full;
-  logic [31:0] push_data [2];
+  logic [31:0] push_tag [2];
   logic [1:0] pop_wanted;
   logic [1:0] pop;
   logic [1:0] valid;
   logic [31:0] data [2];
-  logic [3:0] iq_space;
-  logic [2:0] bw_space;
+  logic [1:0] data_whole;                  // every copy of the tag matches
+  logic [$clog2(IQ_DEPTH):0] iq_space;
+  logic [$clog2(BW_DEPTH):0] bw_space;
+  logic [IQ_WIDTH-1:0] iq_push_data;
+  logic [IQ_WIDTH-1:0] iq_data;
+  logic [BW_WIDTH-1:0] bw_push_data;
+  logic [BW_WIDTH-1:0] bw_data;
+
+  assign iq_push_data = IQ_WIDTH'({(IQ_WIDTH + 31) / 32{push_tag[0]}});
+  assign bw_push_data = BW_WIDTH'({(BW_WIDTH + 31) / 32{push_tag[1]}});
+  assign data[0] = iq_data[31:0];
+  assign data[1] = bw_data[31:0];
+  assign data_whole[0] = iq_data === IQ_WIDTH'({(IQ_WIDTH + 31) / 32{data[0]}});
+  assign data_whole[1] = bw_data === BW_WIDTH'({(BW_WIDTH + 31) / 32{data[1]}});
 
   prbx_cdc_fifo #(
-    .WIDTH (32),
-    .DEPTH (8)
+    .WIDTH (IQ_WIDTH),
+    .DEPTH (IQ_DEPTH)
   ) u_iq_fifo (
     .write_clk   (core_clk),
     .write_clear (core_pointer_clear),
     .push        (push[0]),
-    .push_data   (push_data[0]),
+    .push_data   (iq_push_data),
     .full        (full[0]),
     .space       (iq_space),
     .read_clk    (bf_clk),
     .read_clear  (bf_pointer_clear),
     .valid       (valid[0]),
-    .data        (data[0]),
+    .data        (iq_data),
     .pop         (pop[0])
   );
 
   prbx_cdc_fifo #(
-    .WIDTH (32),
-    .DEPTH (4)
+    .WIDTH (BW_WIDTH),
+    .DEPTH (BW_DEPTH)
   ) u_bw_fifo (
     .write_clk   (core_clk),
     .write_clear (core_pointer_clear),
     .push        (push[1]),
-    .push_data   (push_data[1]),
+    .push_data   (bw_push_data),
     .full        (full[1]),
     .space       (bw_space),
     .read_clk    (bf_clk),
     .read_clear  (bf_pointer_clear),
     .valid       (valid[1]),
-    .data        (data[1]),
+    .data        (bw_data),
     .pop         (pop[1])
   );
 
@@ -169,7 +181,7 @@ module prbx_crossing_tb;
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      push_data[f] = {generation[15:0], sequence_number[f][15:0]};
+      push_tag[f] = {generation[15:0], sequence_number[f][15:0]};
     end
   end
 
@@ -200,6 +212,10 @@ module prbx_crossing_tb;
         item_generation = int'(data[f][31:16]);
         item_sequence = int'(data[f][15:0]);
         popped[f]++;
+        if (!data_whole[f]) begin
+          fail($sformatf("fifo %0d: item %0d.%0d differs from its tag in the upper bits", f, item_generation,
+                 item_sequence));
+        end
         if (fresh[f]) begin
           if (item_sequence != 0 || item_generation < reset_generation) begin
             fail($sformatf("fifo %0d: item %0d.%0d after a crossing reset from generation %0d", f, item_generation,
@@ -323,7 +339,7 @@ module prbx_crossing_tb;
   endtask
 
   // With both sides always ready the IQ FIFO passes an item in every bf_clk
-  // cycle, since the core side refills a slot well within eight.
+  // cycle.
   task automatic check_rate();
     int start;
     start = popped[0];
@@ -333,19 +349,106 @@ module prbx_crossing_tb;
     end
   endtask
 
+  // With pops stopped each FIFO fills to its depth, and then returns exactly
+  // that many items.
+  task automatic check_depth();
+    int start [2];
+    pop_percent = 0;
+    traffic(4 * IQ_DEPTH);
+    if (!full[0] || iq_space != 0 || !full[1] || bw_space != 0) begin
+      fail($sformatf("full %b, space %0d and %0d with pops stopped", full, iq_space, bw_space));
+    end
+    push_percent = 0;
+    traffic(4);
+    start = popped;
+    pop_percent = 100;
+    traffic(4 * IQ_DEPTH);
+    if (popped[0] - start[0] != IQ_DEPTH || popped[1] - start[1] != BW_DEPTH) begin
+      fail($sformatf("%0d and %0d items from full FIFOs of depth %0d and %0d", popped[0] - start[0],
+             popped[1] - start[1], IQ_DEPTH, BW_DEPTH));
+    end
+    if (iq_space != IQ_DEPTH || bw_space != BW_DEPTH) begin
+      fail($sformatf("space %0d and %0d in empty FIFOs", iq_space, bw_space));
+    end
+    push_percent = 100;
+  endtask
+
+  // RANDOM START
+  // Two-state values in every flop of the crossing, its FIFOs and the reset
+  // synchronizers, in place of the unknown start of four-state simulation.
+  function automatic logic [1023:0] noise();
+    for (int word = 0; word < 32; word++) begin
+      noise[word * 32 +: 32] = $urandom;
+    end
+  endfunction
+
+  task automatic scramble();
+    u_core_reset.u_sync.stage1 = noise();
+    u_core_reset.u_sync.stage2 = noise();
+    u_bf_reset.u_sync.stage1 = noise();
+    u_bf_reset.u_sync.stage2 = noise();
+
+    u_crossing_reset.reset_history = noise();
+    u_crossing_reset.pending = noise();
+    u_crossing_reset.held = noise();
+    u_crossing_reset.hold = noise();
+    u_crossing_reset.core_crossing_rst = noise();
+    u_crossing_reset.core_pointer_clear = noise();
+    u_crossing_reset.u_core_sync.stage1 = noise();
+    u_crossing_reset.u_core_sync.stage2 = noise();
+    u_crossing_reset.bf_request = noise();
+    u_crossing_reset.acknowledge = noise();
+    u_crossing_reset.bf_crossing_rst = noise();
+    u_crossing_reset.bf_pointer_clear = noise();
+    u_crossing_reset.u_bf_sync.stage1 = noise();
+    u_crossing_reset.u_bf_sync.stage2 = noise();
+
+    u_iq_fifo.write_pointer = noise();
+    u_iq_fifo.write_gray = noise();
+    u_iq_fifo.read_pointer = noise();
+    u_iq_fifo.read_gray = noise();
+    u_iq_fifo.u_read_gray_sync.stage1 = noise();
+    u_iq_fifo.u_read_gray_sync.stage2 = noise();
+    u_iq_fifo.u_write_gray_sync.stage1 = noise();
+    u_iq_fifo.u_write_gray_sync.stage2 = noise();
+    for (int word = 0; word < IQ_DEPTH; word++) begin
+      u_iq_fifo.storage[word] = noise();
+    end
+
+    u_bw_fifo.write_pointer = noise();
+    u_bw_fifo.write_gray = noise();
+    u_bw_fifo.read_pointer = noise();
+    u_bw_fifo.read_gray = noise();
+    u_bw_fifo.u_read_gray_sync.stage1 = noise();
+    u_bw_fifo.u_read_gray_sync.stage2 = noise();
+    u_bw_fifo.u_write_gray_sync.stage1 = noise();
+    u_bw_fifo.u_write_gray_sync.stage2 = noise();
+    for (int word = 0; word < BW_DEPTH; word++) begin
+      u_bw_fifo.storage[word] = noise();
+    end
+  endtask
+
   int offset;
 
-  // A power-up of 40 bf_clk cycles gives four-state simulation a known
-  // handshake. From a random start both resets may be as short as the
-  // minimum (+power_up=short), and checks begin once the crossing is out.
+  // POWER-UP
+  // +power_up=short asserts both resets together for their power-up minimum,
+  // core_rst_n for 16 core_clk cycles and bf_rst_n for 4 bf_clk cycles, and
+  // checks begin once the crossing is out. +power_up=long holds both for 40
+  // bf_clk cycles with checks from the 20th. +start=random scrambles every
+  // flop first, and +start=unknown leaves them unknown.
   string power_up = "long";
+  string start_state = "unknown";
 
   initial begin
     void'($value$plusargs("power_up=%s", power_up));
+    void'($value$plusargs("start=%s", start_state));
+    if (start_state == "random") begin
+      scramble();
+    end
     #1;
     if (power_up == "short") begin
       fork
-        pulse_core(MINIMUM_CORE_RESET);
+        pulse_core(POWER_UP_CORE_RESET);
         pulse_bf(MINIMUM_BF_RESET);
       join
       settle();
@@ -360,6 +463,8 @@ module prbx_crossing_tb;
     end
     traffic(40);
     check_rate();
+    check_depth();
+    traffic(40);
 
     if (test_name == "core" || test_name == "bf" || test_name == "both") begin
       // Step the reset across three bf_clk cycles of a running transfer.
@@ -434,8 +539,8 @@ module prbx_crossing_tb;
       end
     end
 
-    $display("prbx_crossing_tb %s: %0d resets, %0d and %0d items through, longest release %0t ps", test_name,
-             resets_applied, popped[0], popped[1], longest_release);
+    $display("prbx_crossing_tb %s, power-up %s from %s start, depths %0d and %0d: %0d resets, %0d and %0d items through, longest release %0t ps",
+             test_name, power_up, start_state, IQ_DEPTH, BW_DEPTH, resets_applied, popped[0], popped[1], longest_release);
     if (longest_release > release_bound) begin
       fail($sformatf("crossing left reset %0t ps after the last pin rose, bound %0d ps", longest_release, release_bound));
     end
