@@ -127,7 +127,7 @@ big-endian, as in those standards.
      - Rule
    * - 0
      - eCPRI revision (bits 7:4), reserved, C bit
-     - revision 1, C bit 0
+     - revision 1, C bit 0, bits 3:1 ignored
    * - 1
      - eCPRI message type
      - 0 for U-plane, 2 for C-plane and configuration
@@ -145,9 +145,11 @@ A packet with another revision, C bit or message type, a payload size that does 
 first beat that is not full, a last beat with no byte enables, or a field outside the ranges below is malformed. The
 same checks apply to configuration packets, and a packet with eAxC ID 16'hFFFF and message type 0 is malformed. A
 U-plane packet with no section, or one that ends before its last section has all its PRBs, is malformed at its last
-beat. A C-plane packet with more records than its number of sections is malformed at the first extra record. It increments MALFORMED once. What the packet
-carried ahead of the fault (complete section records, complete PRBs) is kept, and the rest is dropped. A packet
-that ends inside a PRB or a section record loses that PRB or record.
+beat. A C-plane packet with more records than its number of sections is malformed at the first extra record. A
+malformed packet increments MALFORMED once. What the packet carried ahead of the fault (complete section records,
+complete PRBs) is kept, and the rest is dropped. A payload size that does not match the length is found at the last
+beat, so every complete record, PRB and command of the packet is kept. A packet that ends inside a PRB or a section
+record loses that PRB or record.
 
 C-plane, section type 1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,9 +203,10 @@ A record is stored in the section table if the SYMBOL register is valid, its las
 at or after the position in SYMBOL, and the table has a free entry. A record that fails the first two conditions
 increments CPLANE_LATE, and one that finds the table full increments CPLANE_FULL. Records are stored in arrival
 order. A stored record becomes visible to U-plane lookups no later than SECTIONS / 2 + 8 core_clk cycles after the
-beat that completes it, provided no U-plane section header arrives in between; each U-plane section header can add
-one cycle. Before that the order of the record and a U-plane section that needs it is free: the section is either
-delivered or counted in UPLANE_NO_MATCH. The entry is freed when the drain of the record's last symbol ends.
+beat that completes it, counted to the beat that completes the U-plane section header. Each U-plane section header
+that arrives in between can add one cycle. Before that the order of the record and a U-plane section that needs it
+is free: the section is either delivered or counted in UPLANE_NO_MATCH. The entry is freed when the drain of the
+record's last symbol ends.
 
 Two records with the same layer, slot, section ID and an overlapping symbol range can both be stored. A lookup then
 takes the one in the lowest-numbered entry. Entries are allocated lowest free number first.
@@ -265,9 +268,10 @@ order, and PRBs of one record are never written twice in one symbol.
 The PRBs of an accepted section are stored at their frequency index (start PRB plus their place in the section) in
 the buffer of their layer and symbol. A PRB already stored at that index by another record is replaced. If a strobe
 closes the section's symbol while its PRBs are still arriving, the rest of them are dropped without a count. A
-SYMBOL write or a crossing reset drops the U-plane sections in flight without a count, and C-plane records that
-complete in the same cycle are counted in CPLANE_LATE. The stream
-cannot stall, so every check above is made at line rate, with section headers as close as every second beat.
+SYMBOL write drops the U-plane sections in flight without a count, and C-plane records that complete in the same
+cycle are counted in CPLANE_LATE. While the crossing is in reset (STATUS[1] = 1), U-plane sections are dropped
+without a count and C-plane records are counted in CPLANE_LATE. The stream cannot stall, so every check above is
+made at line rate, with section headers as close as every second beat.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -304,9 +308,9 @@ byte 16 every beat holds one command, with its fields at these bit positions of 
      - two: vector bits 127:0, then 255:128
 
 Bits 127:64 of a command beat are ignored. A command beat with another opcode is skipped and answered with opcode
-8'hFF. Commands take effect in the order they arrive. A configuration packet whose length is not a whole number of
-commands (16 bytes of header and 16 or 48 bytes per command) is malformed, and its last, incomplete command is
-dropped.
+8'hFF. Commands take effect in the order they arrive. A command, a weight write included, takes effect within 8
+core_clk cycles of its last beat. A configuration packet whose length is not a whole number of commands (16 bytes of
+header and 16 or 48 bytes per command) is malformed, and its last, incomplete command is dropped.
 
 Every command is answered by one 64-bit response beat, in command order:
 
@@ -320,14 +324,16 @@ Every command is answered by one 64-bit response beat, in command order:
    * - 15:8
      - tag of the command
    * - 31:16
-     - register address, or the beam ID for a weight write
+     - the command's bits 31:16 (the register address), also for an unknown opcode, or for a weight write the beam
+       ID, zero-extended
    * - 63:32
      - read data for a register read, zero otherwise
 
 Responses wait in a queue of eight. A response that finds the queue full is dropped and increments RSP_DROPPED. The
 command itself still takes effect, except that from release 1.2.1 a counter read whose response is dropped does not
-clear the counter (see Counters). With rsp_tready held high the response of a command leaves within eight core_clk
-cycles of the command's last beat.
+clear the counter (see Counters). A response reaches the queue at the third core_clk edge after the one that samples
+its command's last beat. With rsp_tready held high the response of a command leaves within eight core_clk cycles of
+the command's last beat.
 
 A weight write replaces the 256-bit vector of its beam ID. It takes the weight table's port ahead of the reader,
 so a drain can pause for a cycle, and the IQ output loses no throughput because the crossing FIFO is ahead of it.
@@ -339,7 +345,9 @@ Registers
 ---------
 
 Registers are 32 bits wide, at byte addresses. Reads of an undefined address return zero, and writes to it are
-ignored. Counters are 16-bit and saturate at 16'hFFFF. How they are cleared depends on the release (see Counters).
+ignored. Counters are 16-bit and saturate at 16'hFFFF. An event is counted within 16 core_clk cycles of the beat
+that completes the packet, section, record or command that causes it, and a dropped strobe within 1 bf_clk plus 6
+core_clk cycles of the bf_clk edge that samples it. How counters are cleared depends on the release (see Counters).
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +363,8 @@ ignored. Counters are 16-bit and saturate at 16'hFFFF. How they are cleared depe
    * - 16'h0004
      - SYMBOL
      - read, write
-     - [3:0] symbol, [9:4] slot, [31] valid (read only). The position that the next strobe drains.
+     - [3:0] symbol, [9:4] slot, undefined while [31] is 0, [31] valid (read only). The position that the next
+       strobe drains.
    * - 16'h0008
      - STATUS
      - read
@@ -375,7 +384,7 @@ ignored. Counters are 16-bit and saturate at 16'hFFFF. How they are cleared depe
    * - 16'h001C
      - UPLANE_UNALIGNED
      - read, clear
-     - U-plane sections received while SYMBOL is invalid
+     - U-plane sections received while SYMBOL is invalid and the crossing is out of reset
    * - 16'h0020
      - CPLANE_FULL
      - read, clear
@@ -396,7 +405,8 @@ ignored. Counters are 16-bit and saturate at 16'hFFFF. How they are cleared depe
    * - 16'h0030
      - STROBE_DROPPED
      - read, clear
-     - strobes that arrived during a drain or while SYMBOL is invalid
+     - strobes that arrived during a drain or while SYMBOL is invalid, except those lost at a reset of the crossing
+       (see Resets)
 
 A response that finds eight responses held is dropped, even if one leaves in that cycle.
 
@@ -404,7 +414,10 @@ A write to SYMBOL with a symbol above 13, a slot ID above 1 or a subframe above 
 Any other write sets the position and marks it valid, and also empties the section table and clears every buffered
 PRB. A drain that is running then continues and sends zero-filled PRBs for the rest of its symbol. SYMBOL becomes
 invalid after a core reset and after every reset of the crossing, from either domain. A SYMBOL write during a
-crossing reset is answered but not applied, and a SYMBOL write wins over a drain start in the same cycle.
+crossing reset is answered but not applied. A SYMBOL write that meets a strobe leaves either a drain of the old
+position, zero-filled from the write on, with SYMBOL at the written value, or a drain of the written position with
+SYMBOL one past it. Where SYMBOL was invalid before the write, the first outcome is instead a strobe counted in
+STROBE_DROPPED.
 
 Counters
 ~~~~~~~~
@@ -441,14 +454,19 @@ Symbols and drains
 ------------------
 
 Each strobe drains one symbol. A strobe that arrives while SYMBOL is valid and no drain is running starts a drain of
-the position in SYMBOL and advances SYMBOL by one position. A strobe during a drain or while SYMBOL is invalid is
-dropped and counted in STROBE_DROPPED, and SYMBOL keeps its value. Strobes must be at least two bf_clk cycles apart
-(a low cycle between them).
+the position in SYMBOL and advances SYMBOL by one position. A strobe closes its symbol and advances SYMBOL within 1
+bf_clk plus 5 core_clk cycles of the bf_clk edge that samples it. A strobe during a drain or while SYMBOL is invalid
+is dropped and counted in STROBE_DROPPED, and SYMBOL keeps its value. Strobes must be at least two bf_clk cycles
+apart (a low cycle between them).
 
 Between drains the block accepts U-plane for the position in SYMBOL and the one after it. From a strobe until the end
 of its drain the drained symbol's buffer half is closed, so only the position in SYMBOL (the symbol after the drained
 one) is accepted. Late data for the drained symbol and early data for the one after SYMBOL are counted in
 UPLANE_WINDOW.
+
+A drain ends when its last PRB has entered the crossing, while up to 19 of its IQ transfers (16 in the crossing FIFO
+and three in the registers between the FIFO and the port) still wait. From then STATUS[0] is 0, the position after
+SYMBOL is open, the drain's entries are free and a strobe starts the next drain.
 
 A drain sends 868 IQ transfers: PRB 0 to 216 in order, and for each PRB the layers 0 to 3 in order. A PRB that was
 delivered is expanded, and one that was not is sent as zeros with iq_tuser[3] = 1. iq_tlast is 1 on the last
@@ -458,9 +476,10 @@ A section that spans several symbols therefore opens once in each.
 
 Every opening transfer of layer L is preceded by exactly one bw transfer with bw_tuser = L that carries the weight
 vector of the record's beam ID. The vector replaces the weights that the beamformer holds for layer L. The block
-offers it on bw only after the previous IQ transfer of layer L in this drain has been accepted, and offers the
-opening IQ transfer only after the vector has been accepted. Both orders hold whatever iq_tready and bw_tready do.
-With both ready inputs held high, the IQ transfers of a drain follow in consecutive bf_clk cycles, one PRB a cycle.
+offers it on bw only after the previous IQ transfer of layer L, of this drain or the one before, has been accepted,
+and offers the opening IQ transfer only after the vector has been accepted. Both orders hold whatever iq_tready and
+bw_tready do. With both ready inputs held high, the IQ transfers of a drain follow in consecutive bf_clk cycles, one
+PRB a cycle.
 
 Each value v of iq_tdata[16k+15:16k] is mantissa k of the PRB, a 9-bit two's complement number m, shifted left by the
 exponent e: v = m * 2^e, saturated to the range -32768 to 32767.
@@ -488,10 +507,10 @@ A core reset alone:
 
 A bf reset alone:
 
-- sets iq_tvalid and bw_tvalid to 0 for as long as it lasts, and drops every strobe until the crossing has left reset;
+- sets iq_tvalid and bw_tvalid to 0 for as long as it lasts;
 - resets the crossing, and the core side then acts as for a SYMBOL write: a running drain is abandoned, the section
-  table is emptied, every buffered PRB is cleared and SYMBOL becomes invalid. Strobes are lost during the reset, so the
-  symbol position must be written again before drains resume. Counters and the weight table are kept.
+  table is emptied, every buffered PRB is cleared and SYMBOL becomes invalid, so SYMBOL must be written again before
+  drains resume. Counters and the weight table are kept.
 
 A reset that arrives in the few cycles after the crossing has left reset starts a new round trip, so one side can
 leave the crossing reset for a few cycles in between. Both FIFOs are empty then and no transfer is offered.
@@ -502,6 +521,7 @@ its handshake, and no further transfer is offered until a new drain.
 No port accepts a transfer while the logic behind it is in reset: fronthaul beats during a core reset are dropped,
 and rsp_tready, iq_tready and bw_tready are ignored while their domain is in reset. The block accepts strobes again no
 later than 24 bf_clk cycles after bf_rst_n rises, and 24 bf_clk plus 24 core_clk cycles after core_rst_n rises.
+Strobes during a reset of the crossing, and until the block accepts strobes again after it, are lost without a count.
 
 Test modes
 ----------
