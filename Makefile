@@ -10,7 +10,7 @@ ifeq ($(DESIGN),prbx)
 DEFINES =
 REGFILE = fakeregfile_64x64
 else ifeq ($(DESIGN),prbx96)
-DEFINES = PRBX96 PRBX_CLEAR_ON_READ
+DEFINES = PRBX96
 REGFILE = fakeregfile_128x64
 else
 $(error DESIGN is prbx or prbx96, not $(DESIGN))

@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=config",
-      "+test=errors",
-      "+test=review",
+      "+test=config_clear",
+      "+test=errors_clear",
+      "+test=review_clear",
       "+test=backpressure",
       "+test=table",
       "+test=reset_core",
-      "+test=reset_bf",
+      "+test=reset_bf_clear",
       "+test=reset_random",
-      "+test=reset_sweep_core",
-      "+test=reset_sweep_bf",
-      "+test=capture"
+      "+test=reset_sweeps",
+      "+test=capture",
+      "+test=strobe_window"
     ]
   },
   "spec": "doc/plan.rst",

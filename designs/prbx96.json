@@ -72,9 +72,9 @@
       "+test=reset_core",
       "+test=reset_bf",
       "+test=reset_random",
-      "+test=reset_sweep_core",
-      "+test=reset_sweep_bf",
-      "+test=capture"
+      "+test=reset_sweeps",
+      "+test=capture",
+      "+test=strobe_window"
     ],
     "instance": "dut.u_prbx96"
   },
@@ -108,7 +108,6 @@
     "documents": []
   },
   "defines": [
-    "PRBX96",
-    "PRBX_CLEAR_ON_READ"
+    "PRBX96"
   ]
 }

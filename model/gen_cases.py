@@ -83,11 +83,11 @@ class Case:
         self.model.hold_responses(rsp == LOW)
 
     def send(self, packets, background=False, burst=False, modelled=True, loose=False, gap=0, first_gap=0, inner=None,
-             jitter=0, empty_last=False):
+             jitter=0, empty_last=False, first_keep=None):
         """Queues packets on the fronthaul; gap idle cycles go ahead of every packet but the first, inner gives
         idle cycles ahead of beats counted from the first beat of this send, and jitter drops fh_tvalid for up
         to that many cycles ahead of one beat in four. empty_last ends every packet with a beat that has no byte
-        enables."""
+        enables. first_keep replaces the byte enables of every packet's first beat, whose data stays whole."""
         first = len(self.beats)
         for number, data in enumerate(packets):
             base = len(self.beats)
@@ -96,12 +96,15 @@ class Case:
                 idle += (inner or {}).get(len(self.beats) - first, 0)
                 if jitter and self.rng.randrange(4) == 0:
                     idle += self.rng.randrange(1, jitter + 1)
+                if index == 0 and first_keep is not None:
+                    assert not tlast, "a packet of one beat has no first beat to shorten"
+                    tkeep = first_keep
                 self.beats.append((idle, tlast and not empty_last, tkeep, tdata))
             if empty_last:
                 assert len(data) % 16 == 0, "only a packet of whole beats can end with an empty beat"
                 self.beats.append((0, True, 0, 0))
             if modelled:
-                self.model.packet(data, base, loose, empty_last)
+                self.model.packet(data, base, loose, empty_last, first_keep is not None and first_keep != 0xFFFF)
         self.op(SEND, (BACKGROUND if background else 0) | (BURST if burst else 0), first, len(self.beats) - first)
         return first
 
@@ -979,6 +982,13 @@ def errors():
             case.read(UPLANE_RANGE)
             case.clear_counters()
 
+    # packets of many beats whose first beat is short
+    if EXTENDED:
+        pos = pos + 3
+        case.write(SYMBOL, symbol_register(pos))
+        case.idle(16)
+        short_first_beats(case, pos)
+
     case.read_counters()
     case.wait_rsp()
     return case
@@ -1481,6 +1491,11 @@ def reset_random():
 def sweep(name, seed, which):
     """Sweeps one reset edge across the first transfers of a drain and across every phase of a core cycle."""
     case = Case(name, seed)
+    sweep_steps(case, which)
+    return case
+
+
+def sweep_steps(case, which):
     setup(case, position(2, 1, 0), range(64))
     rng = case.rng
     offsets = [(step * 353, None) for step in range(28)]
@@ -1513,7 +1528,6 @@ def sweep(name, seed, which):
     drain(case)
     case.read_counters()
     case.wait_rsp()
-    return case
 
 
 def reset_sweep_core():
@@ -1522,6 +1536,14 @@ def reset_sweep_core():
 
 def reset_sweep_bf():
     return sweep("reset_sweep_bf", 101, "bf")
+
+
+def reset_sweeps():
+    """Both sweeps in one run, the core reset's first."""
+    case = Case("reset_sweeps", 91)
+    sweep_steps(case, "core")
+    sweep_steps(case, "bf")
+    return case
 
 
 # SECTION TABLE
@@ -1844,40 +1866,199 @@ def capture():
     return case
 
 
+# ACCEPT WINDOW AT A STROBE
+
+# The bench's clocks in its 1 ps steps, with design.json's periods: core_clk rises at 471 ps and every 942 ps, bf_clk
+# at 1394 ps and every 2034 ps. The program acts 10 ps after a falling edge.
+CORE_PS = 942
+BF_PS = 2034
+CORE_RISE_PS = 471
+BF_RISE_PS = 1394
+CORE_FALL_PS = CORE_RISE_PS + CORE_PS // 2
+BF_FALL_PS = BF_RISE_PS + BF_PS // 2
+STEP_PS = 10
+
+# Edges from the first section header to the second, and bf_clk cycles from the background send to the strobe, enough
+# for the first header's earliest edge.
+PAIR_EDGES = 26
+STROBE_LEAD = 18
+
+# A drain's last transfer leaves about 881 bf_clk cycles after its strobe. The program waits a fixed time instead of
+# waiting for the transfers, so that its timing does not depend on the design, and the wait leaves 80 cycles spare.
+DRAIN_BF = 960
+
+
+def edge_after(time, first, period, count=1):
+    """The count-th edge after time of a clock whose edges come at first + k * period."""
+    if count == 0:
+        return time
+    passed = (time - first) // period + 1 if time >= first else 0
+    return first + (passed + count - 1) * period
+
+
+def program_time(case):
+    """Time in ps that the bench's program reaches at the end of the case so far. Every operation before it must
+    take a time that does not depend on the design."""
+    # clock measurement and power-on reset
+    time = edge_after(0, CORE_RISE_PS, CORE_PS, 2)
+    time = edge_after(time, BF_RISE_PS, BF_PS, 2)
+    time = edge_after(time, BF_FALL_PS, BF_PS, 56)
+    time = edge_after(time, CORE_FALL_PS, CORE_PS) + STEP_PS
+    last_beat = 0
+    for code, flags, a, b in case.program:
+        if code in (SEND, WAIT_FH):
+            time = max(time, last_beat + STEP_PS)
+        if code == SEND:
+            fall = edge_after(time, CORE_FALL_PS, CORE_PS) - CORE_PS
+            for idle, *_ in case.beats[a:a + b]:
+                fall += (1 + idle) * CORE_PS
+            last_beat = fall
+            if not flags & BACKGROUND:
+                time = fall + STEP_PS
+        elif code == IDLE:
+            time = edge_after(time, CORE_FALL_PS, CORE_PS, a) + STEP_PS
+        elif code == IDLE_BF:
+            time = edge_after(time, BF_FALL_PS, BF_PS, a) + STEP_PS
+        elif code == STROBE:
+            time = edge_after(edge_after(time, BF_FALL_PS, BF_PS, max(a, 1) + 2), CORE_FALL_PS, CORE_PS) + STEP_PS
+        else:
+            assert code in (READY, MODE, INFO, WAIT_FH), f"{case.name}: operation {code} waits on the design"
+    return time
+
+
+def strobe_window():
+    """U-plane for the position after the drained one, its header on every core_clk edge around the strobe that
+    starts the drain. The strobe that drains a position is the next offset's strobe, so each offset takes one drain."""
+    case = Case("strobe_window", 141)
+    pos = position(4, 1, 9)
+    setup(case, pos, range(64))
+
+    # a section of 12 PRBs with its header on edges -38 to 4, then one of a single PRB on edges -12 to 30
+    # Edge k is the k-th core_clk rise after the bf_clk rise that samples the strobe, and edge 0 the last rise before
+    # it. The two sections share a drain to keep the run short. They go to two layers of their own records, the
+    # second 26 edges after the first, so its header follows the first packet's last beat by 4 idle cycles.
+    for number, edge in enumerate(range(-12, 31)):
+        layer = number % 4
+        plan = Plan(case, pos + 1)
+        plan.record((layer + 2) % 4, 20, 40, (number + 32) % 64, pieces=[(20 + number % 29, 12, 12)])
+        plan.record(layer, 20, 40, number % 64, pieces=[(20 + 7 * number % 40, 1, 1)])
+        case.send(plan.cplane())
+        case.idle(VISIBLE + 8)
+        case.idle_bf(1)
+
+        # first header beat on its edge
+        now = program_time(case)
+        sample = edge_after(now, BF_RISE_PS, BF_PS, STROBE_LEAD + 2)
+        header = edge_after(sample, CORE_RISE_PS, CORE_PS) + (edge - PAIR_EDGES - 1) * CORE_PS
+        gap, rest = divmod(header - CORE_PS // 2 - edge_after(now, CORE_FALL_PS, CORE_PS), CORE_PS)
+        assert rest == 0 and 0 <= gap < 256, f"edge {edge}: {gap} idle cycles"
+        packets = [uplane_packet((layer + 2) % 4, pos + 1, plan.sections[(layer + 2) % 4]),
+                   uplane_packet(layer, pos + 1, plan.sections[layer])]
+        case.send(packets, background=True, first_gap=gap, gap=PAIR_EDGES - len(beats_of(packets[0])))
+        case.idle_bf(STROBE_LEAD)
+        case.strobe()
+        case.idle_bf(DRAIN_BF)
+        case.model.drain_end()
+        pos += 1
+
+    # the last offset's position
+    case.strobe()
+    case.wait_drain()
+    case.clean()
+    case.read_counters()
+    case.read(SYMBOL)
+    case.wait_rsp()
+    return case
+
+
+# FIRST BEAT NOT FULL
+
+def short_first_beats(case, pos):
+    """Packets whose first beat lacks byte enables, with the bytes of a good packet: none of them takes effect.
+    SYMBOL holds pos and the weights are written."""
+    rng = case.rng
+    section = lambda layer, start, count: {"section_id": ids[layer], "start_prb": start, "prb_count": count,
+                                           "prbs": [random_prb(rng) for _ in range(count)]}
+
+    # records of 50 PRBs on every layer
+    plan = Plan(case, pos)
+    ids = [plan.record(layer, 50 * layer, 50, 10 + layer, deliver=False) for layer in range(4)]
+    case.send(plan.cplane())
+    case.idle(VISIBLE + 8)
+
+    # configuration: a read of ID and a write of SYMBOL, then a weight write to layer 0's beam
+    read_tag, write_tag = case.next_tag(), case.next_tag()
+    case.send([config_packet([("read", read_tag, ID), ("write", write_tag, SYMBOL, symbol_register(pos + 5))])],
+              first_keep=0x00FF)
+    case.idle(8)
+    case.send([config_packet([("weight", case.next_tag(), 10, random_vector(rng))])], first_keep=0x0FFF)
+    case.idle(8)
+
+    # U-plane of two sections, one packet a layer
+    # Each is followed at once by a good packet of the layer below the bad one's PRBs, which a fill offset moved
+    # by the bad packet would refuse.
+    for layer, keep in enumerate((0x0001, 0x00FF, 0x0FFF, 0x7FFF)):
+        base = 50 * layer
+        case.send([uplane_packet(layer, pos, [section(layer, base + 10, 5), section(layer, base + 20, 3)])],
+                  first_keep=keep)
+        case.send([uplane_packet(layer, pos, [section(layer, base, 4)])])
+        case.idle(8)
+    case.send([uplane_packet(layer, pos, [section(layer, 50 * layer + 30, 2)]) for layer in range(4)])
+    case.read(ID, SYMBOL)
+    drain(case)
+    case.read_counters()
+    case.read(SYMBOL)
+    case.wait_rsp()
+
+
+# The specification's twelve cases keep release 1.2's counters, which reads do not clear. At 48 entries they are
+# written as they are, and the four that fail under the present rule are written again under it as NAME_clear.
+# NEW_CASES are written under the present rule at every table size. The bench takes twelve runs, so the two reset
+# sweeps run as one to make room for the strobe window (NEW_CASES), and at 96 entries only the joined run is written.
 CASES = [workload, config, errors, review, backpressure, table, reset_core, reset_bf, reset_random, reset_sweep_core,
          reset_sweep_bf, capture]
+CLEAR_VARIANTS = [config, errors, review, reset_bf]
+NEW_CASES = [reset_sweeps, strobe_window]
 
 
-
-def configure(sections=48, clear_on_read=False, out=None):
-    global SECTIONS, VISIBLE, CLEAR_ON_READ, EXTENDED, COMMAND, OUT, HOLE_ROUNDS, FREED_PAIRS
+def configure(sections=48, out=None):
+    global SECTIONS, VISIBLE, COMMAND, OUT, HOLE_ROUNDS, FREED_PAIRS
     SECTIONS = sections
     VISIBLE = sections // 2 + 8
-    CLEAR_ON_READ = clear_on_read
-    EXTENDED = sections != 48 or clear_on_read
     HOLE_ROUNDS = hole_rounds(sections)
     FREED_PAIRS = freed_pairs(sections)
-    options = (f" --sections {sections}" if sections != 48 else "") + (" --clear-on-read" if clear_on_read else "")
-    COMMAND = "model/gen_cases.py" + options
+    COMMAND = "model/gen_cases.py" + (f" --sections {sections}" if sections != 48 else "")
     if out is not None:
         OUT = out
+
+
+def counter_rule(clear_on_read):
+    global CLEAR_ON_READ, EXTENDED
+    CLEAR_ON_READ = clear_on_read
+    EXTENDED = SECTIONS != 48 or clear_on_read
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     parser.add_argument("--sections", type=int, default=48, help="section-table entries, 48 to 96")
-    parser.add_argument("--clear-on-read", action="store_true", help="counter rule of release 1.2.1 and prbx96")
     parser.add_argument("--out", help="folder for the case files, tests/cases by default")
     arguments = parser.parse_args()
     if not 48 <= arguments.sections <= 96:
         parser.error("the table holds 48 to 96 entries")
-    configure(arguments.sections, arguments.clear_on_read, arguments.out)
+    configure(arguments.sections, arguments.out)
+    if SECTIONS == 48:
+        jobs = [(make, False, "") for make in CASES] + [(make, True, "_clear") for make in CLEAR_VARIANTS]
+    else:
+        jobs = [(make, True, "") for make in CASES if make not in (reset_sweep_core, reset_sweep_bf)]
+    jobs += [(make, True, "") for make in NEW_CASES]
     names = arguments.names
-    for make in CASES:
-        if names and make.__name__ not in names:
+    for make, clear_on_read, suffix in jobs:
+        if names and make.__name__ + suffix not in names:
             continue
+        counter_rule(clear_on_read)
         case = make()
+        case.name += suffix
         case.write_files()
         print(f"{case.name}: {len(case.beats)} beats, {len(case.model.drains)} drains, "
               f"{len(case.model.responses)} responses")

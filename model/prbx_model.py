@@ -242,11 +242,12 @@ class Prbx:
             self.rsp_queue = []
 
     # PACKETS
-    def packet(self, data, first_beat=0, loose=False, empty_last=False):
-        """empty_last: the packet ends with a beat that has no byte enables."""
+    def packet(self, data, first_beat=0, loose=False, empty_last=False, short_first=False):
+        """empty_last: the packet ends with a beat that has no byte enables. short_first: the first beat is not the
+        last and lacks byte enables, so the fault comes ahead of every field and nothing of the packet is kept."""
         eaxc = int.from_bytes(data[4:6], "big") if len(data) >= 6 else 0
         size = int.from_bytes(data[2:4], "big") if len(data) >= 4 else 0
-        if (len(data) < 16 or data[0] >> 4 != 1 or data[0] & 1 or data[1] not in (0, 2)
+        if (short_first or len(data) < 16 or data[0] >> 4 != 1 or data[0] & 1 or data[1] not in (0, 2)
                 or (eaxc == CONFIG_EAXC and data[1] == 0)):
             self.count(MALFORMED)
             return

@@ -1,6 +1,6 @@
 // PRBX top: fronthaul PRB extraction into per-layer symbol buffers and drains to the beamformer on bf_clk.
-// Built as it stands, this is release 1.2's prbx. With PRBX96 (and PRBX_CLEAR_ON_READ) defined it is the
-// derivative prbx96: 96 section-table entries on the 128-word payload regfile (PRBX plan, Derivative prbx96).
+// With PRBX96 defined it is the derivative prbx96: 96 section-table entries on the 128-word payload regfile
+// (PRBX plan, Derivative prbx96).
 `ifdef PRBX96
 module prbx96
 `else
@@ -160,9 +160,7 @@ module prbx
   logic      response_valid;
   logic [63:0] response_data;
   logic      response_dropped;
-`ifdef PRBX_CLEAR_ON_READ
   logic      queue_full_next;
-`endif
 
   prbx_regs u_regs (
     .clk               (core_clock),
@@ -179,9 +177,7 @@ module prbx
     .cplane_late       (cplane_late),
     .strobe_dropped    (strobe_dropped),
     .response_dropped  (response_dropped),
-`ifdef PRBX_CLEAR_ON_READ
     .queue_full_next   (queue_full_next),
-`endif
     .drain_start       (drain_start),
     .drain_running     (drain_running),
     .position_valid    (position_valid),
@@ -198,9 +194,7 @@ module prbx
     .response_valid   (response_valid),
     .response         (response_data),
     .response_dropped (response_dropped),
-`ifdef PRBX_CLEAR_ON_READ
     .queue_full_next  (queue_full_next),
-`endif
     .rsp_tdata        (rsp_tdata),
     .rsp_tkeep        (rsp_tkeep),
     .rsp_tlast        (rsp_tlast),

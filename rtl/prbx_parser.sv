@@ -137,7 +137,10 @@ module prbx_parser
   logic direction_ok;
   logic timing_ok;
   logic opening_ok;
+  logic first_full;
 
+  // The first beat is checked on all 16 enables, since word_full masks only a last beat.
+  assign first_full = &beat_keep;
   assign revision_ok = beat_byte[0][7:4] == 4'd1 && !beat_byte[0][0];
   assign config_id = {beat_byte[4], beat_byte[5]} == 16'hFFFF;
   assign is_uplane = beat_byte[1] == 8'd0 && !config_id;
@@ -147,7 +150,7 @@ module prbx_parser
   assign timing_ok = beat_byte[10][7:4] <= 4'd9
                   && {beat_byte[10][3:0], beat_byte[11][7:6]} <= 6'd1
                   && beat_byte[11][5:0] <= 6'd13;
-  assign opening_ok = revision_ok && word_full[3]
+  assign opening_ok = revision_ok && first_full
                    && (is_config
                        || (is_uplane && direction_ok && timing_ok && section_ok[3])
                        || (is_cplane && direction_ok && timing_ok && beat_byte[13] == 8'd1));

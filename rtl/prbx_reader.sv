@@ -50,11 +50,9 @@ module prbx_reader
   always_ff @(posedge clk) begin
     if (clear) begin
       running <= 1'b0;
-      drain_start <= 1'b0;
       strobe_dropped <= 1'b0;
       drain_done <= 1'b0;
     end else begin
-      drain_start <= start;
       strobe_dropped <= strobe && !start;
       drain_done <= last_push;
       if (start) begin
@@ -72,6 +70,10 @@ module prbx_reader
   end
 
   assign drain_running = running;
+
+  // SYMBOL advances on the same edge that sets running. A cycle between the two would close the next position's
+  // half and fail its window check while SYMBOL still named the drained position.
+  assign drain_start = start;
 
   // ARRIVING WORDS
   // Each word carries the PRB in bits 223:0, the entry index in 230:224 and the beam ID in 238:231.

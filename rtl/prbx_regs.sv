@@ -28,9 +28,7 @@ module prbx_regs
   input  logic        malformed,
   input  logic        strobe_dropped,
   input  logic        response_dropped,
-`ifdef PRBX_CLEAR_ON_READ
   input  logic        queue_full_next,
-`endif
 
   // Responses
   output logic        response_valid,
@@ -138,17 +136,13 @@ module prbx_regs
   // COUNTERS
   // Order as in the register map: UPLANE_NO_MATCH, UPLANE_RANGE, UPLANE_WINDOW,
   // UPLANE_UNALIGNED, CPLANE_FULL, CPLANE_LATE, MALFORMED, RSP_DROPPED,
-  // STROBE_DROPPED. A clearing write and an increment in one cycle leave the
-  // increment.
-`ifdef PRBX_CLEAR_ON_READ
-  // From release 1.2.1 (and in prbx96) a read clears too, but only when the
-  // queue will take its response, because a dropped response would lose the
-  // value (PRBX interface, Counters).
+  // STROBE_DROPPED. A clearing write or read and an increment in one cycle
+  // leave the increment. A read clears only when the queue will take its
+  // response, because a dropped response would lose the value.
   logic        counter_clear;
 
   assign counter_clear = is_write || (is_read && !queue_full_next);
 
-`endif
   logic [1:0]  counter_step [COUNTERS];
   logic [15:0] counter [COUNTERS];
   logic [16:0] counter_sum [COUNTERS];
@@ -165,11 +159,7 @@ module prbx_regs
 
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
-`ifdef PRBX_CLEAR_ON_READ
       if (counter_clear && counter_selected[c]) begin
-`else
-      if (is_write && counter_selected[c]) begin
-`endif
         counter_sum[c] = {15'd0, counter_step[c]};
       end else begin
         counter_sum[c] = {1'b0, counter[c]} + {15'd0, counter_step[c]};

@@ -6,9 +6,7 @@ module prbx_response (
   input  logic        response_valid,
   input  logic [63:0] response,
   output logic        response_dropped,
-`ifdef PRBX_CLEAR_ON_READ
   output logic        queue_full_next,
-`endif
 
   output logic [63:0] rsp_tdata,
   output logic [7:0]  rsp_tkeep,
@@ -60,12 +58,10 @@ module prbx_response (
   assign count_if_held = waiting_count + 4'(accept);
   assign data_if_free = has_waiting ? waiting[head] : response;
 
-`ifdef PRBX_CLEAR_ON_READ
   // FULL IN THE NEXT CYCLE
   // A response offered in the next cycle is dropped exactly when this is set.
   // A free port sends one response, so only a held port can be full next.
   assign queue_full_next = !port_free && count_if_held == 4'(WAITING);
-`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
