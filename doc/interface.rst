@@ -433,7 +433,7 @@ The nine counters from UPLANE_NO_MATCH to STROBE_DROPPED are cleared as follows:
    * - 1.0 to 1.2
      - a write of any value
      - either value can be returned
-   * - 1.2.1, and prbx96
+   * - 1.2.1, 1.2.2, and prbx96
      - a write of any value, and a read whose response the queue takes
      - the value before the increment is returned
 
@@ -568,7 +568,7 @@ prbx96 is a second block for 96 sections per symbol. Everything in this note hol
    :header-rows: 1
 
    * - Item
-     - prbx (release 1.2, 1.2.1)
+     - prbx (releases 1.2 to 1.2.2)
      - prbx96
    * - Cell name of the views
      - prbx
@@ -580,7 +580,7 @@ prbx96 is a second block for 96 sections per symbol. Everything in this note hol
      - 32 cycles
      - 56 cycles
    * - Counters cleared by
-     - a write (1.2); a write, and a read whose response the queue takes (1.2.1)
+     - a write (1.2); a write, and a read whose response the queue takes (1.2.1, 1.2.2)
      - a write, and a read whose response the queue takes
 
 Ports, widths, sides, clocks, modes, port budgets, packet formats, registers, the ID value and the reset behaviour

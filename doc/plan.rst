@@ -208,9 +208,12 @@ Reader (core_clk):
    * - strobe
      - from prbx_strobe_sync
      - one pulse for each strobe
-   * - drain_start, strobe_dropped
+   * - drain_start
      - to registers
-     - a strobe started a drain (SYMBOL advances), or was dropped
+     - a strobe starts a drain in this cycle, so SYMBOL advances on the same edge as drain_running rises
+   * - strobe_dropped
+     - to registers
+     - a strobe was dropped
    * - drain_running, drain_done, drained_position
      - to registers, gather, table
      - drain state
@@ -662,7 +665,10 @@ Metal-only ECO
 --------------
 
 Release 1.2.1 changes the counters to clear on read (PRBX interface, Counters) as a metal-only ECO on release
-1.2's routed database. Release 1.2's RTL, scripts and testbench stay as they are, so that make still builds its
+1.2's routed database. Release 1.2.2 carries that rule in its RTL and is laid out anew (Release 1.2.2), so the ECO's
+files (``eco/``, with its make targets in ``eco/eco.mk`` and its configuration ``signoff/prbx_eco.toml``) are
+outside the build. They run at commit dd53dff, which builds releases 1.2 and 1.2.1. The rest of this section
+describes the ECO as it was made. Release 1.2's RTL, scripts and testbench stay as they are, so that make still builds its
 database byte for byte. The change stands in ``eco/`` as patches to the RTL, the reference model and the
 testbench, which make applies to a copy (``make eco-sources``), and the copy is synthesized with the release's own
 script (``make eco-synth``).
@@ -837,6 +843,25 @@ layout (placement, base layers, pins, pin order and outline kept; no routing lay
 spare's M1 pin takes a new VIA12), and goals of no added, removed, moved or resized cell and at least one net
 routed again. runs/eco-2.rst records the attempts.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is prbx laid out anew from RTL that holds release 1.2.1's counter rule and two mends. Floorplan,
+grid, trees, spares, scan and flow settings are release 1.2's.
+
+- SYMBOL advances on the core_clk edge at which the reader starts a drain: the reader's ``drain_start`` is its
+  start term, not a register of it. With SYMBOL one edge late, the cycle after the start showed drain_running = 1
+  with SYMBOL still at the drained position. In that cycle the gather refused a header for the position after it
+  and closed that position's buffer half, which dropped the PRB being written, and the drained half stayed open.
+  With both on one edge, the gather's window and ``half_open``, the section table's window and STATUS agree in every
+  cycle. The reader loses its drain_start register.
+- The parser reads all 16 byte enables of a packet's first beat. A first beat that was short but not last used to
+  pass, since the enables were read on the last beat only.
+
+The specification's twelve test cases keep release 1.2's counters, which reads do not clear. The four that fail
+under the present rule (config, errors, review, reset_bf) run as ``NAME_clear``, written by the same model under
+it. ``strobe_window`` and the end of ``errors_clear`` show the mends (the testbench's README).
+
 Derivative prbx96
 -----------------
 
@@ -846,19 +871,17 @@ kit's fakeregfile_128x64 (96 of its 128 words used), in an outline of its own. P
 other unit are release 1.2's. A derivative takes new base layers, so release 1.2.1's counter rule is in its RTL and
 not an ECO.
 
-One checkout, three builds
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+One checkout, two blocks
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL holds both blocks. Built as it stands it is release 1.2's ``prbx``. Two macros select the rest:
-``PRBX_CLEAR_ON_READ`` turns on the 1.2.1 counter rule, and ``PRBX96`` renames the top to ``prbx96``, sets SECTIONS to
-96 and puts the section table's payload in the 128-word regfile. Release 1.2.1 stays an ECO on release 1.2's
-database: its patch in eco/ now only turns the counter rule on in the copy that it synthesizes.
+The RTL holds both blocks. Built as it stands it is ``prbx`` of release 1.2.2, with release 1.2.1's counter rule.
+The macro ``PRBX96`` renames the top to ``prbx96``, sets SECTIONS to 96 and puts the section table's payload in the
+128-word regfile. Releases 1.2 and 1.2.1 build from commit dd53dff.
 
-We chose macros over a parameter or a wrapper for three reasons. A generate branch or an extra level of hierarchy
-would rename release 1.2's instances and change its netlist, while code that a macro leaves out changes nothing:
-synthesis of prbx and of the ECO's patched copy gave netlists byte for byte equal to route-11's and signoff-11's after
-the change. The views must carry the cell name prbx96, so the top's name has to change too. And the locked testbench
-instantiates ``prbx`` with no parameters, so prbx96 is tested in a shell of that name.
+We chose a macro over a parameter or a wrapper for three reasons. A generate branch or an extra level of hierarchy
+would rename prbx's instances and change its netlist, while code that a macro leaves out changes nothing. The views
+must carry the cell name prbx96, so the top's name has to change too. And the locked testbench instantiates ``prbx``
+with no parameters, so prbx96 is tested in a shell of that name.
 
 - prbx96 has a sign-off root of its own, ``prbx96/``, whose links share rtl/, tb/, signoff/, constraints/ and the
   rest with the main root. Its ``tests/cases`` holds the 96-section cases, because the locked testbench reads its

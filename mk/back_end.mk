@@ -64,3 +64,8 @@ hold-buffers:
 	@DESIGN=$(DESIGN) HOLD_DEF=$(HOLD_DEF) $(PIN) openroad -exit -no_splash scripts/hold_buffers.tcl \
 	    > $(FLOW_DIR)/logs/hold_buffers.log 2>&1 || { tail $(FLOW_DIR)/logs/hold_buffers.log; exit 1; }
 	@grep '^HOLD' $(FLOW_DIR)/logs/hold_buffers.log
+
+# The routed netlist and database are written with the final DEF, the spare
+# list with the spares stage's DEF.
+$(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_final.def ;
+$(FLOW_DIR)/spares.txt: $(FLOW_DIR)/5_spares.def ;

@@ -1,4 +1,8 @@
 # RELEASE 1.2.1 ECO
+# Kept as it ran at commit dd53dff, where the Makefile includes it as
+# mk/eco.mk and make signoff runs signoff-eco. The RTL of later commits
+# carries the counter rule, so they build no ECO and the patches no longer
+# apply.
 # The frozen design builds from rtl/, model/ and tb/ as they stand. The ECO
 # works on a copy of them with the patches in eco/ applied, and synthesizes
 # the copy with the main flow's command and script.
@@ -68,11 +72,6 @@ ECO_MOVES ?= eco/clear_on_read.moves
 ECO_LIBS = $(filter-out %fakeram7_256x256.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
 
 .PHONY: eco eco-gds
-
-# The routed netlist and database are written with the final DEF, the spare
-# list with the spares stage's DEF.
-$(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_final.def ;
-$(FLOW_DIR)/spares.txt: $(FLOW_DIR)/5_spares.def ;
 
 $(ECO_DIR)/patch.stamp: $(FLOW_DIR)/9_final.v $(FLOW_DIR)/9_final.def $(FLOW_DIR)/spares.txt $(ECO_DIR)/synth/prbx.v \
                         $(ECO_STRUCTURE) $(ECO_MOVES) scripts/eco_patch.py scripts/eco_logic.py scripts/eco_netlist.py FORCE
@@ -170,3 +169,18 @@ doc/images/prbx_eco.png: $(ECO_FLOW)/9_final.def flow/image_eco.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen ECO_FLOW_DIR=$(ECO_FLOW) IMAGE=$@ $(PIN) openroad -exit flow/image_eco.tcl \
 	    > $(ECO_DIR)/logs/image_eco.log 2>&1 || (tail -5 $(ECO_DIR)/logs/image_eco.log; exit 1)
+
+# RELEASE 1.2.1
+# The ECO on release 1.2's routed layout, its own configuration (whose
+# equivalence item proves the ECO's netlist against the patched synthesis),
+# the spares that it left alone, the stage's refusal of eight bad inputs,
+# and its hand-off views.
+ECO_SIGNOFF_DIR ?= build/signoff/prbx-eco
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+
+signoff-eco: $(ECO_FLOW)/9_final.gds
+	$(PIN) signoff run signoff/prbx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); status=$$?; \
+	$(MAKE) check-spares ROUTED_DEF=$(ECO_FLOW)/9_final.def SPARES_USED=$(ECO_DIR)/patch/eco.json || status=1; \
+	$(MAKE) eco-stage-fail || status=1; \
+	$(MAKE) views-check FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS_DIR) || status=1; \
+	exit $$status
