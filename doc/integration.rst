@@ -36,8 +36,20 @@ through two spare gates, and its worst setup slack inside the block at SS falls 
 (1.2.1, signoff-11), still against the same input budget of half the period; its pin and its port buffer are
 unchanged, the buffer driving two more pins and about 26 um more wire.
 
-The figures in the rest of these notes are release 1.1.1's (route-9, signoff-7). The README gives release 1.2's
-and 1.2.1's sign-off figures beside them.
+Release 1.2.2
+-------------
+
+Release 1.2.2 is a new layout (route-12) of RTL with release 1.2.1's counter rule and two mends (PRBX plan,
+Release 1.2.2). Its ports, pins, outline, supply, modes, constraints and spare modules are release 1.2's, so the
+SoC's floorplan and constraints stay as they are, but it takes new base layers and every hand-off view is replaced
+(``build/views``, written and read back by ``make signoff`` in signoff-13). Software sees the counter rule of 1.2.1.
+At the ports two things change. A strobe now takes effect one core_clk cycle sooner (PRBX interface, Symbols and
+drains), and U-plane for the position after the drained one is accepted in
+every cycle around the strobe. A packet whose first beat is not full, which no source may send, is now dropped and
+counted in MALFORMED instead of being processed.
+
+The figures in the rest of these notes are release 1.1.1's (route-9, signoff-7). The README gives the sign-off
+figures of releases 1.2, 1.2.1 and 1.2.2 beside them.
 
 Derivative prbx96
 -----------------
@@ -50,7 +62,7 @@ the SoC as follows:
    :header-rows: 1
 
    * - Item
-     - prbx (1.2, 1.2.1)
+     - prbx (1.2 to 1.2.2)
      - prbx96
    * - Cell name of the views (GDS, LEF, netlist, Liberty, SPEF)
      - prbx
@@ -62,7 +74,7 @@ the SoC as follows:
      - eight fakeram7_256x256 layer buffers, the weight table, fakeregfile_64x64
      - the same with fakeregfile_128x64
    * - Section-table entries, counter rule
-     - 48; counters cleared by a write (1.2), or also by a read (1.2.1)
+     - 48; counters cleared by a write (1.2), or also by a read (1.2.1, 1.2.2)
      - 96; counters cleared by a write or a read
    * - Pin names, widths, sides and order
      - as listed below

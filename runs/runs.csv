@@ -96,3 +96,7 @@ release-6,dd53dff,sign-off --release,all,all,13.6,0.0,10.4,0,0,62154,11291.6,"re
 release-7,dd53dff,sign-off --release,all,all,25.3,0.0,10.4,0,0,62154,11291.6,"release 1.2 release run on signoff-12's build: SIGNOFF PASS prbx, 29 passed, record 19 of 19"
 prbx96-route-1,9eb26c9,route and sign-off slack,all,all,36.7,0.0,9.9,0,360,72179,,"prbx96 first route: 360 router violations at the 128x64 regfile's pins (LVS shorts in prbx96-1, stopped after 41 minutes); clock report and own checks pass; views refused by extraction"
 prbx96-route-2,41e8b43,sign-off,all,all,32.3,0.0,9.7,0,0,74121,13156.4,"regfile pin column at release 1.2's place against the M5 straps: 0 router violations; prbx96-2 SIGNOFF FAIL on record alone (no csv row, run without --record), 27 passed; power 47.37 mW; own checks, checks-fail and views 13 of 13 pass"
+faults-bench-1,1c91ccb,bench,all,all,,,,,,,,"strobe_window and the short first beats: prbx and prbx96 12 of 12 runs on the mended RTL; on 061d0e4's RTL strobe_window and errors_clear fail, the other ten pass"
+crossing-unit-1,6af0766,unit test,all,all,,,,,,,,"crossing reset and FIFOs at the block's widths and depths: 64 of 64 runs (minimum power-up from random two-state starts, long power-up four-state); minimum power-up from the four-state unknown start 0 of 32 (open)"
+route-12,97014ad,detailed route,func,all,43.3,0.0,10.9,0,0,60631,,"release 1.2.2: counters clear on read in the RTL, SYMBOL on the drain's start edge, first-beat check; 1,674 hold buffers"
+signoff-13,97014ad,sign-off,all,all,41.5,0.0,10.8,0,0,60631,11163.2,"release 1.2.2: whole make signoff from an empty build in a clean clone: SIGNOFF PASS, 28 passed, every own check, checks-fail every case detected, views 13 of 13"
