@@ -1,5 +1,5 @@
 faults-bench-1: two faults of the core domain, their cases before and after the mends
-====================================================================================
+=====================================================================================
 
 Two faults of the core domain were found in every build (releases 1.2, 1.2.1 and prbx96). Both are mended in the
 RTL of commit 1c91ccb, and each has a case of its own in the testbench's runs.

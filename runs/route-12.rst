@@ -1,5 +1,5 @@
 route-12: release 1.2.2 layout (counters that clear on read, SYMBOL on the drain's start edge, first-beat check)
-===============================================================================================================
+================================================================================================================
 
 The flow of commit 97014ad, run whole from an empty build folder in a clean clone (the same run as signoff-13). The
 flow, floorplan, grid, trees and spares are route-11's (release 1.2). The RTL differs in three ways (PRBX plan,

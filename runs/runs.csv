@@ -100,3 +100,4 @@ faults-bench-1,1c91ccb,bench,all,all,,,,,,,,"strobe_window and the short first b
 crossing-unit-1,6af0766,unit test,all,all,,,,,,,,"crossing reset and FIFOs at the block's widths and depths: 64 of 64 runs (minimum power-up from random two-state starts, long power-up four-state); minimum power-up from the four-state unknown start 0 of 32 (open)"
 route-12,97014ad,detailed route,func,all,43.3,0.0,10.9,0,0,60631,,"release 1.2.2: counters clear on read in the RTL, SYMBOL on the drain's start edge, first-beat check; 1,674 hold buffers"
 signoff-13,97014ad,sign-off,all,all,41.5,0.0,10.8,0,0,60631,11163.2,"release 1.2.2: whole make signoff from an empty build in a clean clone: SIGNOFF PASS, 28 passed, every own check, checks-fail every case detected, views 13 of 13"
+release-8,97014ad,sign-off --release,all,all,41.5,0.0,10.8,0,0,60631,11163.2,"release 1.2.2 release run on signoff-13's build: SIGNOFF PASS, 29 passed, record 19 of 19"

@@ -16,7 +16,7 @@ before the commit (cmp).
 Figure                                     1.2.2 (signoff-13)      1.2 (signoff-8)
 =========================================  ======================  ======================
 setup at SS / hold at FF, every mode       +41.5 / +10.8 ps        +25.3 / +10.4 ps
-worst setup path                           rsp_tready into u_response.head, both
+worst setup path                           rsp_tready to head      the same
 power / registers and clock tree           44.64 / 18.64 mW        44.82 / 18.88 mW
 cells at synthesis / placed                51,249 / 60,631         51,199 / 62,154
 cell area / utilization                    11,163.2 um2 / 55.2%    11,291.6 um2 / 55.0%
