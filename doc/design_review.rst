@@ -660,8 +660,8 @@ queue of 50. It ran no simulation or layout.
        48 to 95, index bit 6, the 97th refusal and the 56-cycle bound are never reached, and the workload peaks at
        40 sections in a symbol.
      - high
-     - The generator and the model take the section count and the counter rule (``model/gen_cases.py --sections 96
-       --clear-on-read``), and prbx96's root reads tests/cases96, with the 96th entry filled and the 97th refused,
+     - The generator and the model take the section count (``model/gen_cases.py --sections 96 --out
+       tests/cases96``), and prbx96's root reads tests/cases96, with the 96th entry filled and the 97th refused,
        lookups into entries 64 to 95 and a workload symbol of 96 sections.
      - prbx96's bench runs table, errors and workload; prbx96's mutants (prbx96-bench-1, prbx96-2)
    * - D2

@@ -1,5 +1,5 @@
-# The derivative prbx96 (PRBX plan, Derivative prbx96): release 1.2's RTL built with PRBX96 and
-# PRBX_CLEAR_ON_READ, 96 section-table entries on the 128-word payload regfile, in its own outline.
+# The derivative prbx96 (PRBX plan, Derivative prbx96): the RTL built with PRBX96, 96 section-table
+# entries on the 128-word payload regfile, in its own outline.
 # Run from the derivative's sign-off root, prbx96/, whose links share the RTL, the locked bench, the
 # constraints and these files with the main root and whose tests/cases holds the 96-section cases:
 #   cd prbx96 && signoff run signoff/prbx96.toml
