@@ -11,7 +11,7 @@ CLOCK_TIMER = openroad -exit -no_splash
 MODE_SDC = func=constraints/prbx_func.sdc capture=constraints/prbx_capture.sdc shift=constraints/prbx_shift.sdc
 
 .PHONY: checks scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares reader-unit section-queue crossing-unit \
-        crossing-unit-unknown checks-fail
+        checks-fail
 
 checks: scan-shift occ-unit macro-gates section-forward read-side occ-pulses occ-timed x-check bounds idle-read-x clock-report vt-util check-spares \
         reader-unit section-queue crossing-unit
@@ -99,22 +99,25 @@ read-side:
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(CHECKS_DIR)/read_side/run.log \
 	        || { grep -m5 ERROR $(CHECKS_DIR)/read_side/run.log; echo "FAIL: read-side"; exit 1; }
 
+# POWER-UP
+# The shortest power-up of the PRBX interface note, section Resets, in cycles
+# of each reset's own clock. Both four-state checks hold the resets for
+# exactly these lengths.
+POWER_UP_CORE_CYCLES = 16
+POWER_UP_BF_CYCLES = 4
+
 # CROSSING RESET AND FIFOS
 # The crossing reset and both FIFOs at the widths and depths of the top's
 # instances, under resets of either domain and both, stepped across a
 # transfer or random, at eight seeds. The short power-up holds the resets for
-# the interface's minimum from a random two-state start, the long one for 40
-# bf_clk cycles from the unknown start of four-state simulation.
-# crossing-unit-unknown runs the short power-up from the unknown start. It
-# fails: the handshake stays unknown in four-state simulation at the
-# interface's minimum (README, Open), so it is not one of the checks.
-CROSSING_UNIT = $(PIN) python3 scripts/check_crossing_unit.py --simulate '$(RTL_SIMULATE_SEEDED)' --jobs 4
+# the power-up minimum from a random two-state start and from the unknown
+# start of four-state simulation, the long one for 40 bf_clk cycles from the
+# unknown start.
+CROSSING_UNIT = $(PIN) python3 scripts/check_crossing_unit.py --simulate '$(RTL_SIMULATE_SEEDED)' --jobs 4 \
+	--power-up-cycles $(POWER_UP_CORE_CYCLES),$(POWER_UP_BF_CYCLES)
 
 crossing-unit:
-	$(CROSSING_UNIT) --power-ups short:random,long:unknown --work $(CHECKS_DIR)/crossing_unit
-
-crossing-unit-unknown:
-	$(CROSSING_UNIT) --power-ups short:unknown --work $(CHECKS_DIR)/crossing_unit_unknown
+	$(CROSSING_UNIT) --power-ups short:random,short:unknown,long:unknown --work $(CHECKS_DIR)/crossing_unit
 
 # CLOCK CONTROLLERS WITH ROUTED DELAYS
 # Delays of each corner written from the routed layout and its parasitics.
@@ -148,7 +151,8 @@ occ-timed:
 	done; exit $$status
 
 # UNKNOWN OUTPUTS
-X_CHECK = $(PIN) python3 scripts/check_x_outputs.py --simulate '$(RTL_SIMULATE)'
+X_CHECK = $(PIN) python3 scripts/check_x_outputs.py --simulate '$(RTL_SIMULATE)' \
+	--core-reset-cycles $(POWER_UP_CORE_CYCLES) --bf-reset-cycles $(POWER_UP_BF_CYCLES)
 
 x-check:
 	$(X_CHECK) --design $(DESIGN_JSON) --models models/asap7_cells.sv $(MACRO_MODELS) --work $(CHECKS_DIR)/x_check

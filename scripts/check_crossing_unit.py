@@ -49,6 +49,9 @@ def run(options, files, depths, test, power_up, start, seed):
     log = os.path.join(options.work, name + ".log")
     command = options.simulate.format(files=files, top="prbx_crossing_tb", seed=seed)
     command += f" +test={test} +power_up={power_up} +start={start}"
+    if power_up == "short":
+        command += (f" +power_up_core_cycles={options.power_up_cycles[0]}"
+                    f" +power_up_bf_cycles={options.power_up_cycles[1]}")
     with open(log, "w") as out:
         process = subprocess.Popen(["bash", "-c", command], stdout=out, stderr=subprocess.STDOUT,
                                    start_new_session=True)
@@ -66,6 +69,11 @@ def run(options, files, depths, test, power_up, start, seed):
         return name, f"status {process.returncode}, {len(errors)} errors, first: {reason}", result
     if not result:
         return name, "no result line", None
+    if power_up == "short":
+        expected = (f"prbx_crossing_tb power-up: core_rst_n low for {options.power_up_cycles[0]} core_clk cycles, "
+                    f"bf_rst_n for {options.power_up_cycles[1]} bf_clk cycles")
+        if expected not in text.splitlines():
+            return name, f"the testbench did not report the power-up ({expected})", result
     if result.group(1, 2, 3) != (test, power_up, start):
         return name, f"result line of another run: {result.group(0)}", result
     if result.group(4, 5) != (depths["IQ"], depths["BW"]):
@@ -84,11 +92,17 @@ def main():
     parser.add_argument("--replace", action="append", default=[], help="a source in place of its namesake")
     parser.add_argument("--tests", default=",".join(TESTS))
     parser.add_argument("--power-ups", default=",".join(POWER_UPS), help="power-up:start pairs")
+    parser.add_argument("--power-up-cycles", help="core_clk and bf_clk cycles of the short power-up, as 32,4")
     parser.add_argument("--seeds", default="1-8", help="for example 1-8 or 3,4")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
+
+    if any(pair.startswith("short:") for pair in options.power_ups.split(",")):
+        if not options.power_up_cycles or not re.fullmatch(r"\d+,\d+", options.power_up_cycles):
+            fail("a short power-up needs --power-up-cycles CORE,BF")
+        options.power_up_cycles = [int(cycles) for cycles in options.power_up_cycles.split(",")]
 
     os.makedirs(options.work, exist_ok=True)
     sizes = os.path.join(os.path.abspath(options.work), "prbx_crossing_sizes.sv")

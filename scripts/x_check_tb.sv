@@ -5,7 +5,6 @@ module x_check_tb;
 
   localparam realtime CORE_HALF = 470.588;
   localparam realtime BF_HALF = 1017.2525;
-  localparam int RESET_CYCLES = 16;          // power-up length, core_clk cycles
   localparam realtime CHECK_PS = 4_000_000;
 
   logic [127:0] fh_tdata;
@@ -57,6 +56,8 @@ module x_check_tb;
   int failures [OUTPUTS];
   realtime first_failure [OUTPUTS];
   logic checking = 1'b0;
+  int core_reset_cycles;
+  int bf_reset_cycles;
 
   assign unknown = {$isunknown(scan_out), $isunknown(bw_tvalid), $isunknown(bw_tlast), $isunknown(bw_tuser),
                     $isunknown(iq_tvalid), $isunknown(iq_tlast), $isunknown(iq_tuser),
@@ -107,12 +108,28 @@ module x_check_tb;
     core_rst_n = 1'b0;
     bf_rst_n = 1'b0;
 
+    // POWER-UP
+    // Both resets fall at time 0 and each rises after its own number of
+    // whole periods, half a period after its last rising edge.
+    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)
+        || !$value$plusargs("bf_reset_cycles=%d", bf_reset_cycles)) begin
+      $fatal(1, "XCHECK needs +core_reset_cycles and +bf_reset_cycles");
+    end
     #(1);
-    $display("XCHECK START unknown %b", unknown);
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    #(CORE_HALF / 2);
-    core_rst_n = 1'b1;
-    bf_rst_n = 1'b1;
+    $display("XCHECK START unknown %b, core_rst_n low for %0d core_clk cycles, bf_rst_n for %0d bf_clk cycles",
+             unknown, core_reset_cycles, bf_reset_cycles);
+    fork
+      begin
+        repeat (core_reset_cycles) @(posedge core_clk);
+        #(CORE_HALF);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (bf_reset_cycles) @(posedge bf_clk);
+        #(BF_HALF);
+        bf_rst_n = 1'b1;
+      end
+    join
     checking = 1'b1;
 
     fork

@@ -9,7 +9,6 @@ module prbx_crossing_tb;
   localparam int BF_PERIOD = 2035;
   localparam int MINIMUM_CORE_RESET = 4 * CORE_PERIOD;
   localparam int MINIMUM_BF_RESET = 4 * BF_PERIOD;
-  localparam int POWER_UP_CORE_RESET = 16 * CORE_PERIOD;
 
   string test_name = "random";
   int jitter = 0;
@@ -431,13 +430,16 @@ module prbx_crossing_tb;
   int offset;
 
   // POWER-UP
-  // +power_up=short asserts both resets together for their power-up minimum,
-  // core_rst_n for 16 core_clk cycles and bf_rst_n for 4 bf_clk cycles, and
-  // checks begin once the crossing is out. +power_up=long holds both for 40
-  // bf_clk cycles with checks from the 20th. +start=random scrambles every
-  // flop first, and +start=unknown leaves them unknown.
+  // +power_up=short asserts both resets together for the power-up minimum,
+  // core_rst_n for +power_up_core_cycles core_clk cycles and bf_rst_n for
+  // +power_up_bf_cycles bf_clk cycles, and checks begin once the crossing is
+  // out. +power_up=long holds both for 40 bf_clk cycles with checks from the
+  // 20th. +start=random scrambles every flop first, and +start=unknown leaves
+  // them unknown.
   string power_up = "long";
   string start_state = "unknown";
+  int power_up_core_cycles;
+  int power_up_bf_cycles;
 
   initial begin
     void'($value$plusargs("power_up=%s", power_up));
@@ -447,9 +449,15 @@ module prbx_crossing_tb;
     end
     #1;
     if (power_up == "short") begin
+      if (!$value$plusargs("power_up_core_cycles=%d", power_up_core_cycles)
+          || !$value$plusargs("power_up_bf_cycles=%d", power_up_bf_cycles)) begin
+        $fatal(1, "BENCH FAIL: a short power-up needs +power_up_core_cycles and +power_up_bf_cycles");
+      end
+      $display("prbx_crossing_tb power-up: core_rst_n low for %0d core_clk cycles, bf_rst_n for %0d bf_clk cycles",
+               power_up_core_cycles, power_up_bf_cycles);
       fork
-        pulse_core(POWER_UP_CORE_RESET);
-        pulse_bf(MINIMUM_BF_RESET);
+        pulse_core(power_up_core_cycles * CORE_PERIOD);
+        pulse_bf(power_up_bf_cycles * BF_PERIOD);
       join
       settle();
       checking = 1'b1;
