@@ -211,7 +211,7 @@ expect_failure = if $(1) > $(FAIL_DIR)/$(2).txt 2>&1; then cat $(FAIL_DIR)/$(2).
 	echo "$(2): detected"; grep '^FAIL' $(FAIL_DIR)/$(2).txt
 
 checks-fail: mutant-tests-fail
-	@mkdir -p $(FAIL_DIR)
+	@mkdir -p $(FAIL_DIR) $(FAIL_DIR)/unextended
 	@$(call expect_failure,$(SCAN_SHIFT) --netlist tests/cases/scan_shift/netlist.v \
 	    --chains tests/cases/scan_shift/scan_chains.txt --expect-chains 2 --work $(FAIL_DIR)/scan_shift,scan_shift,bits wrong)
 	@grep -q 'on no chain' $(FAIL_DIR)/scan_shift.txt && echo "scan_shift: flop on no chain detected"
@@ -220,6 +220,11 @@ checks-fail: mutant-tests-fail
 	@$(call expect_failure,$(BOUNDS) --replace tests/cases/bounds/prbx_response.sv --tests config \
 	    --work $(FAIL_DIR)/bounds,bounds,reads the response queue word 7)
 	@$(call expect_failure,$(X_CHECK) --files tests/cases/x_check/prbx.sv --work $(FAIL_DIR)/x_check,x_check,UNKNOWN rsp_tvalid)
+	@sed -e "s/ & (hold_extend == '0);/;/" -e "s/ | (bf_extend != '0) | / | /" rtl/prbx_crossing_reset.sv > $(FAIL_DIR)/unextended/prbx_crossing_reset.sv
+	@test "$$(diff rtl/prbx_crossing_reset.sv $(FAIL_DIR)/unextended/prbx_crossing_reset.sv | grep -c '^>')" = 2 \
+	    || { echo "x_check_unextended: the change matches no line of rtl/prbx_crossing_reset.sv"; exit 1; }
+	@$(call expect_failure,$(X_CHECK) --design $(DESIGN_JSON) --models models/asap7_cells.sv $(MACRO_MODELS) \
+	    --replace $(FAIL_DIR)/unextended/prbx_crossing_reset.sv --work $(FAIL_DIR)/x_check_unextended,x_check_unextended,UNKNOWN bw_tvalid)
 	@python3 tests/cases/clock_tree/flat_clock_def.py > $(FAIL_DIR)/flat_clock.def
 	@$(call expect_failure,$(CLOCK_REPORT) --def $(FAIL_DIR)/flat_clock.def \
 	    --mode func=tests/cases/clock_tree/core_clk.sdc --work $(FAIL_DIR)/clock_report,clock_report,no clock tree)
@@ -259,6 +264,8 @@ checks-fail: mutant-tests-fail
 	    || { echo "crossing_unit: the change matches no line of rtl/prbx_crossing_reset.sv"; exit 1; }
 	@$(call expect_failure,$(CROSSING_UNIT) --replace $(FAIL_DIR)/prbx_crossing_reset.sv --tests core --power-ups short:random \
 	    --seeds 1 --work $(FAIL_DIR)/crossing_unit,crossing_unit,write pointer cleared while the bf side is out)
+	@$(call expect_failure,$(CROSSING_UNIT) --replace $(FAIL_DIR)/unextended/prbx_crossing_reset.sv --tests core --power-ups short:unknown \
+	    --seeds 1 --work $(FAIL_DIR)/crossing_unit_unextended,crossing_unit_unextended,unknown value on the .* side after reset)
 	@$(call expect_failure,$(IDLE_READ_X) --replace tests/cases/idle_read_x/prbx_weight_loader.sv --tests workload \
 	    --work $(FAIL_DIR)/idle_read_x,idle_read_x,FAIL workload: .*vector ...xxxxxxxx)
 	@$(call expect_failure,python3 scripts/check_vt_utilization.py --def tests/cases/vt_util/slvt_heavy.def,vt_util,SLVT share)

@@ -2,7 +2,11 @@
 module prbx_crossing_reset #(
   // Core cycles that cover the return of an acknowledge after hold falls,
   // 4 bf_clk and 3 core_clk cycles or 10.96 ns.
-  parameter int ECHO_CYCLES = 12
+  parameter int ECHO_CYCLES = 12,
+  // Core cycles that hold stays up after a long reset ends
+  parameter int HOLD_EXTEND_CYCLES = 16,
+  // Bf cycles that a bf reset's request stays up after the reset ends
+  parameter int BF_EXTEND_CYCLES = 8
 ) (
   // CORE_CLK SIDE
   input  logic core_clk,
@@ -24,11 +28,15 @@ module prbx_crossing_reset #(
   // both resets have ended, so each side finds the other's pointer settled at
   // 0 when it leaves.
 
+  localparam int HOLD_EXTEND_BITS = $clog2(HOLD_EXTEND_CYCLES + 1);
+  localparam int BF_EXTEND_BITS = $clog2(BF_EXTEND_CYCLES + 1);
+
   logic hold;
   logic pending;
   logic [2:0] held;
   logic [ECHO_CYCLES-1:0] reset_history;
   logic reset_long;
+  logic [HOLD_EXTEND_BITS-1:0] hold_extend;
   logic acknowledge_seen;
   logic bf_request_seen;
   logic release_hold;
@@ -36,6 +44,7 @@ module prbx_crossing_reset #(
   logic hold_seen;
   logic bf_request;
   logic acknowledge;
+  logic [BF_EXTEND_BITS-1:0] bf_extend;
 
   // CORE SIDE
   prbx_sync #(
@@ -67,7 +76,17 @@ module prbx_crossing_reset #(
     held <= {held[1:0], hold & acknowledge_seen};
   end
 
-  assign release_hold = hold & acknowledge_seen & (&held) & ~core_rst & ~bf_request_seen;
+  // A reset long enough to raise reset_long, as every power-up is, keeps hold
+  // up for HOLD_EXTEND_CYCLES after it ends. At the shortest power-up the core
+  // reset ends before the acknowledge of that hold has come back, and until
+  // then acknowledge_seen, held and bf_request_seen may still hold their
+  // unknown start.
+  always_ff @(posedge core_clk) begin
+    hold_extend <= reset_long ? HOLD_EXTEND_BITS'(HOLD_EXTEND_CYCLES)
+                              : hold_extend - HOLD_EXTEND_BITS'(hold_extend != '0);
+  end
+
+  assign release_hold = hold & acknowledge_seen & (&held) & ~core_rst & ~bf_request_seen & (hold_extend == '0);
 
   always_ff @(posedge core_clk) begin
     hold <= (hold & ~release_hold)
@@ -89,10 +108,19 @@ module prbx_crossing_reset #(
     .q   (hold_seen)
   );
 
-  // A bf reset keeps its request until it has seen hold, so even a short one
-  // keeps the bf side in reset until hold has risen and fallen.
+  // request extension
   always_ff @(posedge bf_clk) begin
-    bf_request <= bf_rst | (bf_request & ~hold_seen);
+    bf_extend <= bf_rst ? BF_EXTEND_BITS'(BF_EXTEND_CYCLES)
+                        : bf_extend - BF_EXTEND_BITS'(bf_extend != '0);
+  end
+
+  // A bf reset keeps its request until it has seen hold, so even a short one
+  // keeps the bf side in reset until hold has risen and fallen. The request
+  // also stays up BF_EXTEND_CYCLES after the reset, because at the shortest
+  // power-up the reset ends before hold has been raised, and bf_request would
+  // keep its unknown start until hold is seen.
+  always_ff @(posedge bf_clk) begin
+    bf_request <= bf_rst | (bf_extend != '0) | (bf_request & ~hold_seen);
     acknowledge <= hold_seen;
   end
 

@@ -31,10 +31,11 @@ module prbx_crossing_tb;
     if (test_name == "random") begin
       jitter = 60;
     end
-    // Both sides leave the crossing reset within 9 bf_clk and 12 core_clk
-    // cycles of the last reset pin's rise, and a cycle of each is added for
-    // the sampling phase.
-    release_bound = 10 * (BF_PERIOD + 2 * jitter) + 14 * (CORE_PERIOD + 2 * jitter);
+    // A bf reset's request stays up 8 bf_clk cycles after the reset, so both
+    // sides leave the crossing reset within 15 bf_clk and 6 core_clk cycles
+    // of the last reset pin's rise, sampling phases included. After a long
+    // core reset, hold's 16 further cycles give 4 bf_clk and 23 core_clk.
+    release_bound = 15 * (BF_PERIOD + 2 * jitter) + 6 * (CORE_PERIOD + 2 * jitter);
   end
 
   initial begin
@@ -390,12 +391,14 @@ module prbx_crossing_tb;
     u_crossing_reset.reset_history = noise();
     u_crossing_reset.pending = noise();
     u_crossing_reset.held = noise();
+    u_crossing_reset.hold_extend = noise();
     u_crossing_reset.hold = noise();
     u_crossing_reset.core_crossing_rst = noise();
     u_crossing_reset.core_pointer_clear = noise();
     u_crossing_reset.u_core_sync.stage1 = noise();
     u_crossing_reset.u_core_sync.stage2 = noise();
     u_crossing_reset.bf_request = noise();
+    u_crossing_reset.bf_extend = noise();
     u_crossing_reset.acknowledge = noise();
     u_crossing_reset.bf_crossing_rst = noise();
     u_crossing_reset.bf_pointer_clear = noise();
