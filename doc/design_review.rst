@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was put through eight reviews. The first four and the sixth worked from the requirements and the plan
-only. The fifth, the seventh and the eighth also read the change's own RTL and files, and the fifth and seventh
-ran checks of their own, as their sections say. Each took concrete cases through the design and reported the faults that it could show. Each row gives the
+The plan was put through nine reviews. The first four and the sixth worked from the requirements and the plan
+only. The fifth, the seventh, the eighth and the ninth also read the change's own RTL and files, and the fifth,
+seventh and ninth ran checks of their own, as their sections say. Each took concrete cases through the design and reported the faults that it could show. Each row gives the
 failing case, its severity, the fix that is now in the specification (or marked open where it is not yet), and
 the test or run that covers it. Bench runs are those of the top-level testbench (see the test plan in
 tb/README.rst); timing runs are in runs/.
@@ -47,16 +47,16 @@ First review
        separately, and the bf side pops stale items.
      - high
      - The crossing reset is a request and an acknowledge. Pointers clear only while both sides hold it, a
-       transfer already offered finishes, and the reader abandons its drain.
-     - bench runs reset_core, reset_bf, reset_sweep_core and reset_sweep_bf (each cycle of a transfer), and
-       ``make crossing-unit`` in make signoff and CI: the crossing reset and both FIFOs at the top's widths and
-       depths, with resets at the interface's minimum lengths, alone, together and random, stepped across a
-       transfer, eight seeds, after a power-up at the interface's minimum from a random two-state start.
-       ``make crossing-unit-unknown``, the same power-up from the unknown start of four-state simulation, fails
-       (open, not in make signoff): the handshake stays unknown unless core_rst_n is held for about 24 core_clk
-       cycles or bf_rst_n for about 10 bf_clk cycles. The bench runs power up with both resets held for at
-       least 8 bf_clk cycles and test the datapath behind the FIFOs, which the unit test replaces with a writer
-       and reader that hold off during the crossing reset.
+       transfer already offered finishes, and the reader abandons its drain. From the unknown start of a
+       power-up, hold stays up 16 core_clk cycles after a long core reset and a bf reset's request 8 bf_clk
+       cycles after it, so the handshake is known when both sides leave (PRBX plan, Resets).
+     - bench runs reset_core, reset_bf_clear and reset_sweeps (each cycle of a transfer), and ``make
+       crossing-unit`` in make signoff and CI: the crossing reset and both FIFOs at the top's widths and depths,
+       with resets at the interface's minimum lengths, alone, together and random, stepped across a transfer,
+       eight seeds, after a power-up at the interface's minimum from a random two-state start and from the
+       unknown start of four-state simulation. ``make x-check`` powers the block up at that minimum from the
+       unknown start (power-up-1). The bench runs test the datapath behind the FIFOs, which the unit test
+       replaces with a writer and reader that hold off during the crossing reset.
    * - R5
      - After an odd number of strobes a bf reset alone clears the toggle and the core sees an edge, so the
        reader drains one symbol early from then on.
@@ -714,4 +714,55 @@ queue of 50. It ran no simulation or layout.
      - low
      - Corrected in the plan; the allocation estimate is now +80 ps.
      - prbx96-place-1 (allocation +181.9 ps)
+
+Ninth review: power-up of the crossing reset (release 1.2.3)
+------------------------------------------------------------
+
+Release 1.2.3 adds two counters to the crossing reset so that the handshake leaves the shortest power-up known from
+an unknown start (PRBX plan, Resets). The review worked from the requirements, the interface and the plan, and read
+the change's RTL in its first form, in which the bf counter held the bf side's crossing reset rather than its
+request. It ran the crossing unit test (192 runs), the unknown-state check at the shortest power-up, and benches of
+its own: the power-up from the unknown start at 576 pairs of clock phases, with each synchronizer capturing on time,
+a cycle late, or at random, a second reset of either domain at 40 offsets through each counter, and resets in
+operation with the strobe synchronizer, to time when strobes are accepted again. It found no pointer cleared while
+the other side was out of reset, and no unknown value after the counters' reload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A 4-cycle bf reset alone: STATUS[1] falls 14.9 to 18.9 ns after bf_rst_n rises, and the bf side leaves the
+       crossing reset 3.3 to 5.6 ns later (7.8 ns after two bf resets back to back). A strobe in that gap is lost
+       while STATUS[1] reads 0.
+     - low
+     - The bf counter holds the request instead, so the core side keeps hold and both sides leave together.
+     - ``make crossing-unit`` and ``make x-check`` at the shortest power-up (power-up-1)
+   * - P2
+     - After a core reset of 12 cycles or more the core side leaves 24.5 to 27.2 ns after the pin rises, against the
+       plan's 4 bf_clk and 3 core_clk cycles plus 12, and the unit test's bound of 9 bf_clk and 12 core_clk cycles
+       holds only because it adds the two clocks' periods.
+     - low
+     - The plan derives both cases again (15 bf_clk and 6 core_clk cycles after a bf reset, 4 and 23 after a long
+       core reset), and the unit test's bound is the first.
+     - ``make crossing-unit`` (release bound)
+   * - P3
+     - The plan's margins cited a record that was not yet written, and a four-state run alone cannot make a
+       synchronizer late. A core reset of 11.43 cycles is lengthened at 720 of 1,440 phases, against "12 cycles or
+       more".
+     - low
+     - power-up-1 records how the late runs were made (a third stage in the handshake's synchronizers). The
+       interface says that a reset of more than 11 cycles may be lengthened, depending on the phase.
+     - power-up-1
+   * - P4
+     - The unit test's random two-state start scrambles every flop of the crossing but the two counters, which stay
+       unknown.
+     - low
+     - Both counters are scrambled too.
+     - ``make crossing-unit`` (power-up from a random start)
 

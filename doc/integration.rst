@@ -48,8 +48,19 @@ drains), and U-plane for the position after the drained one is accepted in
 every cycle around the strobe. A packet whose first beat is not full, which no source may send, is now dropped and
 counted in MALFORMED instead of being processed.
 
+Release 1.2.3
+-------------
+
+Release 1.2.3 is release 1.2.2's RTL with two counters in the crossing reset, laid out anew (route-13) by the same
+flow, with the same ports, pins, outline, supply, modes, constraints and spare modules. Every hand-off view is
+replaced (``build/views``, written and read back by ``make signoff``). The counters let the crossing leave a
+power-up of the interface's minimum length in a known state in four-state simulation (PRBX plan, Resets). At the
+ports the crossing stays in reset, with STATUS[1] = 1, for 16 more core_clk cycles after a core reset of 12 cycles
+or more, and for at least 8 more bf_clk cycles after a bf reset (PRBX interface, Resets). Strobes are accepted
+again within the interface's bounds, so the SoC's reset sequence needs no change.
+
 The figures in the rest of these notes are release 1.1.1's (route-9, signoff-7). The README gives the sign-off
-figures of releases 1.2, 1.2.1 and 1.2.2 beside them.
+figures of releases 1.2 to 1.2.3 beside them.
 
 Derivative prbx96
 -----------------
@@ -62,7 +73,7 @@ the SoC as follows:
    :header-rows: 1
 
    * - Item
-     - prbx (1.2 to 1.2.2)
+     - prbx (1.2 to 1.2.3)
      - prbx96
    * - Cell name of the views (GDS, LEF, netlist, Liberty, SPEF)
      - prbx
@@ -74,7 +85,7 @@ the SoC as follows:
      - eight fakeram7_256x256 layer buffers, the weight table, fakeregfile_64x64
      - the same with fakeregfile_128x64
    * - Section-table entries, counter rule
-     - 48; counters cleared by a write (1.2), or also by a read (1.2.1, 1.2.2)
+     - 48; counters cleared by a write (1.2), or also by a read (1.2.1 to 1.2.3)
      - 96; counters cleared by a write or a read
    * - Pin names, widths, sides and order
      - as listed below

@@ -433,7 +433,7 @@ The nine counters from UPLANE_NO_MATCH to STROBE_DROPPED are cleared as follows:
    * - 1.0 to 1.2
      - a write of any value
      - either value can be returned
-   * - 1.2.1, 1.2.2, and prbx96
+   * - 1.2.1 to 1.2.3, and prbx96
      - a write of any value, and a read whose response the queue takes
      - the value before the increment is returned
 
@@ -493,7 +493,9 @@ be held low for at least 4 cycles of its own clock, with both clocks running. At
 handshake state is unknown, both resets must be asserted together and core_rst_n held for at least 16 core_clk
 cycles. Either reset also resets the crossing
 between the domains, and the crossing leaves reset only after both resets have ended and both sides have
-acknowledged. STATUS[1] shows it.
+acknowledged. STATUS[1] shows it. After a core reset of 12 core_clk cycles or more, as every power-up is, the
+crossing stays in reset for 16 more core_clk cycles (so may it after one of more than 11, depending on the phase),
+and after a bf reset for at least 8 more bf_clk cycles.
 
 A core reset alone:
 
@@ -568,7 +570,7 @@ prbx96 is a second block for 96 sections per symbol. Everything in this note hol
    :header-rows: 1
 
    * - Item
-     - prbx (releases 1.2 to 1.2.2)
+     - prbx (releases 1.2 to 1.2.3)
      - prbx96
    * - Cell name of the views
      - prbx
@@ -580,7 +582,7 @@ prbx96 is a second block for 96 sections per symbol. Everything in this note hol
      - 32 cycles
      - 56 cycles
    * - Counters cleared by
-     - a write (1.2); a write, and a read whose response the queue takes (1.2.1, 1.2.2)
+     - a write (1.2); a write, and a read whose response the queue takes (1.2.1 to 1.2.3)
      - a write, and a read whose response the queue takes
 
 Ports, widths, sides, clocks, modes, port budgets, packet formats, registers, the ID value and the reset behaviour

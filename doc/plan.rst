@@ -396,8 +396,29 @@ Minimum reset length. A reset must be sampled by its synchronizer on at least on
 synchronized reset for one cycle, so that every synchronously reset flop sees it. That is two cycles for sampling
 plus one, and we state 4 cycles of the domain's own clock to leave one cycle for an edge inside the setup window.
 The crossing handshake is latched by ``pending`` and ``bf_request``, so a reset of that length still completes the
-round trip after the pin has risen. The round trip takes at most 4 bf_clk and 3 core_clk cycles after the later
-reset ends, plus the 12-cycle settle of the crossing controller (10.96 ns).
+round trip after the pin has risen. A bf reset's request stays up 8 bf_clk cycles after the reset (below), so both
+sides leave the crossing reset within 15 bf_clk and 6 core_clk cycles of the last pin's rise (36.2 ns): 2 bf_clk
+for the reset synchronizer, 9 for the request, 3 core_clk for the core side to see it and drop hold, 3 bf_clk for
+hold to fall and its acknowledge to follow, and then 1 bf_clk on the bf side or 3 core_clk on the core side. After
+a core reset long enough to raise ``reset_long`` the core side keeps hold 16 cycles more, which gives 4 bf_clk and
+23 core_clk cycles (29.8 ns).
+
+Power-up. Every flop starts unknown, the handshake's included, and ``reset_long`` raises hold once core_rst has been
+seen for 12 cycles. At the shortest power-up (core_rst_n for 16 core_clk cycles, bf_rst_n for 4 bf_clk cycles)
+the core reset ends three or four cycles after that, before the acknowledge of hold has come back, and the bf reset
+ends before hold has reached the bf side. Two counters bridge the gap:
+
+- after a core reset long enough to raise ``reset_long``, hold stays up for 16 more core_clk cycles
+  (``HOLD_EXTEND_CYCLES``), so the release is not judged from an acknowledge that is still unknown;
+- after every bf reset, the bf side's request stays up for 8 more bf_clk cycles (``BF_EXTEND_CYCLES``), so it is
+  known until hold has been seen, and the core side keeps the whole crossing in reset meanwhile.
+
+The request, not the bf side's reset alone, is held, so that both sides leave together and STATUS[1] stays true of
+the bf side. With both counters, four-state runs at the shortest power-up passed with the core counter at every
+value tried from 6 and the bf counter from 2, or 3 with each synchronizer of the handshake a cycle late to stand
+for a metastable capture. Without the core counter the bf counter would need 5, or 7 late (power-up-1). So 16 and 8
+leave at least 5 bf_clk cycles over the late case with both in place, and each side's counter also covers for the
+other.
 
 Memories
 --------
@@ -862,6 +883,13 @@ The specification's twelve test cases keep release 1.2's counters, which reads d
 under the present rule (config, errors, review, reset_bf) run as ``NAME_clear``, written by the same model under
 it. ``strobe_window`` and the end of ``errors_clear`` show the mends (the testbench's README).
 
+Release 1.2.3
+-------------
+
+Release 1.2.3 is release 1.2.2's RTL with the crossing reset's two counters (Resets, Power-up), laid out anew by
+release 1.2.2's flow with its floorplan, grid, trees, spares, scan and flow settings. The counters add 9 registers
+(18,048). The test cases are release 1.2.2's.
+
 Derivative prbx96
 -----------------
 
@@ -874,7 +902,7 @@ not an ECO.
 One checkout, two blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL holds both blocks. Built as it stands it is ``prbx`` of release 1.2.2, with release 1.2.1's counter rule.
+The RTL holds both blocks. Built as it stands it is ``prbx`` of release 1.2.3, with release 1.2.1's counter rule.
 The macro ``PRBX96`` renames the top to ``prbx96``, sets SECTIONS to 96 and puts the section table's payload in the
 128-word regfile. Releases 1.2 and 1.2.1 build from commit dd53dff.
 
