@@ -846,28 +846,53 @@ dict for {clock occ} $occs {
 }
 
 # SHIFT BALANCE
-# In shift mode scan_clk runs through both OCCs. Its branch to the earlier
-# tree's OCC is delayed until that tree's mean arrival lies 15 ps after the
-# other's. Routing moved the bf tree about 22 ps earlier and the core tree
-# 14 ps later than this estimate on power-16, where trees level here ended
-# 33 ps apart and 87 ps across the domains in shift.
+# In shift mode scan_clk runs through both OCCs. Routing moves the core tree
+# about 30 ps later against the bf tree than this estimate (route-12: core
+# 15.2 ps ahead here, 13.4 ps behind once routed), so the branch to one OCC is
+# delayed until the core tree's mean arrival lies 15 ps ahead of the bf
+# tree's here. A core tree already further ahead delays the core branch.
+set shift_aim -15.0
 set core_pins [clock_pins $domains core_clk 10]
 set bf_pins [clock_pins $domains bf_clk]
 set core_shift [early_arrival shift_slow $core_pins]
 set bf_shift [early_arrival shift_slow $bf_pins]
-set early_occ [expr {$core_shift < $bf_shift ? "u_core_occ" : "u_bf_occ"}]
+set delayed_occ [expr {$core_shift - $bf_shift > $shift_aim ? "u_bf_occ" : "u_core_occ"}]
 puts [format "shift arrival before the delay: core %.1f ps, bf %.1f ps" $core_shift $bf_shift]
-proc shift_lead {early_occ core_shift bf_shift} {
-    expr {$early_occ eq "u_core_occ" ? $bf_shift - $core_shift : $core_shift - $bf_shift}
+proc shift_excess {delayed_occ core_shift bf_shift aim} {
+    set lead [expr {$core_shift - $bf_shift - $aim}]
+    expr {$delayed_occ eq "u_bf_occ" ? $lead : -$lead}
+}
+# The OCC's output mux and scan gate hang on scan_clk's port net, or behind
+# one buffer that repair put on the long branch. The delay goes ahead of
+# whichever of the two the port net drives.
+proc occ_gate_terms {net occ} {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match $occ.* [[$term getInst] getName]]} {
+            lappend terms $term
+        }
+    }
+    return $terms
 }
 set loads {}
-foreach term [[$block findNet scan_clk_port] getITerms] {
-    if {[$term isInputSignal] && [string match $early_occ.* [[$term getInst] getName]]} {
-        lappend loads [get_full_name [term_pin $term]]
+set gate_terms [occ_gate_terms [$block findNet scan_clk_port] $delayed_occ]
+foreach term $gate_terms {
+    lappend loads [get_full_name [term_pin $term]]
+}
+if {![llength $gate_terms]} {
+    foreach term [[$block findNet scan_clk_port] getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set branch [occ_gate_terms [[$inst findITerm Y] getNet] $delayed_occ]
+        if {[llength $branch]} {
+            set gate_terms $branch
+            lappend loads [get_full_name [term_pin $term]]
+            puts "scan_clk reaches $delayed_occ through [$inst getName]"
+        }
     }
 }
-if {[llength $loads] != 2} {
-    error "scan_clk reaches [llength $loads] gates of $early_occ, not its output mux and scan gate"
+if {[llength $gate_terms] != 2 || [llength $loads] > 2} {
+    error "scan_clk reaches [llength $gate_terms] gates of $delayed_occ, not its output mux and scan gate"
 }
 # The delay stands beside scan_clk's port buffer, so that the long branch to
 # the far controller hangs on the delay rather than on the other tree's path.
@@ -876,16 +901,16 @@ set scan_location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.
 # The two scan gates are under dont_touch, which also bars a buffer ahead of
 # their pins. It is lifted while the delay goes in and the gates stay as they
 # are.
-set scan_gates [get_cells [lmap pin $loads { get_full_name [get_property [get_pins $pin] instance] }]]
+set scan_gates [get_cells [lmap term $gate_terms { get_full_name [get_property [term_pin $term] instance] }]]
 unset_dont_touch $scan_gates
 set scan_delay 0
-while {[shift_lead $early_occ $core_shift $bf_shift] > -15.0} {
+while {[shift_excess $delayed_occ $core_shift $bf_shift $shift_aim] > 0.0} {
     if {$scan_delay >= 16} {
         error [format "shift arrivals core %.1f ps and bf %.1f ps still apart after %d delay buffers" \
             $core_shift $bf_shift $scan_delay]
     }
     set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx2_ASAP7_75t_R \
-        -location $scan_location -buffer_name ${early_occ}_scan_delay -net_name ${early_occ}_scan_clk]
+        -location $scan_location -buffer_name ${delayed_occ}_scan_delay -net_name ${delayed_occ}_scan_clk]
     lappend delay_cells $buffer
     set loads [list [get_full_name $buffer]/A]
     incr scan_delay
@@ -898,7 +923,7 @@ while {[shift_lead $early_occ $core_shift $bf_shift] > -15.0} {
     foreach master {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
         $instance swapMaster [$db findMaster $master]
         estimate_parasitics -placement
-        set gap [expr {abs([shift_lead $early_occ [early_arrival shift_slow $core_pins] [early_arrival shift_slow $bf_pins]] + 15.0)}]
+        set gap [expr {abs([early_arrival shift_slow $core_pins] - [early_arrival shift_slow $bf_pins] - $shift_aim)}]
         if {$gap < $best_gap} {
             set best $master
             set best_gap $gap
