@@ -90,4 +90,14 @@ Failing inputs: ``make checks-fail`` runs both checks on a copy of the RTL with 
 ``release_hold`` and ``bf_request``, and both are detected (UNKNOWN bw_tvalid, and unknown values after reset in the
 crossing unit test).
 
+The same pattern elsewhere: we read every register block without a reset in the RTL (33 always_ff blocks). Apart
+from the crossing reset's ``held`` and ``reset_history``, they hold data behind a valid flag that is reset,
+registered copies of next-state terms whose own state is reset (the reader's counts), the macro wrappers' read flag
+(loaded from ce and we), the synchronizers' stages, or the clock controllers' state, which comes from the scan
+load. None is read before the minimum resets force what qualifies it, and the unknown-state
+check at the shortest power-up leaves every control output known.
+
+prbx96 builds from the same RTL: its design and bench checks pass with the mend (``signoff run --only
+design,bench`` from its root), and so does its unknown-state check at the shortest power-up.
+
 Not run: a gate-level four-state power-up (the checks run on the RTL); other clock ratios than the rated ones.

@@ -105,3 +105,4 @@ power-up-1,35ac639,unit test,all,all,,,,,,,,"shortest power-up (16 core_clk / 4 
 route-13-first,35ac639,detailed route,func,all,18.6,0.0,10.7,0,0,,,"release 1.2.3 RTL with route-12's flow: the shift balance delayed the core branch, core tree 40 ps behind bf in shift once routed, 5,546 hold buffers; not kept"
 route-13,65ba7a1,detailed route,func,all,25.8,0.0,10.1,0,0,62556,,"release 1.2.3: crossing reset counters; shift balance aimed at core 15 ps ahead of bf, bf branch delayed; 3,442 hold buffers"
 signoff-14,65ba7a1,sign-off,all,all,26.7,0.0,10.2,0,0,62556,11341.1,"release 1.2.3: whole make signoff from an empty build in a clean clone: SIGNOFF PASS, 28 passed, every own check, checks-fail every case detected, views 13 of 13"
+release-9,65ba7a1,sign-off --release,all,all,26.7,0.0,10.2,0,0,62556,11341.1,"release 1.2.3 release run on signoff-14's build: SIGNOFF PASS, 29 passed, record 19 of 19"
